@@ -1,0 +1,314 @@
+Ocotillo-MCDI specification
+===========================
+
+Ocotillo-MCDI is the motion-compensated deinterlacer of a standard-definition
+TV SoC. It turns 480i60 and 576i50 luma fields into progressive frames. For
+every 8x4 block of field n it runs a symmetric bidirectional search against
+fields n-1 and n+1, labels the block from how its forward and backward winners
+agree with its neighbours, and fills the missing lines pixel by pixel. The
+block is one flat level, ``mcdi``, in sky130hd with eight SRAM macros, closed at
+75 MHz on the core clock.
+
+What the ports and registers do, the algorithm included, is given in
+:doc:`interface`. This page explains how the block is built, why its sizes are
+what they are, and how it is laid out.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - clocks
+   * - core_clk
+     - 13.333 ns (75 MHz)
+     - 40 ns
+     - everything except the fabric units
+   * - fab_clk
+     - 15.151 ns (66 MHz)
+     - 40 ns
+     - AHB-Lite slave, configuration registers, pass-through bus
+
+The two clocks are asynchronous. The modes are ``func`` (scan_en and test_mode
+at 0) and ``shift`` (test_mode at 1, scan_en timed). The SDC names each clock
+after its port.
+
+``core_rst_n`` is released through a two-stage synchronizer in the core domain.
+``fab_rst_n`` is released synchronously by the fabric, as HRESETn is, so the
+fabric units take it directly and its recovery and removal are timed at the pin
+against the AHB budget of 7.6 ns. Each domain sees the other's reset only
+through a reset synchronizer. test_mode bypasses the synchronizers.
+
+Scan is full scan in eight chains. Chains 0 to 6 hold the core_clk registers
+and chain 7 the fab_clk registers, so no chain needs a lockup latch. Clock gates
+are ``sky130_fd_sc_hd__sdlclkp_4`` with SCE on scan_en. SRAMs, clock gates,
+synchronizers and reset synchronizers sit behind wrapper modules
+(``mcdi_sram_512x32``, ``mcdi_sram_256x32``, ``mcdi_clock_gate``, ``mcdi_sync``,
+``mcdi_reset_sync``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - window filler
+     - mcdi_filler
+     - Takes the fetch stream and writes every SRAM through port 0, keeping the ring rules.
+   * - candidate generator
+     - mcdi_candgen
+     - Forms and clamps the six predictors, reads the vector memories and marks each candidate valid or not.
+   * - region buffer
+     - mcdi_region
+     - Captures window read data at the macro pins and holds two 6x16-pixel regions a window.
+   * - search lane (LANES copies)
+     - mcdi_lane
+     - Scores one candidate every four cycles, one row of eight pixels a cycle.
+   * - SAD tree
+     - mcdi_sad_tree
+     - Adds eight absolute differences to the running sum by Dadda column compression.
+   * - winner
+     - mcdi_winner
+     - Keeps the forward and backward minima over the block's 90 candidates.
+   * - consistency checker
+     - mcdi_checker
+     - Labels each block from its winners and its neighbours'.
+   * - interpolator
+     - mcdi_interp
+     - Produces one pixel pair a cycle with its source code.
+   * - outputs
+     - mcdi_pix_out, mcdi_vec_out
+     - Registered valid/ready outputs with skid buffers.
+   * - AHB-Lite slave
+     - mcdi_ahb_regs
+     - Configuration registers, shadow copy and status.
+   * - configuration crossing
+     - mcdi_cfg_cdc
+     - Start handshake into the core, status back to the fabric.
+   * - pass-through
+     - mcdi_passthru
+     - Two fab_clk register stages of the 144-bit bus and its valid.
+
+The SAD tree reduces its nine operands (eight differences and the running sum)
+to two rows with full and half adders, keeping each stage within the Dadda
+heights 9, 6, 4, 3 and 2, and ends in one carry-propagate adder. That is the
+reduction of "Design and Implementation of highly efficient and effective
+8,16,32-bit Faster DADDA Multiplier", section 2 (Algorithm), applied to a sum
+of differences in place of partial products.
+
+Search schedule
+---------------
+
+A candidate is a predictor plus a refinement ``(dx, dy)`` with ``dx`` in -2..+2 and
+``dy`` in -1..+1. The lanes work in slots of four cycles, one SAD row a cycle,
+and a slot never spans two predictors. A block therefore takes
+``6 x ceil(15 / LANES) x 4`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - slots a predictor
+     - cycles a block
+     - with row changes
+   * - 2
+     - 8
+     - 192
+     - about 198
+   * - 3
+     - 5
+     - 120
+     - about 126
+   * - 4
+     - 4
+     - 96, about 98 with the left region's load
+     - about 104
+
+The real-time budget is 75 MHz / (5,400 blocks x 59.94 Hz) = 231.7 cycles a
+block for 480i60 (90 x 60 blocks) and 75 MHz / (6,480 x 50 Hz) = 231.5 for
+576i50 (90 x 72 blocks), so we take 231. LANES is the block's only size
+parameter. It was set from the first synthesis, to the value that comes nearest
+to the planned 36,000 cells (see the runs table).
+
+**Regions.** For each predictor the region buffer loads six lines of 16 pixels
+(four words a line) from each of the n-1 and n+1 windows. A window is split
+over two macros by word parity, so port 1 of a pair returns any two adjacent
+words in a cycle and a region loads in 12 cycles. Regions are double-buffered:
+the next predictor's region loads while the current one is scored. The block's
+own 8x4 pixels of field n sit in a double-buffered register as well, so block
+b+1's pixels load during block b.
+
+**Winner recurrence.** The left predictor of block b+1 is block b's forward
+winner, and we score it second, after the zero vector. From the cycle in which
+block b's last SAD row leaves the region buffer, the first port-1 read of the
+left predictor's region must issue within 6 cycles. That leaves about four
+cycles for the last tree pass, the accumulation, the compare across lanes and
+the address. The region then loads in 12 cycles, within the 20 cycles that the
+zero predictor's five slots take at three lanes. An assertion in the RTL
+checks the 6-cycle bound.
+
+**Admission.** So that no stall lands inside that loop, the search has a single
+admission point, at the start of each block's last predictor. Block b's last
+predictor is admitted only when the rings hold every group that block b+1 can
+read (up to group b+10), the vector output has room, and the interpolator is
+close enough. Every stall (fetch, pix_ready, vec_ready, reset release) is taken
+there.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - holds
+     - port 0
+     - port 1
+   * - u_win_prev_even, u_win_prev_odd
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - field n-1, 16 lines of 256 pixels, even or odd words
+     - filler
+     - region loads, interpolator
+   * - u_win_next_even, u_win_next_odd
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - field n+1, same layout
+     - filler
+     - region loads, interpolator
+   * - u_field_cur
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - field n, five lines of 256 pixels
+     - filler
+     - current block, interpolator
+   * - u_field_old
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - field n-2, five lines of 256 pixels
+     - filler
+     - interpolator
+   * - u_vec_fwd, u_vec_bwd
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - two block rows of words, ``[31:16]`` this field's winner, ``[15:0]`` last field's vector
+     - filler (low half), winner (high half)
+     - predictors, checker
+
+**Sizes.** A block row searches lines ``4r-6`` to ``4r+9``: four lines plus six
+above and six below for ``|dy| <= 6``, which is 16 lines. Horizontally the search
+of block b reads groups b-8 to b+9, and the interpolator, about two blocks
+behind, groups b-10 to b+6. So at most 21 groups are live, and a ring of 32
+groups (256 pixels) leaves room for the filler to run about ten groups ahead. A
+window is 16 lines x 64 words = 1,024 words, two 512-word macros. Field n and
+field n-2 need five lines each (the block's four and the line next to the
+missing ones), 320 words of a 512-word macro. The vector memories hold two
+block rows of 128 words.
+
+**Rings.** Group ``(r, g)`` is linear group ``L = rW + g`` and lands in slot
+``L mod 32``. Within a slot the window holds line ``i`` (field line ``4r-6+i``) at
+address ``32i + slot``, and the field memories hold line ``i`` at ``64i + 2 slot``
+and ``64i + 2 slot + 1``. The filler writes group L only once no block still
+reads group L-32, and starts row r only once the search has scored all of row
+r-1. The latter rule costs the fill of about ten groups at each row change
+(10 x 53 cycles, since a group is 43 beats and the CUR and OLD beats take two
+cycles), about six cycles a block at W = 90. It keeps last field's vectors of
+row r-1 alive until the search no longer needs them, since row r's VEC beats
+overwrite that half of the vector memory.
+
+**Read timing.** The sky130 macros drive read data after the falling edge, and
+the model holds it only until just after the next rising edge, so each read is
+captured at the next rising edge and the window read data has half a cycle to
+its first register. Their dout pins allow 27.6 fF, so that register sits within
+about 100 um of the pins. Their Liberty is typical-only and stops at a 40 ps
+input slew, and it gives the address and mask pins a 40 ps transition limit
+that no sky130hd cell meets at the slow corner. Those pins are listed as macro
+pins with that reason and held to the SDC's own transition limit, each driven
+by a dedicated cell within about 30 um. Every figure that rests on the macro
+model is an estimate.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - derivation
+   * - logic a core stage at ss
+     - about 10.5 ns
+     - 13.333 ns less scan-flop clock-to-Q (0.72) and setup (0.44), 0.4 ns uncertainty, 0.6 ns skew and 5% derate
+   * - window read to first register
+     - about 4.6 ns (estimate)
+     - half a cycle (6.67 ns) less the same setup, uncertainty, skew and derate and the macro's own delay after the falling edge
+   * - SRAM address and mask pins
+     - SDC limit, driver within 30 um
+     - the macro Liberty's 40 ps is met by no cell
+   * - winner recurrence
+     - 6 cycles
+     - left region load (12 cycles) inside the zero predictor's 20
+   * - core-domain skew, SRAM clock pins included
+     - 0.6 ns
+     - the specification's limit
+   * - clock-net and data-net transition
+     - 0.6 ns and 1.5 ns
+     - the specification's limits (1.0 ns on data after the ECO)
+   * - hold buffers
+     - under 8% of cell area
+     - hold uncertainty 40 ps (60 ps after the ECO)
+   * - static IR drop
+     - 3% a rail
+     - 4 mW a macro plus the workload's logic power
+
+Port budgets are the specification's: fetch 6.0 ns in and out, pixels 5.3 ns,
+vectors 6.7 ns, AHB-Lite 7.6 ns, pass-through 8.3 ns, scan 40% of the period.
+Each counts from the mean clock arrival at the registers.
+
+Floorplan
+---------
+
+The eight macros cover 6 x 683.1 x 416.5 + 2 x 479.8 x 397.5 = 2.09 mm2. With
+about 0.4 mm2 of standard cells at 46% starting utilization the core is about
+5.4 mm2, and at 1.5 to 1 that is about 2,850 x 1,900 um. The flow derives the
+outline from the synthesized area.
+
+* The north row holds, west to east, u_vec_fwd, u_win_prev_even,
+  u_win_prev_odd and u_field_old. The south row holds u_vec_bwd,
+  u_win_next_even, u_win_next_odd and u_field_cur. A row is
+  479.8 + 3 x 683.1 + 3 x 60 = 2,709 um wide, so the gaps are at least 60 um.
+* The north row is flipped (FS) and the south row is not (N), so every dout1
+  faces the central band and every din0, dout0 and wmask0 faces an outer
+  channel of about 80 um, where the filler's write buses run. addr0, csb0, web0
+  and clk0 lie on each macro's west side and most of addr1 on its east side or
+  outer edge, so their drivers sit in the gaps and outer channels, with room
+  left ahead of them for hold cells.
+* The central band, about 900 um tall, holds the filler and candidate generator
+  at the west, the region buffers along the window macros' inner edges, the
+  lanes between the n-1 and n+1 pairs, and the winner, checker and
+  interpolator at the east.
+* The 144-bit pass-through bus runs on met3 along the middle of the central
+  band. Stage 1 sits about a third of the width from the west edge and stage 2
+  about a third from the east edge, so every segment is about 950 um long. That
+  gives each segment far more delay than the hold check needs and leaves
+  several nanoseconds of setup slack.
+* Pins follow the data: fetch and pt_in on the west edge, pixels and pt_out on
+  the east edge, AHB-Lite and vectors on the north edge, clocks, resets and test
+  on the south edge, all at the central band's height or over a macro gap.
+* The grid has met4 vertical and met5 horizontal straps. The met5 straps cross
+  the macros to reach their met4 supply pins (vccd1, vssd1), and the supply
+  pins are the met5 strap ends on the west and east edges. Signals route on
+  met1 to met5.
+
+Verification
+------------
+
+The reference model (``model/mcdi_model.sv``) follows :doc:`interface` and was
+written before the RTL. The top-level testbench (``tb/``) was written from the
+specification alone. It compares every pixel pair and vector word with the
+model, checks AHB-Lite, the pass-through and the resets cycle by cycle where the
+specification fixes them, and prints the throughput of a sustained workload.
+The runs and what each covers are listed in ``tb/runs.txt`` and
+:doc:`design_review`.
