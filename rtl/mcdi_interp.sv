@@ -1,0 +1,560 @@
+// Interpolator
+//
+// Takes labelled blocks in raster order from a four-entry queue. For each
+// block it reads what the missing pixels can need into local buffers: the four
+// n-1 and n+1 rows displaced by the winners (undisplaced n-1 in an unreliable
+// block, for the still case), the five field n lines of the group with one
+// pixel either side, and the five n-2 lines. It then sends the block's 32 pixel
+// pairs, one a cycle, through one register stage into the pixel output, and
+// reads only when the search leaves a port free.
+module mcdi_interp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [6:0]  width,
+  input  logic [6:0]  height,
+  input  logic        parity,
+  input  logic [7:0]  still,
+
+  // labelled blocks
+  input  logic        label_valid,
+  input  logic [15:0] label_fwd,
+  input  logic [15:0] label_bwd,
+  input  logic [1:0]  label,
+
+  // window port 1, when the search leaves it free
+  input  logic        win_busy_next,
+  output logic        win_read,
+  output logic [8:0]  prev_even_addr,
+  output logic [8:0]  prev_odd_addr,
+  output logic [8:0]  next_even_addr,
+  output logic [8:0]  next_odd_addr,
+  input  logic [31:0] prev_even_data,
+  input  logic [31:0] prev_odd_data,
+  input  logic [31:0] next_even_data,
+  input  logic [31:0] next_odd_data,
+
+  // field n port 1, when the search leaves it free
+  input  logic        cur_busy_next,
+  output logic        cur_read,
+  output logic [8:0]  cur_addr,
+  input  logic [31:0] cur_data,
+
+  // field n-2 port 1
+  output logic        old_read,
+  output logic [8:0]  old_addr,
+  input  logic [31:0] old_dout,
+
+  // progress
+  output logic [12:0] block_linear,
+  output logic [12:0] ring_limit,
+  output logic        finished,
+
+  // pixel pairs
+  input  logic        out_ready,
+  output logic        out_valid,
+  output logic [17:0] out_data
+);
+
+  localparam logic [1:0] CONSISTENT = 2'd0;
+  localparam logic [1:0] COVERED = 2'd1;
+  localparam logic [1:0] UNCOVERED = 2'd2;
+  localparam logic [1:0] UNRELIABLE = 2'd3;
+
+  // label queue
+  logic [33:0] queue [4];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        queue_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+    end else if (start) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (label_valid) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + {2'b00, label_valid} - {2'b00, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (label_valid) begin
+      queue[queue_write] <= {label, label_fwd, label_bwd};
+    end
+  end
+
+  // block position
+  logic [6:0]  block_row;
+  logic [6:0]  block_col;
+  logic [12:0] row_base;
+  logic [4:0]  block_slot;
+  logic        last_col;
+  logic        last_row;
+
+  assign block_slot = row_base[4:0] + block_col[4:0];
+  assign last_col = (block_col == width - 7'd1);
+  assign last_row = (block_row == height - 7'd1);
+
+  // block state
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    SEND
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  block_label;
+  logic signed [5:0] prev_group_offset;
+  logic signed [5:0] next_group_offset;
+  logic [1:0]  prev_phase;
+  logic [1:0]  next_phase;
+  logic [3:0]  prev_line_base;
+  logic [3:0]  next_line_base;
+  logic [3:0]  win_count;
+  logic [4:0]  cur_count;
+  logic [3:0]  old_count;
+  logic [4:0]  pixel;
+  logic        block_done;
+
+  // vectors of the popped block
+  logic [1:0]  pop_label;
+  logic [15:0] pop_fwd;
+  logic [15:0] pop_bwd;
+  logic signed [7:0] prev_dx;
+  logic signed [7:0] prev_dy;
+  logic signed [7:0] next_dx;
+  logic signed [7:0] next_dy;
+  logic signed [7:0] prev_shift;
+
+  assign {pop_label, pop_fwd, pop_bwd} = queue[queue_read];
+  assign prev_dx = (pop_label == UNRELIABLE) ? 8'sd0 : pop_bwd[7:0];
+  assign prev_dy = (pop_label == UNRELIABLE) ? 8'sd0 : pop_bwd[15:8];
+  assign next_dx = pop_fwd[7:0];
+  assign next_dy = pop_fwd[15:8];
+  assign prev_shift = -prev_dx;
+
+  assign queue_pop = (state == IDLE) && (queue_count != 3'd0);
+
+  // read issue
+  logic        win_issue;
+  logic        cur_issue;
+  logic        old_issue;
+  logic        load_end;
+  logic        tags_empty;
+
+  assign win_issue = (state == LOAD) && (win_count != 4'd8) && !win_busy_next;
+  assign cur_issue = (state == LOAD) && (cur_count != 5'd20) && !cur_busy_next;
+  assign old_issue = (state == LOAD) && (old_count != 4'd10);
+
+  // return tags
+  logic        win_tag_d1;
+  logic        win_tag_d2;
+  logic [2:0]  win_index_d0;
+  logic [2:0]  win_index_d1;
+  logic [2:0]  win_index_d2;
+  logic        cur_tag_d1;
+  logic        cur_tag_d2;
+  logic [4:0]  cur_index_d0;
+  logic [4:0]  cur_index_d1;
+  logic [4:0]  cur_index_d2;
+  logic        old_tag_d1;
+  logic        old_tag_d2;
+  logic [3:0]  old_index_d0;
+  logic [3:0]  old_index_d1;
+  logic [3:0]  old_index_d2;
+
+  assign tags_empty = !win_read && !win_tag_d1 && !win_tag_d2 && !cur_read && !cur_tag_d1 && !cur_tag_d2 &&
+                      !old_read && !old_tag_d1 && !old_tag_d2;
+  assign load_end = (state == LOAD) && (win_count == 4'd8) && (cur_count == 5'd20) && (old_count == 4'd10) && tags_empty;
+
+  // output pipeline
+  logic        stage_valid;
+  logic        advance;
+
+  assign advance = !stage_valid || out_ready;
+  assign block_done = (state == SEND) && advance && (pixel == 5'd31);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      win_count <= 4'd0;
+      cur_count <= 5'd0;
+      old_count <= 4'd0;
+      pixel <= 5'd0;
+      block_row <= 7'd0;
+      block_col <= 7'd0;
+      row_base <= 13'd0;
+      block_linear <= 13'd0;
+      finished <= 1'b0;
+    end else if (start) begin
+      state <= IDLE;
+      win_count <= 4'd0;
+      cur_count <= 5'd0;
+      old_count <= 4'd0;
+      pixel <= 5'd0;
+      block_row <= 7'd0;
+      block_col <= 7'd0;
+      row_base <= 13'd0;
+      block_linear <= 13'd0;
+      finished <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (queue_pop) begin
+            state <= LOAD;
+            win_count <= 4'd0;
+            cur_count <= 5'd0;
+            old_count <= 4'd0;
+          end
+        end
+        LOAD: begin
+          if (win_issue) begin
+            win_count <= win_count + 4'd1;
+          end
+          if (cur_issue) begin
+            cur_count <= cur_count + 5'd1;
+          end
+          if (old_issue) begin
+            old_count <= old_count + 4'd1;
+          end
+          if (load_end) begin
+            state <= SEND;
+            pixel <= 5'd0;
+          end
+        end
+        SEND: begin
+          if (advance) begin
+            pixel <= pixel + 5'd1;
+          end
+          if (block_done) begin
+            state <= IDLE;
+            block_linear <= block_linear + 13'd1;
+            if (last_col) begin
+              block_col <= 7'd0;
+              block_row <= block_row + 7'd1;
+              row_base <= row_base + {6'd0, width};
+              if (last_row) begin
+                finished <= 1'b1;
+              end
+            end else begin
+              block_col <= block_col + 7'd1;
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // lowest group still read, plus the ring
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_limit <= 13'd0;
+    end else begin
+      ring_limit <= row_base + ((block_col > 7'd8) ? {6'd0, block_col - 7'd8} : 13'd0) + 13'd31;
+    end
+  end
+
+  // block settings
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      block_label <= pop_label;
+      prev_group_offset <= 6'(prev_shift >>> 2);
+      next_group_offset <= 6'(next_dx >>> 2);
+      prev_phase <= prev_shift[1:0];
+      next_phase <= next_dx[1:0];
+      prev_line_base <= 4'(8'sd6 - prev_dy);
+      next_line_base <= 4'(8'sd6 + next_dy);
+    end
+  end
+
+  // window reads: two words a row, then the third
+  logic signed [5:0] prev_offset_issue;
+  logic signed [5:0] next_offset_issue;
+  logic [4:0]  last_slot;
+  logic [4:0]  left_room;
+  logic [4:0]  right_room;
+  logic [6:0]  remaining_x;
+  logic [8:0]  prev_even_issue;
+  logic [8:0]  prev_odd_issue;
+  logic [8:0]  next_even_issue;
+  logic [8:0]  next_odd_issue;
+
+  assign prev_offset_issue = prev_group_offset + (win_count[0] ? 6'sd2 : 6'sd0);
+  assign next_offset_issue = next_group_offset + (win_count[0] ? 6'sd2 : 6'sd0);
+  assign remaining_x = width - 7'd1 - block_col;
+
+  // ring position of the block
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      last_slot <= row_base[4:0] + 5'(width - 7'd1);
+      left_room <= (block_col > 7'd31) ? 5'd31 : block_col[4:0];
+      right_room <= (remaining_x > 7'd31) ? 5'd31 : remaining_x[4:0];
+    end
+  end
+
+  mcdi_win_addr u_prev_addr (
+    .offset     (prev_offset_issue),
+    .block_slot (block_slot),
+    .row_slot   (row_base[4:0]),
+    .last_slot  (last_slot),
+    .left_room  (left_room),
+    .right_room (right_room),
+    .line       (prev_line_base + {2'b00, win_count[2:1]}),
+    .even_addr  (prev_even_issue),
+    .odd_addr   (prev_odd_issue)
+  );
+
+  mcdi_win_addr u_next_addr (
+    .offset     (next_offset_issue),
+    .block_slot (block_slot),
+    .row_slot   (row_base[4:0]),
+    .last_slot  (last_slot),
+    .left_room  (left_room),
+    .right_room (right_room),
+    .line       (next_line_base + {2'b00, win_count[2:1]}),
+    .even_addr  (next_even_issue),
+    .odd_addr   (next_odd_issue)
+  );
+
+  // field n reads: line i, then the group's two halves and the neighbours' nearest halves
+  logic [2:0] cur_line_issue;
+  logic [1:0] cur_part_issue;
+  logic [6:0] cur_group;
+  logic [6:0] cur_slot;
+
+  assign cur_line_issue = cur_count[4:2];
+  assign cur_part_issue = cur_count[1:0];
+
+  always_comb begin
+    case (cur_part_issue)
+      2'd2: cur_group = (block_col == 7'd0) ? 7'd0 : block_col - 7'd1;
+      2'd3: cur_group = last_col ? block_col : block_col + 7'd1;
+      default: cur_group = block_col;
+    endcase
+  end
+
+  assign cur_slot = {2'b00, row_base[4:0]} + cur_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_read <= 1'b0;
+      cur_read <= 1'b0;
+      old_read <= 1'b0;
+      win_tag_d1 <= 1'b0;
+      win_tag_d2 <= 1'b0;
+      cur_tag_d1 <= 1'b0;
+      cur_tag_d2 <= 1'b0;
+      old_tag_d1 <= 1'b0;
+      old_tag_d2 <= 1'b0;
+    end else begin
+      win_read <= win_issue;
+      cur_read <= cur_issue;
+      old_read <= old_issue;
+      win_tag_d1 <= win_read;
+      win_tag_d2 <= win_tag_d1;
+      cur_tag_d1 <= cur_read;
+      cur_tag_d2 <= cur_tag_d1;
+      old_tag_d1 <= old_read;
+      old_tag_d2 <= old_tag_d1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_issue) begin
+      prev_even_addr <= prev_even_issue;
+      prev_odd_addr <= prev_odd_issue;
+      next_even_addr <= next_even_issue;
+      next_odd_addr <= next_odd_issue;
+      win_index_d0 <= win_count[2:0];
+    end
+    if (cur_issue) begin
+      cur_addr <= {cur_line_issue, cur_slot[4:0], cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
+      cur_index_d0 <= cur_count;
+    end
+    if (old_issue) begin
+      old_addr <= {old_count[3:1], block_slot, old_count[0]};
+      old_index_d0 <= old_count;
+    end
+    win_index_d1 <= win_index_d0;
+    win_index_d2 <= win_index_d1;
+    cur_index_d1 <= cur_index_d0;
+    cur_index_d2 <= cur_index_d1;
+    old_index_d1 <= old_index_d0;
+    old_index_d2 <= old_index_d1;
+  end
+
+  // field n-2 read data, taken at the first edge after it appears
+  logic [31:0] old_data;
+
+  always_ff @(posedge clk) begin
+    old_data <= old_dout;
+  end
+
+  // the first word of a row is odd when its start word is
+  logic prev_swap;
+  logic next_swap;
+
+  assign prev_swap = prev_group_offset[0];
+  assign next_swap = next_group_offset[0];
+
+  // local buffers
+  logic [95:0] prev_rows [4];
+  logic [95:0] next_rows [4];
+  logic [79:0] cur_lines [5];
+  logic [63:0] old_lines [5];
+
+  always_ff @(posedge clk) begin
+    if (win_tag_d2) begin
+      if (!win_index_d2[0]) begin
+        prev_rows[win_index_d2[2:1]][63:0] <= prev_swap ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
+        next_rows[win_index_d2[2:1]][63:0] <= next_swap ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
+      end else begin
+        prev_rows[win_index_d2[2:1]][95:64] <= prev_swap ? prev_odd_data : prev_even_data;
+        next_rows[win_index_d2[2:1]][95:64] <= next_swap ? next_odd_data : next_even_data;
+      end
+    end
+    if (cur_tag_d2) begin
+      case (cur_index_d2[1:0])
+        2'd0: cur_lines[cur_index_d2[4:2]][39:8] <= cur_data;
+        2'd1: cur_lines[cur_index_d2[4:2]][71:40] <= cur_data;
+        2'd2: cur_lines[cur_index_d2[4:2]][7:0] <= cur_data[31:24];
+        default: cur_lines[cur_index_d2[4:2]][79:72] <= cur_data[7:0];
+      endcase
+    end
+    if (old_tag_d2) begin
+      if (!old_index_d2[0]) begin
+        old_lines[old_index_d2[3:1]][31:0] <= old_data;
+      end else begin
+        old_lines[old_index_d2[3:1]][63:32] <= old_data;
+      end
+    end
+  end
+
+  // pixel selection
+  logic [1:0]  pixel_row;
+  logic [2:0]  pixel_col;
+  logic [79:0] line_a;
+  logic [79:0] line_e;
+  logic [79:0] line_cur;
+
+  assign pixel_row = pixel[4:3];
+  assign pixel_col = pixel[2:0];
+
+  // clamp x-1 and x+1 at the field edges
+  function automatic logic [79:0] clamp_line(input logic [79:0] line, input logic left_edge, input logic right_edge);
+    clamp_line = line;
+    if (left_edge) begin
+      clamp_line[7:0] = line[15:8];
+    end
+    if (right_edge) begin
+      clamp_line[79:72] = line[71:64];
+    end
+  endfunction
+
+  assign line_a = clamp_line(cur_lines[{1'b0, pixel_row}], block_col == 7'd0, last_col);
+  assign line_e = clamp_line(cur_lines[{1'b0, pixel_row} + 3'd1], block_col == 7'd0, last_col);
+  assign line_cur = cur_lines[{1'b0, pixel_row} + {2'b00, parity}];
+
+  logic [7:0]  stage_cur;
+  logic [7:0]  stage_u0;
+  logic [7:0]  stage_w0;
+  logic [7:0]  stage_um;
+  logic [7:0]  stage_wm;
+  logic [7:0]  stage_up;
+  logic [7:0]  stage_wp;
+  logic [7:0]  stage_old_a;
+  logic [7:0]  stage_old_e;
+  logic [7:0]  stage_prev;
+  logic [7:0]  stage_next;
+  logic [1:0]  stage_label;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (start) begin
+      stage_valid <= 1'b0;
+    end else if (advance) begin
+      stage_valid <= (state == SEND);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && (state == SEND)) begin
+      stage_cur <= line_cur[8*({1'b0, pixel_col} + 4'd1) +: 8];
+      stage_u0 <= line_a[8*({1'b0, pixel_col} + 4'd1) +: 8];
+      stage_w0 <= line_e[8*({1'b0, pixel_col} + 4'd1) +: 8];
+      stage_um <= line_a[8*pixel_col +: 8];
+      stage_wm <= line_e[8*({1'b0, pixel_col} + 4'd2) +: 8];
+      stage_up <= line_a[8*({1'b0, pixel_col} + 4'd2) +: 8];
+      stage_wp <= line_e[8*pixel_col +: 8];
+      stage_old_a <= old_lines[{1'b0, pixel_row}][8*pixel_col +: 8];
+      stage_old_e <= old_lines[{1'b0, pixel_row} + 3'd1][8*pixel_col +: 8];
+      stage_prev <= prev_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, prev_phase}) +: 8];
+      stage_next <= next_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, next_phase}) +: 8];
+      stage_label <= block_label;
+    end
+  end
+
+  // interpolated pixel
+  function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
+    absolute_difference = (a > b) ? a - b : b - a;
+  endfunction
+
+  function automatic logic [7:0] rounded_mean(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] total;
+    total = {1'b0, a} + {1'b0, b} + 9'd1;
+    rounded_mean = 8'(total >> 1);
+  endfunction
+
+  logic [7:0] diff_0;
+  logic [7:0] diff_m;
+  logic [7:0] diff_p;
+  logic       still_pixel;
+  logic [7:0] edge_pixel;
+  logic [7:0] interpolated;
+
+  assign diff_0 = absolute_difference(stage_u0, stage_w0);
+  assign diff_m = absolute_difference(stage_um, stage_wm);
+  assign diff_p = absolute_difference(stage_up, stage_wp);
+  assign still_pixel = (absolute_difference(stage_u0, stage_old_a) <= still) &&
+                       (absolute_difference(stage_w0, stage_old_e) <= still);
+
+  // directions in the order 0, -1, +1, where a later one needs a strictly smaller difference
+  always_comb begin
+    logic [7:0] best;
+    best = diff_0;
+    edge_pixel = rounded_mean(stage_u0, stage_w0);
+    if (diff_m < best) begin
+      best = diff_m;
+      edge_pixel = rounded_mean(stage_um, stage_wm);
+    end
+    if (diff_p < best) begin
+      edge_pixel = rounded_mean(stage_up, stage_wp);
+    end
+  end
+
+  always_comb begin
+    case (stage_label)
+      CONSISTENT: interpolated = rounded_mean(stage_prev, stage_next);
+      COVERED: interpolated = stage_prev;
+      UNCOVERED: interpolated = stage_next;
+      default: interpolated = still_pixel ? stage_prev : edge_pixel;
+    endcase
+  end
+
+  assign out_valid = stage_valid;
+  assign out_data = {stage_cur, interpolated, stage_label};
+
+endmodule
