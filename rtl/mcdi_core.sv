@@ -7,7 +7,7 @@
 // memories, the vector output and the checker, and the interpolator sends the
 // pixel pairs of the labelled blocks.
 module mcdi_core #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -82,7 +82,7 @@ module mcdi_core #(
   logic [4:0]  meta_ok_x [2];
   logic [2:0]  meta_ok_y [2];
   logic        meta_cur_sel [2];
-  logic [2:0]  meta_flags [2];
+  logic [1:0]  meta_flags [2];
   logic        search_win_request_next;
   logic        search_win_read;
   logic [8:0]  search_prev_even_addr;
@@ -128,7 +128,6 @@ module mcdi_core #(
   logic        accumulate_first;
   logic        cost_load;
   logic        winner_valid;
-  logic        winner_first;
   logic        winner_last;
 
   // region and lanes
@@ -453,7 +452,6 @@ module mcdi_core #(
     .accumulate_first  (accumulate_first),
     .cost_load         (cost_load),
     .winner_valid      (winner_valid),
-    .winner_first      (winner_first),
     .winner_last       (winner_last)
   );
 
@@ -527,7 +525,6 @@ module mcdi_core #(
     .clk                 (clk),
     .rst_n               (rst_n),
     .winner_valid        (winner_valid),
-    .winner_first        (winner_first),
     .winner_last         (winner_last),
     .lane_cost_fwd       (lane_cost_fwd),
     .lane_cost_bwd       (lane_cost_bwd),
