@@ -42,14 +42,14 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - serious
      - fab_rst_n is released synchronously by the fabric and taken directly by
        the fabric units. Recovery and removal are timed at the pin.
-     - run ``test=first_cycle``; sign-off recovery and removal on fab_rst_n
+     - run ``test=reset_edge``; sign-off recovery and removal on fab_rst_n
    * - R4
      - A write to FIELD just after START can meet the core's capture edge, so
        a 60-row field is taken as 124 rows or 8.
      - moderate
      - START copies the configuration into a shadow that stays still through
        the handshake. The core captures the shadow as it acknowledges.
-     - run ``test=config`` (writes in each cycle after START)
+     - run ``test=start`` (writes in each cycle after START)
    * - R5
      - Backpressure on pix_ready stopping the search at a block boundary puts
        the left predictor's first read hundreds of cycles after the last SAD
@@ -80,7 +80,7 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - moderate
      - None. The requirements make the lane count the size parameter, and every
        value from 2 to 4 does real work (about 198, 126 and 104 cycles a block
-       against 231).
+       against 231). Four lanes came nearest to 36,000 cells.
      - first synthesis count for each LANES value tried (runs table);
        ``FIGURE block_cycles`` of run ``test=workload``
    * - R9
@@ -94,8 +94,8 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        left region can finish loading at E+18, so a block takes about 98
        cycles, not 96.
      - minor
-     - The specification quotes about 98 cycles.
-     - not built (LANES is 3)
+     - The specification quotes about 98 cycles, about 104 with row changes.
+     - ``FIGURE block_cycles`` of run ``test=workload`` at four lanes (109)
    * - S1
      - The field n and n-2 memories hold 32 column groups of eight lines. If a
        top field's preamble carried row 0's lines for all 90 groups, group 32
@@ -106,7 +106,7 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - Each group carries the five lines that its own row needs (4r..4r+4 in a
        top field, 4r-1..4r+3 in a bottom field). The preamble carries vectors
        only.
-     - runs ``test=stream`` and ``test=parity``
+     - runs ``test=stream`` and ``test=fields``
    * - S2
      - A fabric reset at the core's capture edge clears shadow bits while they
        are sampled. If the request's fall reaches the core before the reset
@@ -122,7 +122,7 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - moderate
      - The core takes a request only while idle, so one START can wait. A START
        while one is pending is refused and sets start_error.
-     - run ``test=config``
+     - run ``test=start``
    * - S4
      - A still-area pixel in an unreliable block takes field n-1 without
        motion, but pix_source had no code for it. Labelled previous, it would

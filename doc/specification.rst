@@ -133,8 +133,9 @@ and a slot never spans two predictors. A block therefore takes
 The real-time budget is 75 MHz / (5,400 blocks x 59.94 Hz) = 231.7 cycles a
 block for 480i60 (90 x 60 blocks) and 75 MHz / (6,480 x 50 Hz) = 231.5 for
 576i50 (90 x 72 blocks), so we take 231. LANES is the block's only size
-parameter. It was set from the first synthesis, to the value that comes nearest
-to the planned 36,000 cells (see the runs table).
+parameter. The first synthesis gave 27,491, 30,829 and 34,335 cells for two,
+three and four lanes (run s001), so LANES is 4, the count nearest the planned
+36,000 cells. The workload then takes 109 cycles a block.
 
 **Regions.** For each predictor the region buffer loads six lines of 16 pixels
 (four words a line) from each of the n-1 and n+1 windows. A window is split
