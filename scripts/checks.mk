@@ -1,0 +1,94 @@
+# Checks beside the flow: reset X check of the RTL, scan shift on the stitched netlist, clock trees.
+# Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
+
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad
+
+CHECKS := $(B)/checks
+
+# reset X check
+xcheck:
+	@mkdir -p $(CHECKS)
+	@PIN_CPUS=$(PIN_CPUS) tools/xcheck.sh . $(CHECKS)/xcheck
+
+# A copy of the RTL loses the reset of one control register.
+xcheck-bad:
+	@rm -rf $(CHECKS)/xcheck_bad && mkdir -p $(CHECKS)/xcheck_bad/source
+	@cp -r design.json rtl sim $(CHECKS)/xcheck_bad/source/
+	@patch -s -d $(CHECKS)/xcheck_bad/source -p1 < tests/cases/xcheck_no_reset.patch
+	@if PIN_CPUS=$(PIN_CPUS) tools/xcheck.sh $(CHECKS)/xcheck_bad/source $(CHECKS)/xcheck_bad \
+	    > $(CHECKS)/xcheck_bad/result.txt; then \
+	    cat $(CHECKS)/xcheck_bad/result.txt; echo "xcheck passed an RTL copy without a reset"; exit 1; fi
+	@grep -E 'unknown|FAIL' $(CHECKS)/xcheck_bad/result.txt | head -n 4
+	@grep -q 'vec_valid unknown' $(CHECKS)/xcheck_bad/result.txt || { echo "xcheck failed, but not on vec_valid"; exit 1; }
+	@echo "xcheck failed the RTL copy without a reset, as expected"
+
+# scan shift
+SCAN_NETLIST ?= $(B)/6_place.v
+SCAN_LOG ?= $(LOGS)/6_place.log
+SCAN_CUT_CHAIN ?= 3
+SCAN_STAGE := $(if $(filter $(B)/6_place.v,$(SCAN_NETLIST)),$(B)/place.done)
+
+scan-shift: $(SCAN_STAGE)
+	@mkdir -p $(CHECKS)
+	@PIN_CPUS=$(PIN_CPUS) THREADS=$(THREADS) tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_LOG) $(CHECKS)/scan_shift
+
+# A copy of the netlist has one chain cut in the middle.
+scan-shift-bad: $(SCAN_STAGE)
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	@$(PYTHON) tests/cases/scan_cut_chain.py $(SCAN_NETLIST) $(CHECKS)/scan_shift_bad/cut.v --chain $(SCAN_CUT_CHAIN)
+	@if PIN_CPUS=$(PIN_CPUS) THREADS=$(THREADS) tools/scan_shift.sh $(CHECKS)/scan_shift_bad/cut.v $(SCAN_LOG) \
+	    $(CHECKS)/scan_shift_bad > $(CHECKS)/scan_shift_bad/result.txt; then \
+	    cat $(CHECKS)/scan_shift_bad/result.txt; echo "scan shift passed a netlist with a cut chain"; exit 1; fi
+	@grep 'FAIL' $(CHECKS)/scan_shift_bad/result.txt
+	@test "$$(grep -c 'SCAN FAIL chain' $(CHECKS)/scan_shift_bad/result.txt)" -eq 1 && \
+	    grep -q 'SCAN FAIL chain $(SCAN_CUT_CHAIN):' $(CHECKS)/scan_shift_bad/result.txt || \
+	    { echo "scan shift did not name chain $(SCAN_CUT_CHAIN) alone"; exit 1; }
+	@echo "scan shift failed chain $(SCAN_CUT_CHAIN) of the cut netlist, as expected"
+
+# clock trees
+CLOCK_DEF ?= $(B)/7_cts.def
+FLOORPLAN_DEF ?= $(B)/2_floorplan.def
+CLOCK_CORNERS := ss ff
+
+# run_clock_check: DEF, corner, log, more environment
+define run_clock_check
+test -s $(1) || { echo "check_clocks: FAIL no layout $(1)"; exit 1; }; \
+CHECK_DEF=$(1) CHECK_CORNER=$(2) $(4) $(ROUTER_RUN) scripts/check_clocks.tcl > $(3) 2>&1; \
+status=$$?; grep '^check_clocks:' $(3) || tail -n 5 $(3); \
+test $$status -eq 0 && grep -q '^check_clocks: .* PASS$$' $(3) && ! grep -q '^check_clocks: .* FAIL' $(3)
+endef
+
+# The SRAM LEFs that the layout scripts read are made with the antenna views.
+CLOCK_STAGE := $(B)/antenna_views.done $(if $(filter $(B)/7_cts.def,$(CLOCK_DEF)),$(B)/cts.done)
+
+check-clocks: $(CLOCK_STAGE)
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	( $(call run_clock_check,$(FLOORPLAN_DEF),ss,$(LOGS)/check_clocks_floorplan.log,CHECK_STAGE=floorplan) ) || failed=1; \
+	for corner in $(CLOCK_CORNERS); do \
+	    ( $(call run_clock_check,$(CLOCK_DEF),$$corner,$(LOGS)/check_clocks_$$corner.log) ) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Two faulty cases: a copy of the layout with one inverter of the core_clk tree taken out must fail
+# the skew, and the real layouts against tighter limits must fail each figure that has a limit there.
+check-clocks-bad: $(CLOCK_STAGE)
+	@mkdir -p $(CHECKS)/clocks_bad $(LOGS)
+	@test -s $(CLOCK_DEF) || { echo "check_clocks: FAIL no layout $(CLOCK_DEF)"; exit 1; }
+	@CASE_DEF=$(CLOCK_DEF) CASE_OUT=$(CHECKS)/clocks_bad/tree_cut.def $(ROUTER_RUN) tests/cases/clock_buffer_removed.tcl \
+	    > $(LOGS)/clock_case_edit.log 2>&1 || { tail -5 $(LOGS)/clock_case_edit.log; exit 1; }
+	@grep '^removed' $(LOGS)/clock_case_edit.log
+	@if ( $(call run_clock_check,$(CHECKS)/clocks_bad/tree_cut.def,ss,$(LOGS)/check_clocks_bad_tree.log) ); then \
+	    echo "check_clocks passed a clock tree with a cell taken out"; exit 1; fi
+	@grep -q '^check_clocks: core_skew_ss .* FAIL' $(LOGS)/check_clocks_bad_tree.log || \
+	    { echo "check_clocks failed the cut tree, but not on skew"; exit 1; }
+	@if ( $(call run_clock_check,$(CLOCK_DEF),ss,$(LOGS)/check_clocks_bad_limits.log,CHECK_LIMITS=tests/cases/clock_limits_tight.tcl) ); then \
+	    echo "check_clocks passed tighter limits"; exit 1; fi
+	@if ( $(call run_clock_check,$(FLOORPLAN_DEF),ss,$(LOGS)/check_clocks_bad_floorplan.log,CHECK_STAGE=floorplan CHECK_LIMITS=tests/cases/clock_limits_tight.tcl) ); then \
+	    echo "check_clocks passed a floorplan against another utilization"; exit 1; fi
+	@for name in core_skew_ss clock_transition_ss; do \
+	    grep -q "^check_clocks: $$name .* FAIL" $(LOGS)/check_clocks_bad_limits.log || \
+	        { echo "check_clocks did not fail $$name against tighter limits"; exit 1; }; done
+	@grep -q '^check_clocks: floorplan_utilization_pct .* FAIL' $(LOGS)/check_clocks_bad_floorplan.log || \
+	    { echo "check_clocks did not fail the floorplan utilization"; exit 1; }
+	@echo "check_clocks failed both faulty cases, as expected"
