@@ -3,8 +3,8 @@
 // Walks the blocks of a field in raster order. For each block it reads the
 // vector memories (upper, right and below predictors) and the block's field n
 // pixels, then loads the window region of each of the six predictors into the
-// free region buffer, with the clamped predictor and the validity of its 15
-// refinements. The left predictor's load waits for the previous block's
+// free region buffer, with the clamped predictor and the block's distance to
+// the field edges for the validity test. The left predictor's load waits for the previous block's
 // forward winner. The load of a block's last predictor is the only admission
 // point, where the search waits for the rings, the vector output and the
 // interpolator.
@@ -37,9 +37,9 @@ module mcdi_candgen (
   output logic [15:0] meta_vector [2],
   output logic [1:0]  meta_prev_phase [2],
   output logic [1:0]  meta_next_phase [2],
-  output logic [4:0]  meta_ok_x [2],
-  output logic [2:0]  meta_ok_y [2],
-  output logic [2:0]  meta_flags [2],
+  output logic [6:0]  meta_limit_x [2],
+  output logic [6:0]  meta_limit_y [2],
+  output logic [1:0]  meta_flags [2],
   output logic        meta_cur_sel [2],
 
   // window port 1
@@ -95,6 +95,7 @@ module mcdi_candgen (
   logic        buf_next;
   logic        buf_busy [2];
   logic        block_set;
+  logic        first_col;
   logic        last_col;
   logic        last_row;
 
@@ -150,10 +151,7 @@ module mcdi_candgen (
   logic [15:0] select_vector;
   logic [7:0]  select_prev_offset;
   logic [7:0]  select_next_offset;
-  logic signed [7:0] select_dx;
-  logic signed [7:0] select_dy;
-  logic [4:0]  ok_x;
-  logic [2:0]  ok_y;
+  logic [3:0]  select_dy;
   logic signed [5:0] prev_offset_issue;
   logic signed [5:0] next_offset_issue;
   logic [3:0]  prev_line_issue;
@@ -168,11 +166,21 @@ module mcdi_candgen (
   logic [6:0]  edge_x;
   logic [6:0]  edge_y;
   logic [6:0]  reach_col;
+  logic [6:0]  row_span;
   logic [12:0] reach_group;
   logic [12:0] row_reach;
+  logic [12:0] reach_threshold;
+  logic [12:0] row_threshold;
+  logic [12:0] interp_threshold;
+  logic        row_waited;
 
-  assign last_col = (block_col == width - 7'd1);
-  assign last_row = (block_row == height - 7'd1);
+  // Block-constant flags are registered. They are first used a few cycles
+  // after the block position changes (at its loads), never in its PREP.
+  always_ff @(posedge clk) begin
+    last_col <= (block_col == width - 7'd1);
+    last_row <= (block_row == height - 7'd1);
+  end
+
   assign block_set = block_linear[0];
   assign row_slot = row_base[4:0];
 
@@ -183,22 +191,35 @@ module mcdi_candgen (
   assign edge_y = (block_row < remaining_y) ? block_row : remaining_y;
 
   // groups the next block reads, for the admission of the last predictor
-  assign reach_col = (block_col + 7'd10 > width - 7'd1) ? width - 7'd1 : block_col + 7'd10;
-  assign reach_group = row_base + {6'd0, reach_col};
-  assign row_reach = row_base + ((width > 7'd10) ? 13'd9 : {6'd0, width - 7'd1});
+  always_ff @(posedge clk) begin
+    reach_col <= (block_col + 7'd10 > width - 7'd1) ? width - 7'd1 : block_col + 7'd10;
+    row_span <= (width > 7'd10) ? 7'd9 : width - 7'd1;
+  end
 
-  // Admission is registered, and only evaluated in the state that waits for
-  // it, so it never reflects the block before. Its inputs then only move
-  // towards admitting, except vec_room, which only a final block can take and
-  // none is due while the last predictor waits.
+  assign reach_group = row_base + {6'd0, reach_col};
+  assign row_reach = row_base + {6'd0, row_span};
+
+  // The thresholds are registered from the block position, and admission is
+  // registered too. The row threshold only depends on row_base (row_span is
+  // constant in a field), and row_ready waits a cycle for it (row_waited). The
+  // inputs then only move towards admitting, except vec_room, which only a
+  // final block can take, and none is due while the last predictor waits.
+  always_ff @(posedge clk) begin
+    reach_threshold <= reach_group;
+    row_threshold <= row_reach;
+    interp_threshold <= (block_linear > 13'd3) ? block_linear - 13'd3 : 13'd0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       admit_last <= 1'b0;
       row_ready <= 1'b0;
+      row_waited <= 1'b0;
     end else begin
-      admit_last <= (state == LOAD_WAIT) && (predictor == 3'd5) && (last_col || (groups_done > reach_group)) &&
-                    vec_room && (interp_block + 13'd3 >= block_linear);
-      row_ready <= (state == ROW_WAIT) && (groups_done > row_reach);
+      admit_last <= (state == LOAD_WAIT) && (predictor == 3'd5) && (last_col || (groups_done > reach_threshold)) &&
+                    vec_room && (interp_block >= interp_threshold);
+      row_waited <= (state == ROW_WAIT);
+      row_ready <= (state == ROW_WAIT) && row_waited && (groups_done > row_threshold);
     end
   end
 
@@ -236,30 +257,11 @@ module mcdi_candgen (
 
   // The left predictor comes straight from the winner, already clamped and
   // with its region offsets, so its first read can issue the next cycle.
-  assign left_case = (predictor == 3'd1) && (block_col != 7'd0);
+  assign left_case = (predictor == 3'd1) && !first_col;
   assign select_vector = !left_case ? prepared_vector : (final_valid ? final_fwd_clamped : left_vector);
   assign select_prev_offset = !left_case ? prepared_prev_offset : (final_valid ? final_prev_offset : left_prev_offset);
   assign select_next_offset = !left_case ? prepared_next_offset : (final_valid ? final_next_offset : left_next_offset);
-  assign select_dx = select_vector[7:0];
-  assign select_dy = select_vector[15:8];
-
-  // validity of the 15 refinements
-  always_comb begin
-    for (int h = 0; h < 5; h++) begin
-      logic signed [7:0] shifted;
-      logic [7:0] magnitude;
-      shifted = select_dx + 8'(h - 2);
-      magnitude = shifted[7] ? -shifted : shifted;
-      ok_x[h] = magnitude <= {1'b0, limit_x};
-    end
-    for (int e = 0; e < 3; e++) begin
-      logic signed [7:0] shifted;
-      logic [7:0] magnitude;
-      shifted = select_dy + 8'(e - 1);
-      magnitude = shifted[7] ? -shifted : shifted;
-      ok_y[e] = magnitude <= {1'b0, limit_y};
-    end
-  end
+  assign select_dy = select_vector[11:8];
 
   assign load_go = (state == LOAD_WAIT) && !buf_busy[buf_next] &&
                    (left_case ? (left_ready || final_valid) : prepared) &&
@@ -271,8 +273,8 @@ module mcdi_candgen (
       issue_cycle = 4'd0;
       prev_offset_issue = 6'($signed(select_prev_offset) >>> 2);
       next_offset_issue = 6'($signed(select_next_offset) >>> 2);
-      prev_line_issue = 4'd5 - select_dy[3:0];
-      next_line_issue = 4'd5 + select_dy[3:0];
+      prev_line_issue = 4'd5 - select_dy;
+      next_line_issue = 4'd5 + select_dy;
     end else begin
       issue_cycle = cycle;
       prev_offset_issue = prev_group_offset + (cycle[0] ? 6'sd2 : 6'sd0);
@@ -322,6 +324,7 @@ module mcdi_candgen (
       buf_next <= 1'b0;
       left_ready <= 1'b0;
       prepared <= 1'b0;
+      first_col <= 1'b1;
     end else if (start) begin
       state <= ROW_WAIT;
       block_linear <= 13'd0;
@@ -333,6 +336,7 @@ module mcdi_candgen (
       buf_next <= 1'b0;
       left_ready <= 1'b0;
       prepared <= 1'b0;
+      first_col <= 1'b1;
     end else begin
       if (final_valid) begin
         left_ready <= 1'b1;
@@ -377,11 +381,13 @@ module mcdi_candgen (
               if (last_col) begin
                 state <= ROW_WAIT;
                 block_col <= 7'd0;
+                first_col <= 1'b1;
                 block_row <= block_row + 7'd1;
                 row_base <= row_base + {6'd0, width};
               end else begin
                 state <= PREP;
                 block_col <= block_col + 7'd1;
+                first_col <= 1'b0;
               end
             end
           end
@@ -442,9 +448,9 @@ module mcdi_candgen (
       meta_vector[buf_next] <= select_vector;
       meta_prev_phase[buf_next] <= select_prev_offset[1:0];
       meta_next_phase[buf_next] <= select_next_offset[1:0];
-      meta_ok_x[buf_next] <= ok_x;
-      meta_ok_y[buf_next] <= ok_y;
-      meta_flags[buf_next] <= {last_col, predictor == 3'd5, predictor == 3'd0};
+      meta_limit_x[buf_next] <= limit_x;
+      meta_limit_y[buf_next] <= limit_y;
+      meta_flags[buf_next] <= {last_col, predictor == 3'd5};
       meta_cur_sel[buf_next] <= block_set;
       prev_group_offset <= prev_offset_issue;
       next_group_offset <= next_offset_issue;

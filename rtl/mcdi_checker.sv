@@ -3,8 +3,8 @@
 // Labels a block once its right neighbour's winners are known: each final
 // block labels the one before it in the row, and the last block of a row is
 // labelled in the next cycle without a right neighbour. The upper neighbour's
-// winners come with the block from the vector memories. A label takes two
-// register stages (distance tests, then counts and decision).
+// winners come with the block from the vector memories. A label takes three
+// register stages (component differences, distance tests, decision).
 module mcdi_checker (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,18 +33,6 @@ module mcdi_checker (
   localparam logic [1:0] COVERED = 2'd1;
   localparam logic [1:0] UNCOVERED = 2'd2;
   localparam logic [1:0] UNRELIABLE = 2'd3;
-
-  function automatic logic [8:0] distance(input logic [15:0] u, input logic [15:0] v);
-    logic signed [8:0] diff_x;
-    logic signed [8:0] diff_y;
-    logic [8:0] abs_x;
-    logic [8:0] abs_y;
-    diff_x = $signed({u[7], u[7:0]}) - $signed({v[7], v[7:0]});
-    diff_y = $signed({u[15], u[15:8]}) - $signed({v[15], v[15:8]});
-    abs_x = diff_x[8] ? -diff_x : diff_x;
-    abs_y = diff_y[8] ? -diff_y : diff_y;
-    distance = abs_x + abs_y;
-  endfunction
 
   // block waiting for its right neighbour
   logic        pending_valid;
@@ -133,6 +121,64 @@ module mcdi_checker (
     end
   end
 
+  // component differences of the seven vector pairs: F-B, then F and B
+  // against the left, right and upper neighbours
+  function automatic logic [7:0] component_difference(input logic [7:0] u, input logic [7:0] v);
+    logic signed [8:0] diff;
+    logic [8:0] magnitude;
+    diff = $signed({u[7], u}) - $signed({v[7], v});
+    magnitude = diff[8] ? -diff : diff;
+    component_difference = (magnitude > 9'd255) ? 8'd255 : magnitude[7:0];
+  endfunction
+
+  logic        parts_valid;
+  logic [15:0] parts_fwd;
+  logic [15:0] parts_bwd;
+  logic        parts_unreliable;
+  logic        parts_bwd_cheaper;
+  logic [6:0]  parts_present;
+  logic [7:0]  parts_x [7];
+  logic [7:0]  parts_y [7];
+  logic [15:0] pair_u [7];
+  logic [15:0] pair_v [7];
+
+  assign pair_u[0] = job_fwd;
+  assign pair_v[0] = job_bwd;
+  assign pair_u[1] = job_fwd;
+  assign pair_v[1] = job_left_fwd;
+  assign pair_u[2] = job_fwd;
+  assign pair_v[2] = job_right_fwd;
+  assign pair_u[3] = job_fwd;
+  assign pair_v[3] = job_upper_fwd;
+  assign pair_u[4] = job_bwd;
+  assign pair_v[4] = job_left_bwd;
+  assign pair_u[5] = job_bwd;
+  assign pair_v[5] = job_right_bwd;
+  assign pair_u[6] = job_bwd;
+  assign pair_v[6] = job_upper_bwd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parts_valid <= 1'b0;
+    end else begin
+      parts_valid <= job_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid) begin
+      parts_fwd <= job_fwd;
+      parts_bwd <= job_bwd;
+      parts_unreliable <= (job_fwd_cost > cost_limit) && (job_bwd_cost > cost_limit);
+      parts_bwd_cheaper <= job_bwd_cost <= job_fwd_cost;
+      parts_present <= {job_has_upper, job_has_right, job_has_left, job_has_upper, job_has_right, job_has_left, 1'b1};
+      for (int k = 0; k < 7; k++) begin
+        parts_x[k] <= component_difference(pair_u[k][7:0], pair_v[k][7:0]);
+        parts_y[k] <= component_difference(pair_u[k][15:8], pair_v[k][15:8]);
+      end
+    end
+  end
+
   // distance tests
   logic        test_valid;
   logic        test_unreliable;
@@ -142,31 +188,31 @@ module mcdi_checker (
   logic [2:0]  test_bwd_agree;
   logic [15:0] test_fwd;
   logic [15:0] test_bwd;
-  logic [15:0] least_cost;
+  logic [6:0]  agrees;
 
-  assign least_cost = (job_fwd_cost < job_bwd_cost) ? job_fwd_cost : job_bwd_cost;
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      agrees[k] = parts_present[k] && ({1'b0, parts_x[k]} + {1'b0, parts_y[k]} <= {1'b0, agree});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       test_valid <= 1'b0;
     end else begin
-      test_valid <= job_valid;
+      test_valid <= parts_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (job_valid) begin
-      test_fwd <= job_fwd;
-      test_bwd <= job_bwd;
-      test_unreliable <= least_cost > cost_limit;
-      test_consistent <= distance(job_fwd, job_bwd) <= {1'b0, agree};
-      test_bwd_cheaper <= job_bwd_cost <= job_fwd_cost;
-      test_fwd_agree[0] <= job_has_left && (distance(job_fwd, job_left_fwd) <= {1'b0, agree});
-      test_fwd_agree[1] <= job_has_right && (distance(job_fwd, job_right_fwd) <= {1'b0, agree});
-      test_fwd_agree[2] <= job_has_upper && (distance(job_fwd, job_upper_fwd) <= {1'b0, agree});
-      test_bwd_agree[0] <= job_has_left && (distance(job_bwd, job_left_bwd) <= {1'b0, agree});
-      test_bwd_agree[1] <= job_has_right && (distance(job_bwd, job_right_bwd) <= {1'b0, agree});
-      test_bwd_agree[2] <= job_has_upper && (distance(job_bwd, job_upper_bwd) <= {1'b0, agree});
+    if (parts_valid) begin
+      test_fwd <= parts_fwd;
+      test_bwd <= parts_bwd;
+      test_unreliable <= parts_unreliable;
+      test_bwd_cheaper <= parts_bwd_cheaper;
+      test_consistent <= agrees[0];
+      test_fwd_agree <= agrees[3:1];
+      test_bwd_agree <= agrees[6:4];
     end
   end
 

@@ -45,7 +45,6 @@ module mcdi_core #(
   logic [6:0]  final_row;
   logic [6:0]  final_col;
   logic [12:0] final_linear;
-  logic [6:0]  rows_scored;
 
   // filler
   logic [12:0] groups_done;
@@ -79,8 +78,10 @@ module mcdi_core #(
   logic [15:0] meta_vector [2];
   logic [1:0]  meta_prev_phase [2];
   logic [1:0]  meta_next_phase [2];
-  logic [4:0]  meta_ok_x [2];
-  logic [2:0]  meta_ok_y [2];
+  logic [6:0]  meta_limit_x [2];
+  logic [6:0]  meta_limit_y [2];
+  logic [6:0]  slot_limit_x;
+  logic [6:0]  slot_limit_y;
   logic        meta_cur_sel [2];
   logic [1:0]  meta_flags [2];
   logic        search_win_request_next;
@@ -125,7 +126,7 @@ module mcdi_core #(
   logic [15:0] lane_slot_vector [LANES];
   logic        lane_slot_valid [LANES];
   logic        slot_capture;
-  logic        accumulate_first;
+  logic        accumulate_first_early;
   logic        cost_load;
   logic        winner_valid;
   logic        winner_last;
@@ -172,6 +173,7 @@ module mcdi_core #(
   logic [8:0]  interp_old_addr;
   logic [12:0] interp_block;
   logic        interp_finished;
+  logic        interp_drained;
   logic        pixel_valid;
   logic        pixel_ready;
   logic [17:0] pixel_data;
@@ -181,7 +183,7 @@ module mcdi_core #(
   logic        field_complete;
 
   // field control
-  assign field_complete = running && search_finished && interp_finished && !pixel_valid && pix_empty && vec_empty;
+  assign field_complete = running && search_finished && interp_finished && interp_drained && pix_empty && vec_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,26 +206,24 @@ module mcdi_core #(
     end
   end
 
-  // position of the block whose winners are final
+  // position of the block whose winners are final, so final_row also counts
+  // the rows the search has scored
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       final_row <= 7'd0;
       final_col <= 7'd0;
       final_linear <= 13'd0;
-      rows_scored <= 7'd0;
       search_finished <= 1'b0;
     end else if (cfg_start) begin
       final_row <= 7'd0;
       final_col <= 7'd0;
       final_linear <= 13'd0;
-      rows_scored <= 7'd0;
       search_finished <= 1'b0;
     end else if (final_valid) begin
       final_linear <= final_linear + 13'd1;
       if (final_col == cfg_width - 7'd1) begin
         final_col <= 7'd0;
         final_row <= final_row + 7'd1;
-        rows_scored <= rows_scored + 7'd1;
         if (final_row == cfg_height - 7'd1) begin
           search_finished <= 1'b1;
         end
@@ -246,7 +246,7 @@ module mcdi_core #(
     .fetch_data     (fetch_data),
     .fetch_tag      (fetch_tag),
     .ring_limit     (ring_limit),
-    .rows_scored    (rows_scored),
+    .rows_scored    (final_row),
     .groups_done    (groups_done),
     .winner_request (final_valid),
     .winner_addr    ({final_row[0], final_col}),
@@ -387,8 +387,8 @@ module mcdi_core #(
     .meta_vector       (meta_vector),
     .meta_prev_phase   (meta_prev_phase),
     .meta_next_phase   (meta_next_phase),
-    .meta_ok_x         (meta_ok_x),
-    .meta_ok_y         (meta_ok_y),
+    .meta_limit_x      (meta_limit_x),
+    .meta_limit_y      (meta_limit_y),
     .meta_flags        (meta_flags),
     .meta_cur_sel      (meta_cur_sel),
     .win_request_next  (search_win_request_next),
@@ -431,8 +431,8 @@ module mcdi_core #(
     .meta_vector       (meta_vector),
     .meta_prev_phase   (meta_prev_phase),
     .meta_next_phase   (meta_next_phase),
-    .meta_ok_x         (meta_ok_x),
-    .meta_ok_y         (meta_ok_y),
+    .meta_limit_x      (meta_limit_x),
+    .meta_limit_y      (meta_limit_y),
     .meta_flags        (meta_flags),
     .meta_cur_sel      (meta_cur_sel),
     .release_valid     (release_valid),
@@ -448,8 +448,10 @@ module mcdi_core #(
     .lane_next_line    (lane_next_line),
     .lane_vector       (lane_slot_vector),
     .lane_valid        (lane_slot_valid),
+    .limit_x           (slot_limit_x),
+    .limit_y           (slot_limit_y),
     .slot_capture      (slot_capture),
-    .accumulate_first  (accumulate_first),
+    .accumulate_first_early (accumulate_first_early),
     .cost_load         (cost_load),
     .winner_valid      (winner_valid),
     .winner_last       (winner_last)
@@ -460,6 +462,7 @@ module mcdi_core #(
     .LANES (LANES)
   ) u_region (
     .clk               (clk),
+    .rst_n             (rst_n),
     .scan_en           (scan_en),
     .prev_even_dout    (prev_even_dout),
     .prev_odd_dout     (prev_odd_dout),
@@ -471,7 +474,6 @@ module mcdi_core #(
     .next_even_data    (next_even_data),
     .next_odd_data     (next_odd_data),
     .cur_data          (cur_data),
-    .rst_n             (rst_n),
     .load_valid        (search_win_read),
     .load_buf          (load_buf),
     .load_line         (load_line),
@@ -507,7 +509,10 @@ module mcdi_core #(
       .slot_capture     (slot_capture),
       .slot_vector      (lane_slot_vector[lane]),
       .slot_valid       (lane_slot_valid[lane]),
-      .accumulate_first (accumulate_first),
+      .limit_x          (slot_limit_x),
+      .limit_y          (slot_limit_y),
+      .rst_n            (rst_n),
+      .accumulate_first_early (accumulate_first_early),
       .cost_load        (cost_load),
       .cost_fwd         (lane_cost_fwd[lane]),
       .cost_bwd         (lane_cost_bwd[lane]),
@@ -598,6 +603,7 @@ module mcdi_core #(
     .block_linear   (interp_block),
     .ring_limit     (ring_limit),
     .finished       (interp_finished),
+    .drained        (interp_drained),
     .out_ready      (pixel_ready),
     .out_valid      (pixel_valid),
     .out_data       (pixel_data)

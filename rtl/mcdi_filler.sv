@@ -104,9 +104,12 @@ module mcdi_filler (
   logic [2:0]  old_count_next;
   logic        fetch_end_next;
 
-  logic        hold_valid_next;
   logic        hold_complete_next;
+  logic        gate_now;
   logic        gate_next;
+  logic        hold_stuck;
+  logic        ready_taken;
+  logic        ready_kept;
   logic        ready_next;
 
   assign accept = fetch_valid && fetch_ready;
@@ -136,7 +139,8 @@ module mcdi_filler (
 
   assign beat_last = !preamble && (beat_count == 6'd42);
 
-  // sequence after this edge
+  // sequence after a beat is taken, from registers only, so that the
+  // handshake selects it late in the cycle
   always_comb begin
     preamble_next = preamble;
     preamble_count_next = preamble_count;
@@ -150,66 +154,55 @@ module mcdi_filler (
     cur_count_next = cur_count;
     old_count_next = old_count;
     fetch_end_next = fetch_end;
-    if (accept) begin
-      if (preamble) begin
-        preamble_count_next = preamble_count + 7'd1;
-        if (preamble_count == width - 7'd1) begin
-          preamble_next = 1'b0;
-        end
-      end else if (beat_last) begin
-        beat_count_next = 6'd0;
-        prev_count_next = 4'd0;
-        next_count_next = 4'd0;
-        cur_count_next = 3'd0;
-        old_count_next = 3'd0;
-        group_linear_next = group_linear + 13'd1;
-        group_slot_next = group_slot + 5'd1;
-        if (group_col == width - 7'd1) begin
-          group_col_next = 7'd0;
-          group_row_next = group_row + 7'd1;
-          if (group_row == height - 7'd1) begin
-            fetch_end_next = 1'b1;
-          end
-        end else begin
-          group_col_next = group_col + 7'd1;
+    if (preamble) begin
+      preamble_count_next = preamble_count + 7'd1;
+      if (preamble_count == width - 7'd1) begin
+        preamble_next = 1'b0;
+      end
+    end else if (beat_last) begin
+      beat_count_next = 6'd0;
+      prev_count_next = 4'd0;
+      next_count_next = 4'd0;
+      cur_count_next = 3'd0;
+      old_count_next = 3'd0;
+      group_linear_next = group_linear + 13'd1;
+      group_slot_next = group_slot + 5'd1;
+      if (group_col == width - 7'd1) begin
+        group_col_next = 7'd0;
+        group_row_next = group_row + 7'd1;
+        if (group_row == height - 7'd1) begin
+          fetch_end_next = 1'b1;
         end
       end else begin
-        beat_count_next = beat_count + 6'd1;
-        case (fetch_tag)
-          TAG_PREV: prev_count_next = prev_count + 4'd1;
-          TAG_NEXT: next_count_next = next_count + 4'd1;
-          TAG_CUR: cur_count_next = cur_count + 3'd1;
-          TAG_OLD: old_count_next = old_count + 3'd1;
-          default: ;
-        endcase
+        group_col_next = group_col + 7'd1;
       end
-    end
-  end
-
-  // will the holding register be free in the next cycle
-  always_comb begin
-    if (accept) begin
-      hold_valid_next = 1'b1;
-      case (fetch_tag)
-        TAG_CUR, TAG_OLD: hold_complete_next = 1'b0;
-        TAG_VEC: hold_complete_next = !winner_request;
-        default: hold_complete_next = 1'b1;
-      endcase
-    end else if (hold_complete || !hold_valid) begin
-      hold_valid_next = 1'b0;
-      hold_complete_next = 1'b1;
     end else begin
-      hold_valid_next = 1'b1;
-      case (hold_tag)
-        TAG_VEC: hold_complete_next = !winner_request;
-        default: hold_complete_next = 1'b1;
+      beat_count_next = beat_count + 6'd1;
+      case (fetch_tag)
+        TAG_PREV: prev_count_next = prev_count + 4'd1;
+        TAG_NEXT: next_count_next = next_count + 4'd1;
+        TAG_CUR: cur_count_next = cur_count + 3'd1;
+        TAG_OLD: old_count_next = old_count + 3'd1;
+        default: ;
       endcase
     end
   end
 
-  // ring and row rules for the next beat
+  // ready for the next cycle, with and without a beat taken now
+  always_comb begin
+    case (fetch_tag)
+      TAG_CUR, TAG_OLD: hold_complete_next = 1'b0;
+      TAG_VEC: hold_complete_next = !winner_request;
+      default: hold_complete_next = 1'b1;
+    endcase
+  end
+
+  assign gate_now = preamble || ((group_row <= rows_scored) && (group_linear <= ring_limit));
   assign gate_next = preamble_next || ((group_row_next <= rows_scored) && (group_linear_next <= ring_limit));
-  assign ready_next = running && !fetch_end_next && gate_next && (!hold_valid_next || hold_complete_next);
+  assign hold_stuck = hold_valid && !hold_complete && (hold_tag == TAG_VEC) && winner_request;
+  assign ready_taken = running && !fetch_end_next && gate_next && hold_complete_next;
+  assign ready_kept = running && !fetch_end && gate_now && !hold_stuck;
+  assign ready_next = accept ? ready_taken : ready_kept;
 
   // sequence counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,18 +235,20 @@ module mcdi_filler (
       fetch_end <= 1'b0;
       fetch_ready <= 1'b0;
     end else begin
-      preamble <= preamble_next;
-      preamble_count <= preamble_count_next;
-      group_row <= group_row_next;
-      group_col <= group_col_next;
-      group_linear <= group_linear_next;
-      group_slot <= group_slot_next;
-      beat_count <= beat_count_next;
-      prev_count <= prev_count_next;
-      next_count <= next_count_next;
-      cur_count <= cur_count_next;
-      old_count <= old_count_next;
-      fetch_end <= fetch_end_next;
+      if (accept) begin
+        preamble <= preamble_next;
+        preamble_count <= preamble_count_next;
+        group_row <= group_row_next;
+        group_col <= group_col_next;
+        group_linear <= group_linear_next;
+        group_slot <= group_slot_next;
+        beat_count <= beat_count_next;
+        prev_count <= prev_count_next;
+        next_count <= next_count_next;
+        cur_count <= cur_count_next;
+        old_count <= old_count_next;
+        fetch_end <= fetch_end_next;
+      end
       fetch_ready <= ready_next;
     end
   end

@@ -5,7 +5,7 @@
 // n-1 and n+1 rows displaced by the winners (undisplaced n-1 in an unreliable
 // block, for the still case), the five field n lines of the group with one
 // pixel either side, and the five n-2 lines. It then sends the block's 32 pixel
-// pairs, one a cycle, through one register stage into the pixel output, and
+// pairs, one a cycle, through two register stages into the pixel output, and
 // reads only when the search leaves a port free.
 module mcdi_interp (
   input  logic        clk,
@@ -49,6 +49,7 @@ module mcdi_interp (
   output logic [12:0] block_linear,
   output logic [12:0] ring_limit,
   output logic        finished,
+  output logic        drained,
 
   // pixel pairs
   input  logic        out_ready,
@@ -180,9 +181,10 @@ module mcdi_interp (
 
   // output pipeline
   logic        stage_valid;
+  logic        measure_valid;
   logic        advance;
 
-  assign advance = !stage_valid || out_ready;
+  assign advance = !measure_valid || out_ready;
   assign block_done = (state == SEND) && advance && (pixel == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,7 +235,7 @@ module mcdi_interp (
             pixel <= 5'd0;
           end
         end
-        SEND: begin
+        default: begin
           if (advance) begin
             pixel <= pixel + 5'd1;
           end
@@ -252,7 +254,6 @@ module mcdi_interp (
             end
           end
         end
-        default: ;
       endcase
     end
   end
@@ -331,21 +332,21 @@ module mcdi_interp (
   // field n reads: line i, then the group's two halves and the neighbours' nearest halves
   logic [2:0] cur_line_issue;
   logic [1:0] cur_part_issue;
-  logic [6:0] cur_group;
-  logic [6:0] cur_slot;
+  logic [4:0] cur_group;
+  logic [4:0] cur_slot;
 
   assign cur_line_issue = cur_count[4:2];
   assign cur_part_issue = cur_count[1:0];
 
   always_comb begin
     case (cur_part_issue)
-      2'd2: cur_group = (block_col == 7'd0) ? 7'd0 : block_col - 7'd1;
-      2'd3: cur_group = last_col ? block_col : block_col + 7'd1;
-      default: cur_group = block_col;
+      2'd2: cur_group = (block_col == 7'd0) ? 5'd0 : block_col[4:0] - 5'd1;
+      2'd3: cur_group = last_col ? block_col[4:0] : block_col[4:0] + 5'd1;
+      default: cur_group = block_col[4:0];
     endcase
   end
 
-  assign cur_slot = {2'b00, row_base[4:0]} + cur_group;
+  assign cur_slot = row_base[4:0] + cur_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,7 +381,7 @@ module mcdi_interp (
       win_index_d0 <= win_count[2:0];
     end
     if (cur_issue) begin
-      cur_addr <= {cur_line_issue, cur_slot[4:0], cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
+      cur_addr <= {cur_line_issue, cur_slot, cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
       cur_index_d0 <= cur_count;
     end
     if (old_issue) begin
@@ -507,7 +508,7 @@ module mcdi_interp (
     end
   end
 
-  // interpolated pixel
+  // differences and means
   function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
     absolute_difference = (a > b) ? a - b : b - a;
   endfunction
@@ -518,43 +519,76 @@ module mcdi_interp (
     rounded_mean = 8'(total >> 1);
   endfunction
 
+  logic [7:0] measure_cur;
+  logic [1:0] measure_label;
+  logic       measure_still;
+  logic [7:0] measure_prev;
+  logic [7:0] measure_next;
+  logic [7:0] measure_blend;
   logic [7:0] diff_0;
   logic [7:0] diff_m;
   logic [7:0] diff_p;
-  logic       still_pixel;
+  logic [7:0] mean_0;
+  logic [7:0] mean_m;
+  logic [7:0] mean_p;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_valid <= 1'b0;
+    end else if (start) begin
+      measure_valid <= 1'b0;
+    end else if (advance) begin
+      measure_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid) begin
+      measure_cur <= stage_cur;
+      measure_label <= stage_label;
+      measure_still <= (absolute_difference(stage_u0, stage_old_a) <= still) &&
+                       (absolute_difference(stage_w0, stage_old_e) <= still);
+      measure_prev <= stage_prev;
+      measure_next <= stage_next;
+      measure_blend <= rounded_mean(stage_prev, stage_next);
+      diff_0 <= absolute_difference(stage_u0, stage_w0);
+      diff_m <= absolute_difference(stage_um, stage_wm);
+      diff_p <= absolute_difference(stage_up, stage_wp);
+      mean_0 <= rounded_mean(stage_u0, stage_w0);
+      mean_m <= rounded_mean(stage_um, stage_wm);
+      mean_p <= rounded_mean(stage_up, stage_wp);
+    end
+  end
+
+  // interpolated pixel
   logic [7:0] edge_pixel;
   logic [7:0] interpolated;
-
-  assign diff_0 = absolute_difference(stage_u0, stage_w0);
-  assign diff_m = absolute_difference(stage_um, stage_wm);
-  assign diff_p = absolute_difference(stage_up, stage_wp);
-  assign still_pixel = (absolute_difference(stage_u0, stage_old_a) <= still) &&
-                       (absolute_difference(stage_w0, stage_old_e) <= still);
 
   // directions in the order 0, -1, +1, where a later one needs a strictly smaller difference
   always_comb begin
     logic [7:0] best;
     best = diff_0;
-    edge_pixel = rounded_mean(stage_u0, stage_w0);
+    edge_pixel = mean_0;
     if (diff_m < best) begin
       best = diff_m;
-      edge_pixel = rounded_mean(stage_um, stage_wm);
+      edge_pixel = mean_m;
     end
     if (diff_p < best) begin
-      edge_pixel = rounded_mean(stage_up, stage_wp);
+      edge_pixel = mean_p;
     end
   end
 
   always_comb begin
-    case (stage_label)
-      CONSISTENT: interpolated = rounded_mean(stage_prev, stage_next);
-      COVERED: interpolated = stage_prev;
-      UNCOVERED: interpolated = stage_next;
-      default: interpolated = still_pixel ? stage_prev : edge_pixel;
+    case (measure_label)
+      CONSISTENT: interpolated = measure_blend;
+      COVERED: interpolated = measure_prev;
+      UNCOVERED: interpolated = measure_next;
+      default: interpolated = measure_still ? measure_prev : edge_pixel;
     endcase
   end
 
-  assign out_valid = stage_valid;
-  assign out_data = {stage_cur, interpolated, stage_label};
+  assign out_valid = measure_valid;
+  assign out_data = {measure_cur, interpolated, measure_label};
+  assign drained = !stage_valid && !measure_valid;
 
 endmodule

@@ -8,13 +8,16 @@
 // region offsets come along, ready to be the next block's left predictor.
 module mcdi_lane (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic [63:0] prev_row,
   input  logic [63:0] next_row,
   input  logic [63:0] cur_row,
   input  logic        slot_capture,
   input  logic [15:0] slot_vector,
   input  logic        slot_valid,
-  input  logic        accumulate_first,
+  input  logic [6:0]  limit_x,
+  input  logic [6:0]  limit_y,
+  input  logic        accumulate_first_early,
   input  logic        cost_load,
   output logic [15:0] cost_fwd,
   output logic [15:0] cost_bwd,
@@ -41,7 +44,18 @@ module mcdi_lane (
     end
   end
 
-  // running sums over the four rows
+  // running sums over the four rows, restarted at a slot's first row; each
+  // lane keeps its own copy of that strobe to split its fanout
+  logic accumulate_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_first <= 1'b0;
+    end else begin
+      accumulate_first <= accumulate_first_early;
+    end
+  end
+
   logic [12:0] sad_fwd;
   logic [12:0] sad_bwd;
   logic [12:0] sad_cross;
@@ -74,12 +88,16 @@ module mcdi_lane (
   end
 
   // candidate of the slot
-  logic valid;
+  logic       in_schedule;
+  logic [6:0] block_limit_x;
+  logic [6:0] block_limit_y;
 
   always_ff @(posedge clk) begin
     if (slot_capture) begin
       vector <= slot_vector;
-      valid <= slot_valid;
+      in_schedule <= slot_valid;
+      block_limit_x <= limit_x;
+      block_limit_y <= limit_y;
     end
   end
 
@@ -93,6 +111,16 @@ module mcdi_lane (
   assign dy = vector[15:8];
   assign clamped_dx = (dx > 8'sd62) ? 8'sd62 : ((dx < -8'sd62) ? -8'sd62 : dx);
   assign clamped_dy = (dy > 8'sd5) ? 8'sd5 : ((dy < -8'sd5) ? -8'sd5 : dy);
+
+  // both footprints inside the field: |dx| and |dy| within the block's
+  // distance to the nearer edge
+  logic [7:0] magnitude_x;
+  logic [7:0] magnitude_y;
+  logic       valid;
+
+  assign magnitude_x = dx[7] ? -dx : dx;
+  assign magnitude_y = dy[7] ? -dy : dy;
+  assign valid = in_schedule && (magnitude_x <= {1'b0, block_limit_x}) && (magnitude_y <= {1'b0, block_limit_y});
 
   always_ff @(posedge clk) begin
     if (cost_load) begin

@@ -10,6 +10,7 @@ module mcdi_region #(
   parameter int LANES = 3
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // read data at the macro pins
@@ -27,7 +28,6 @@ module mcdi_region #(
   output logic [31:0] cur_data,
 
   // region loads, tagged as issued
-  input  logic        rst_n,
   input  logic        load_valid,
   input  logic        load_buf,
   input  logic [2:0]  load_line,

@@ -3,7 +3,7 @@
 // Scores the loaded regions in order. A region is scored in slots of four
 // cycles, one SAD row a cycle, and every lane takes one of the predictor's 15
 // refinements a slot. The lane settings of a slot (pixel offsets, line bases,
-// candidate vector and valid bit) are registered as the slot starts. The
+// candidate vector, block limits) are registered as the slot starts. The
 // strobes that the lanes and the winner need are delayed here to match the
 // lane pipeline: region read, differences, SAD accumulation, costs, winner.
 module mcdi_search_ctrl #(
@@ -19,9 +19,9 @@ module mcdi_search_ctrl #(
   input  logic [15:0] meta_vector [2],
   input  logic [1:0]  meta_prev_phase [2],
   input  logic [1:0]  meta_next_phase [2],
-  input  logic [4:0]  meta_ok_x [2],
-  input  logic [2:0]  meta_ok_y [2],
-  input  logic [2:0]  meta_flags [2],
+  input  logic [6:0]  meta_limit_x [2],
+  input  logic [6:0]  meta_limit_y [2],
+  input  logic [1:0]  meta_flags [2],
   input  logic        meta_cur_sel [2],
   output logic        release_valid,
   output logic        release_buf,
@@ -38,23 +38,26 @@ module mcdi_search_ctrl #(
   output logic [1:0]  lane_next_line [LANES],
   output logic [15:0] lane_vector [LANES],
   output logic        lane_valid [LANES],
+  output logic [6:0]  limit_x,
+  output logic [6:0]  limit_y,
 
   // lane and winner strobes
   output logic        slot_capture,
-  output logic        accumulate_first,
+  output logic        accumulate_first_early,
   output logic        cost_load,
   output logic        winner_valid,
-  output logic        winner_first,
   output logic        winner_last
 );
 
   localparam int SLOTS = (15 + LANES - 1) / LANES;
+  localparam int LAST_BIT = 0;
+  localparam int ROW_END_BIT = 1;
 
   logic       read_valid;
   logic       ready [2];
   logic       next_buf;
   logic [2:0] slot;
-  logic [2:0] item_flags;
+  logic [1:0] item_flags;
 
   logic       ending;
   logic       begin_item;
@@ -96,7 +99,7 @@ module mcdi_search_ctrl #(
       read_cur_sel <= 1'b0;
       slot <= 3'd0;
       next_buf <= 1'b0;
-      item_flags <= 3'd0;
+      item_flags <= 2'd0;
       ready[0] <= 1'b0;
       ready[1] <= 1'b0;
     end else if (start) begin
@@ -145,24 +148,22 @@ module mcdi_search_ctrl #(
         lane_prev_line[lane] <= 2'd2 - e_index;
         lane_next_line[lane] <= e_index;
         lane_vector[lane] <= {dy, dx};
-        lane_valid[lane] <= (k < 4'd15) && meta_ok_x[buf_next][h_index] && meta_ok_y[buf_next][e_index];
+        lane_valid[lane] <= k < 4'd15;
       end
+      limit_x <= meta_limit_x[buf_next];
+      limit_y <= meta_limit_y[buf_next];
     end
   end
 
   // region release as its last row is read
   assign release_valid = ending;
   assign release_buf = read_buf;
-  assign release_last = ending && item_flags[1];
-  assign release_row_end = item_flags[2];
+  assign release_last = ending && item_flags[LAST_BIT];
+  assign release_row_end = item_flags[ROW_END_BIT];
 
   // pipeline strobes
-  logic       row_first_d1;
   logic       row_last_d1;
   logic       row_last_d2;
-  logic       block_first_d1;
-  logic       block_first_d2;
-  logic       block_first_d3;
   logic       block_last_d1;
   logic       block_last_d2;
   logic       block_last_d3;
@@ -171,32 +172,22 @@ module mcdi_search_ctrl #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_first_d1 <= 1'b0;
-      accumulate_first <= 1'b0;
+      accumulate_first_early <= 1'b0;
       row_last_d1 <= 1'b0;
       row_last_d2 <= 1'b0;
       cost_load <= 1'b0;
       winner_valid <= 1'b0;
-      block_first_d1 <= 1'b0;
-      block_first_d2 <= 1'b0;
-      block_first_d3 <= 1'b0;
-      winner_first <= 1'b0;
       block_last_d1 <= 1'b0;
       block_last_d2 <= 1'b0;
       block_last_d3 <= 1'b0;
       winner_last <= 1'b0;
     end else begin
-      row_first_d1 <= read_valid && (read_row == 2'd0);
-      accumulate_first <= row_first_d1;
+      accumulate_first_early <= read_valid && (read_row == 2'd0);
       row_last_d1 <= slot_capture;
       row_last_d2 <= row_last_d1;
       cost_load <= row_last_d2;
       winner_valid <= cost_load;
-      block_first_d1 <= slot_capture && item_flags[0] && (slot == 3'd0);
-      block_first_d2 <= block_first_d1;
-      block_first_d3 <= block_first_d2;
-      winner_first <= block_first_d3;
-      block_last_d1 <= ending && item_flags[1];
+      block_last_d1 <= ending && item_flags[LAST_BIT];
       block_last_d2 <= block_last_d1;
       block_last_d3 <= block_last_d2;
       winner_last <= block_last_d3;

@@ -1,16 +1,16 @@
 // Winner
 //
 // Keeps the least forward and backward costs over a block's candidates. The
-// lanes of a slot are taken in lane order after the running minimum, and only
-// a strictly lower cost replaces it, so ties go to the lower schedule index.
-// final_valid marks the cycle after the block's last slot.
+// running minimum and the lanes of a slot are compared pairwise in parallel,
+// and the earliest of the least costs wins, so ties go to the lower schedule
+// index. final_valid marks the cycle after the block's last slot, after which
+// the minimum restarts at 0xFFFF.
 module mcdi_winner #(
   parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        winner_valid,
-  input  logic        winner_first,
   input  logic        winner_last,
   input  logic [15:0] lane_cost_fwd [LANES],
   input  logic [15:0] lane_cost_bwd [LANES],
@@ -28,59 +28,84 @@ module mcdi_winner #(
   output logic [7:0]  fwd_next_offset
 );
 
-  logic [15:0] next_fwd;
-  logic [15:0] next_bwd;
+  localparam int ENTRIES = LANES + 1;
+
+  // entry 0 is the running minimum, entry 1 + lane a lane of the slot
+  logic [15:0] cost_f [ENTRIES];
+  logic [15:0] cost_b [ENTRIES];
+  logic [47:0] payload_f [ENTRIES];
+  logic [15:0] payload_b [ENTRIES];
+  logic [ENTRIES-1:0] wins_f;
+  logic [ENTRIES-1:0] wins_b;
   logic [15:0] next_fwd_cost;
   logic [15:0] next_bwd_cost;
-  logic [15:0] next_fwd_clamped;
-  logic [7:0]  next_fwd_prev_offset;
-  logic [7:0]  next_fwd_next_offset;
+  logic [47:0] next_payload_f;
+  logic [15:0] next_bwd;
 
   always_comb begin
-    if (winner_first) begin
-      next_fwd_cost = 16'hFFFF;
-      next_bwd_cost = 16'hFFFF;
-    end else begin
-      next_fwd_cost = fwd_cost;
-      next_bwd_cost = bwd_cost;
-    end
-    next_fwd = fwd;
-    next_bwd = bwd;
-    next_fwd_clamped = fwd_clamped;
-    next_fwd_prev_offset = fwd_prev_offset;
-    next_fwd_next_offset = fwd_next_offset;
+    cost_f[0] = fwd_cost;
+    cost_b[0] = bwd_cost;
+    payload_f[0] = {fwd, fwd_clamped, fwd_prev_offset, fwd_next_offset};
+    payload_b[0] = bwd;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_cost_fwd[lane] < next_fwd_cost) begin
-        next_fwd_cost = lane_cost_fwd[lane];
-        next_fwd = lane_vector[lane];
-        next_fwd_clamped = lane_vector_clamped[lane];
-        next_fwd_prev_offset = lane_prev_offset[lane];
-        next_fwd_next_offset = lane_next_offset[lane];
+      cost_f[lane + 1] = lane_cost_fwd[lane];
+      cost_b[lane + 1] = lane_cost_bwd[lane];
+      payload_f[lane + 1] = {lane_vector[lane], lane_vector_clamped[lane], lane_prev_offset[lane], lane_next_offset[lane]};
+      payload_b[lane + 1] = lane_vector[lane];
+    end
+  end
+
+  // an entry wins when it is below every earlier entry and not above any later one
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      wins_f[i] = 1'b1;
+      wins_b[i] = 1'b1;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < i) begin
+          wins_f[i] = wins_f[i] && (cost_f[i] < cost_f[j]);
+          wins_b[i] = wins_b[i] && (cost_b[i] < cost_b[j]);
+        end else if (j > i) begin
+          wins_f[i] = wins_f[i] && (cost_f[i] <= cost_f[j]);
+          wins_b[i] = wins_b[i] && (cost_b[i] <= cost_b[j]);
+        end
       end
-      if (lane_cost_bwd[lane] < next_bwd_cost) begin
-        next_bwd_cost = lane_cost_bwd[lane];
-        next_bwd = lane_vector[lane];
-      end
+    end
+  end
+
+  always_comb begin
+    next_fwd_cost = 16'h0000;
+    next_bwd_cost = 16'h0000;
+    next_payload_f = 48'h0;
+    next_bwd = 16'h0000;
+    for (int i = 0; i < ENTRIES; i++) begin
+      next_fwd_cost = next_fwd_cost | (wins_f[i] ? cost_f[i] : 16'h0000);
+      next_payload_f = next_payload_f | (wins_f[i] ? payload_f[i] : 48'h0);
+      next_bwd_cost = next_bwd_cost | (wins_b[i] ? cost_b[i] : 16'h0000);
+      next_bwd = next_bwd | (wins_b[i] ? payload_b[i] : 16'h0000);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
+      fwd_cost <= 16'hFFFF;
+      bwd_cost <= 16'hFFFF;
     end else begin
       final_valid <= winner_valid && winner_last;
+      if (final_valid) begin
+        fwd_cost <= 16'hFFFF;
+        bwd_cost <= 16'hFFFF;
+      end else if (winner_valid) begin
+        fwd_cost <= next_fwd_cost;
+        bwd_cost <= next_bwd_cost;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (winner_valid) begin
-      fwd <= next_fwd;
+      {fwd, fwd_clamped, fwd_prev_offset, fwd_next_offset} <= next_payload_f;
       bwd <= next_bwd;
-      fwd_cost <= next_fwd_cost;
-      bwd_cost <= next_bwd_cost;
-      fwd_clamped <= next_fwd_clamped;
-      fwd_prev_offset <= next_fwd_prev_offset;
-      fwd_next_offset <= next_fwd_next_offset;
     end
   end
 
