@@ -72,7 +72,9 @@
       "+test=stalls +seed=6",
       "+test=stalls +seed=7",
       "+test=resets +seed=8",
-      "+test=ahb +seed=9"
+      "+test=ahb +seed=9",
+      "+test=fields +seed=10",
+      "+test=resets +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

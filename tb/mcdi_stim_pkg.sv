@@ -92,18 +92,7 @@ package mcdi_stim_pkg;
         end
     endfunction
 
-    // independent noise on every plane
-    static function void noise(mcdi_field_model model, int seed);
-      for (int y = 0; y < model.lines(); y++)
-        for (int x = 0; x < model.pixels_per_line(); x++) begin
-          model.set_pixel(PLANE_CUR, x, y, hash(seed, x, y));
-          model.set_pixel(PLANE_PREV, x, y, hash(seed + 11, x, y));
-          model.set_pixel(PLANE_NEXT, x, y, hash(seed + 23, x, y));
-          model.set_pixel(PLANE_OLD, x, y, hash(seed + 37, x, y));
-        end
-    endfunction
-
-    // paint one block: prev at p - backward and next at p + forward copy cur
+    // prev at p - backward and next at p + forward copy cur
     static function void paint_block(mcdi_field_model model, int row, int column, logic [15:0] backward,
                                      logic [15:0] forward, int jitter, int still);
       int c, first_line, last_line;
@@ -116,7 +105,7 @@ package mcdi_stim_pkg;
                           clamp(c + random_range(-jitter, jitter), 0, 255));
         end
 
-      // still: old close to cur on the lines around each missing line
+      // old close to cur around each missing line
       if (still > 0) begin
         first_line = 4 * row - 1;
         last_line = 4 * row + 4;
@@ -165,7 +154,7 @@ package mcdi_stim_pkg;
       for (int row = 0; row < model.height; row++)
         for (int column = 0; column < model.width; column++) begin
           block = row * model.width + column;
-          if (chance(20)) region = chance(50) ? random_vector(1, 2) : random_vector(max_dy, max_dx);
+          if (chance(20)) region = chance(50) ? random_vector(1, 2) : random_vector(chance(60) ? 0 : max_dy, max_dx);
           kind = random_range(0, 11);
           case (kind)
             0, 1, 2, 3, 4: begin
@@ -305,7 +294,7 @@ package mcdi_stim_pkg;
     endfunction
   endclass
 
-  // a status bit that software clears: set events land within a latency
+  // W1C status bit whose set events land within a latency
   class sticky_bit;
     longint set_time[$];
     bit set_certain[$];

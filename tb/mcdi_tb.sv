@@ -95,7 +95,7 @@ module mcdi_tb;
     .scan_out(scan_out)
   );
 
-  // ---------------------------------------------------------------- run control
+  // run control
 
   string test_name;
   int seed;
@@ -111,10 +111,13 @@ module mcdi_tb;
   int beats_checked;
   int transfers_checked;
   int pt_checked;
+  int status_bits_checked;
+  int status_bits_open;
 
   function automatic void finish_run();
     $display("checked %0d fields, %0d pixel pairs, %0d vector words, %0d fetch beats, %0d AHB transfers, %0d pt beats",
              fields_checked, pixels_checked, vectors_checked, beats_checked, transfers_checked, pt_checked);
+    $display("STATUS bits compared %0d, left open near an event %0d", status_bits_checked, status_bits_open);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
     $finish;
@@ -149,8 +152,10 @@ module mcdi_tb;
   end
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
   always @(posedge fab_clk) fab_cycle <= fab_cycle + 1;
+  always @(posedge fab_clk) fab_edge_since_step = 1;
+  always @(posedge core_clk) core_edge_since_step = 1;
 
-  // ---------------------------------------------------------------- bench state
+  // bench state
 
   mcdi_job jobs[$];
   mcdi_job upcoming;
@@ -186,7 +191,7 @@ module mcdi_tb;
   int invalid_total;
   int blocks_total;
 
-  // ---------------------------------------------------------------- core side
+  // core side
 
   mcdi_job present_job;
   int present_index;
@@ -195,6 +200,7 @@ module mcdi_tb;
   bit pix_fire;
   bit vec_fire;
   bit core_reset_seen;
+  bit core_edge_since_step;
   bit previous_pix_valid;
   bit previous_pix_ready;
   bit previous_vec_valid;
@@ -251,7 +257,7 @@ module mcdi_tb;
     busy_settle_fab = fab_cycle + 6;
   endfunction
 
-  // beat taken at the edge just passed; returns 1 for a two-cycle beat
+  // beat taken at the edge just passed, 1 for a two-cycle beat
   function automatic bit take_beat();
     mcdi_job job;
     beat_t beat;
@@ -360,7 +366,7 @@ module mcdi_tb;
     if (job != null && job.total_beats() == 0) job = null;
   endfunction
 
-  // a beat stays until taken; it only changes when no field would take it
+  // A beat stays until it is taken. It only changes while no field would take it.
   function automatic void drive_fetch();
     beat_t beat;
     mcdi_job job;
@@ -399,6 +405,7 @@ module mcdi_tb;
   task automatic core_step();
     bit long_beat;
     long_beat = 0;
+    core_edge_since_step = 0;
 
     // transfers at the edge just passed
     if (!core_reset_seen && core_rst_n) begin
@@ -464,6 +471,16 @@ module mcdi_tb;
     bit certain, maybe;
     longint now;
     now = fab_cycle;
+
+    // transfers at an edge just before the reset
+    if (core_edge_since_step && !core_reset_seen && core_checks_on) begin
+      if (fetch_fire) void'(take_beat());
+      if (pix_fire) take_pix();
+      if (vec_fire) take_vec();
+    end
+    fetch_fire = 0;
+    pix_fire = 0;
+    vec_fire = 0;
     core_reset_seen = 1;
     core_checks_on = 1;
     core_reset_assert_fab = now;
@@ -492,7 +509,7 @@ module mcdi_tb;
   always @(negedge core_rst_n) core_reset_event();
   always @(posedge core_rst_n) core_reset_release_fab = fab_cycle;
 
-  // ---------------------------------------------------------------- AHB master
+  // AHB master
 
   typedef struct {
     bit real_request;
@@ -530,6 +547,7 @@ module mcdi_tb;
   bit seen_pt_valid;
   logic [143:0] seen_pt_data;
   bit fab_reset_seen;
+  bit fab_edge_since_step;
   bit fab_release_request;
   bit ahb_restart;
 
@@ -617,7 +635,7 @@ module mcdi_tb;
     endcase
   endfunction
 
-  // expected read data: value, the bits to compare, and a second allowed value
+  // expected read data, bits to compare and a second allowed value
   function automatic void expect_register(logic [11:0] addr, longint now, output logic [31:0] value,
                                           output logic [31:0] mask, output logic [31:0] other);
     int bits[5];
@@ -664,6 +682,10 @@ module mcdi_tb;
                      phase.size, resp, error_expected));
     if (!phase.write && !error_expected) begin
       expect_register(phase.addr, phase.address_cycle, value, mask, other);
+      if (phase.addr == REG_STATUS) begin
+        status_bits_checked += $countones(mask & 32'h0000_0703);
+        status_bits_open += 5 - $countones(mask & 32'h0000_0703);
+      end
       if ((rdata & mask) !== (value & mask) && rdata !== other)
         fail($sformatf("AHB read of %h: got %h, expected %h (mask %h)", phase.addr, rdata, value, mask));
     end
@@ -780,7 +802,7 @@ module mcdi_tb;
     data = ahb_result[id];
   endtask
 
-  // ---------------------------------------------------------------- AHB response rules
+  // AHB response rules
 
   localparam int PHASE_IDLE = 0;
   localparam int PHASE_READ_WAIT = 1;
@@ -814,7 +836,7 @@ module mcdi_tb;
       fail($sformatf("AHB hrdata %h outside a read's data cycle (phase %0d)", ahb_hrdata, slave_phase));
   endfunction
 
-  // ---------------------------------------------------------------- pass-through
+  // pass-through
 
   bit pt_stage1_valid;
   bit pt_stage2_valid;
@@ -830,6 +852,10 @@ module mcdi_tb;
       pt_stage2_valid = 0;
       return;
     end
+    pt_advance();
+  endfunction
+
+  function automatic void pt_advance();
     if (pt_stage1_valid) begin
       pt_stage2_data = pt_stage1_data;
       pt_stage2_known = 1;
@@ -853,9 +879,10 @@ module mcdi_tb;
     pt_force = 0;
   endfunction
 
-  // ---------------------------------------------------------------- fabric side
+  // fabric side
 
   task automatic fab_step();
+    fab_edge_since_step = 0;
     slave_reference();
     pt_reference();
     if (fab_release_request) begin
@@ -897,6 +924,16 @@ module mcdi_tb;
   function automatic void fab_reset_event();
     longint now;
     now = fab_cycle;
+
+    // Data seen before the first reset came from an unknown state, so forget it.
+    if (!fab_checks_on) pt_stage2_known = 0;
+
+    // An edge just before the reset still counts, so finish its transfers first.
+    if (fab_edge_since_step && !fab_reset_seen && fab_checks_on) begin
+      pt_advance();
+      if (seen_hready && data_phase_valid && data_phase.real_request && data_phase.sel)
+        ahb_complete(data_phase, seen_hrdata, seen_hresp, now);
+    end
     fab_reset_seen = 1;
     fab_checks_on = 1;
     field_register = FIELD_RESET;
@@ -923,7 +960,7 @@ module mcdi_tb;
 
   always @(negedge fab_rst_n) fab_reset_event();
 
-  // ---------------------------------------------------------------- reset tasks
+  // reset tasks
 
   task automatic core_reset_pulse(real length_ns);
     core_rst_n = 1'b0;
@@ -959,7 +996,7 @@ module mcdi_tb;
     #3;
   endtask
 
-  // ---------------------------------------------------------------- field helpers
+  // field helpers
 
   function automatic mcdi_job new_job(int width, int height, bit parity);
     mcdi_job job;
@@ -1003,6 +1040,29 @@ module mcdi_tb;
       1: job.model.cost_threshold = random_range(3000, 9000);
       2: job.model.cost_threshold = random_range(0, 65535);
       default: job.model.cost_threshold = random_range(1000, 4000);
+    endcase
+  endfunction
+
+  // thresholds on the edge of one block's decision, from a trial run of the model
+  function automatic void edge_thresholds(mcdi_job job, bit first);
+    int block, spread, x, y;
+    job.model.first_field = first;
+    job.model.run();
+    block = random_range(0, job.model.blocks() - 1);
+    case (random_range(0, 2))
+      0: job.model.cost_threshold = job.model.cost_forward[block] < job.model.cost_backward[block] ?
+                                    job.model.cost_forward[block] : job.model.cost_backward[block];
+      1: begin
+        spread = distance(job.model.forward[block], job.model.backward[block]);
+        job.model.agree_threshold = spread > 0 ? spread : 1;
+        job.model.cost_threshold = 16'hFFFF;
+      end
+      default: begin
+        x = random_range(0, job.model.pixels_per_line() - 1);
+        y = random_range(0, job.model.lines() - 1);
+        job.model.still_threshold = magnitude(job.model.pixel(PLANE_CUR, x, y) - job.model.pixel(PLANE_OLD, x, y));
+        job.model.cost_threshold = random_range(0, 300);
+      end
     endcase
   endfunction
 
@@ -1075,7 +1135,7 @@ module mcdi_tb;
     finish(job);
   endtask
 
-  // ---------------------------------------------------------------- background traffic
+  // background traffic
 
   bit poll_on;
 
@@ -1086,7 +1146,7 @@ module mcdi_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- tests
+  // tests
 
   // both resets from whatever state the design wakes up in
   task automatic power_on();
@@ -1101,7 +1161,7 @@ module mcdi_tb;
         fab_reset_pulse(RESET_NS + random_range(0, 60));
       end
     join
-    wait_fab(4);
+    wait_fab(12);
   endtask
 
   task automatic check_stimulus(bit labels, bit predictors);
@@ -1204,11 +1264,12 @@ module mcdi_tb;
       run_field(job);
     end
 
-    // mixed scenes, both parities, vectors from the field before
+    // mixed scenes, both parities, vectors from the field before, thresholds on a decision edge
     previous = second;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       job = new_job(6, 4, i % 2);
       mosaic_job(job, 4, 30, previous);
+      if (i >= 2) edge_thresholds(job, 0);
       run_field(job);
       previous = job;
     end
@@ -1281,12 +1342,11 @@ module mcdi_tb;
 
   task automatic test_reset_edge();
     mcdi_job job;
-    logic [31:0] data;
     int ids[4];
     poll_on = 0;
     fetch_gap_percent = 0;
     for (int round = 0; round < 3; round++) begin
-      // fabric: a write, a read and a pt beat in the first cycle after release
+      // write, read and pt beat in the first cycle after release
       wait_fab(random_range(3, 20));
       #(random32() % 15);
       fab_rst_n = 1'b0;
@@ -1301,7 +1361,7 @@ module mcdi_tb;
       wait (fab_rst_n === 1'b1);
       foreach (ids[i]) ahb_wait(ids[i]);
 
-      // core: the first beat is waiting when the reset ends
+      // first beat waiting when the core reset ends
       job = new_job(2 + round, 2, round % 2);
       mosaic_job(job, 3, 16, null);
       prepare(job, 0);
@@ -1321,6 +1381,24 @@ module mcdi_tb;
     mosaic_job(job, 3, 16, null);
     prepare(job, 1);
     both_reset_pulse(RESET_NS, 0);
+    wait_fab(12);
+    run_field(job);
+    settle();
+
+    // test mode, resets without synchronizers
+    test_mode = 1'b1;
+    job = new_job(2, 2, 0);
+    mosaic_job(job, 3, 16, null);
+    prepare(job, 2);
+    both_reset_pulse(RESET_NS, 5.0);
+    wait_fab(12);
+    run_field(job);
+    settle();
+    test_mode = 1'b0;
+    both_reset_pulse(RESET_NS, 3.0);
+    wait_fab(12);
+    job = new_job(2, 1, 1);
+    mosaic_job(job, 3, 16, null);
     run_field(job);
     settle();
   endtask
@@ -1334,7 +1412,7 @@ module mcdi_tb;
     poll_on = 0;
     fetch_gap_percent = 5;
 
-    // bad FIELD: refused, nothing starts
+    // bad FIELD refused, nothing starts
     job = new_job(2, 2, 0);
     mosaic_job(job, 3, 16, null);
     prepare(job);
@@ -1383,7 +1461,7 @@ module mcdi_tb;
     finish(job);
     settle();
 
-    // START during a field is queued; another one then is refused
+    // START during a field queued, the next one refused
     job = new_job(4, 3, 0);
     mosaic_job(job, 3, 16, null);
     start(job);
@@ -1449,6 +1527,7 @@ module mcdi_tb;
       endcase
       job = new_job(i < 3 ? 5 : 4, i < 3 ? 3 : 4, i % 2);
       mosaic_job(job, 4, 30, previous);
+      if (i % 2 == 1) edge_thresholds(job, 0);
       run_field(job);
       previous = job;
     end
@@ -1458,12 +1537,12 @@ module mcdi_tb;
       fetch_gap_percent = 0;
       pix_stall_percent = 0;
       vec_stall_percent = 0;
-      job = new_job(4, 2, i);
+      job = new_job(6, 2, i);
       mosaic_job(job, 4, 30, previous);
       start(job);
-      wait_pixels(job, 40);
-      if (i == 0) pix_stall_left = 400;
-      else vec_stall_left = 400;
+      wait_pixels(job, 1);
+      if (i == 0) pix_stall_left = 2000;
+      else vec_stall_left = 2000;
       finish(job);
     end
     settle();
@@ -1509,7 +1588,7 @@ module mcdi_tb;
     pix_stall_percent = 10;
     vec_stall_percent = 10;
 
-    // core reset in mid-field: abort, then a first field again
+    // core reset in mid-field, then a first field again
     job = new_job(4, 3, 0);
     mosaic_job(job, 3, 20, null);
     start(job);
@@ -1524,7 +1603,7 @@ module mcdi_tb;
     mosaic_job(job, 3, 20, null);
     run_field(job);
 
-    // fabric reset in mid-field: the field runs to its end
+    // fabric reset in mid-field, which runs to its end
     job = new_job(4, 3, 0);
     mosaic_job(job, 3, 20, null);
     start(job);
@@ -1583,7 +1662,7 @@ module mcdi_tb;
     ahb_write(REG_CTRL, 32'h0);
     for (int a = 0; a <= 12'h1C; a += 4) ahb_read(12'(a), data);
 
-    // W1C: only a one clears, bit by bit
+    // W1C bit by bit
     ahb_write(REG_FIELD, 32'h0);
     ahb_write(REG_CTRL, 32'h1);
     ahb_write(REG_STATUS, 32'hFFFF_F8FF);
@@ -1632,7 +1711,7 @@ module mcdi_tb;
     end
     foreach (ids[k]) ahb_wait(ids[k]);
 
-    // pass-through: bursts, gaps and a long hold
+    // pass-through bursts, gaps and a long hold
     pt_percent = 100;
     wait_fab(20);
     pt_percent = 0;
@@ -1650,7 +1729,7 @@ module mcdi_tb;
     settle();
   endtask
 
-  // ---------------------------------------------------------------- main
+  // main
 
   initial begin
     // idle inputs
@@ -1682,6 +1761,8 @@ module mcdi_tb;
     beats_checked = 0;
     transfers_checked = 0;
     pt_checked = 0;
+    status_bits_checked = 0;
+    status_bits_open = 0;
     job_count = 0;
     first_field_flag = 1;
     upcoming = null;
@@ -1692,6 +1773,7 @@ module mcdi_tb;
     pix_fire = 0;
     vec_fire = 0;
     core_reset_seen = 0;
+    core_edge_since_step = 0;
     previous_pix_valid = 0;
     previous_pix_ready = 0;
     previous_vec_valid = 0;
@@ -1751,6 +1833,7 @@ module mcdi_tb;
     seen_pt_valid = 0;
     seen_pt_data = 0;
     fab_reset_seen = 0;
+    fab_edge_since_step = 0;
     fab_release_request = 0;
     ahb_restart = 0;
     slave_phase = PHASE_IDLE;

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Build mcdi_tb with Verilator and run every line of tb/runs.txt
-# (or those containing the first argument); BENCH_SKIP_BUILD=1 reuses the last build
+# Build mcdi_tb with Verilator and run the lines of tb/runs.txt that contain the first argument.
+# BENCH_SKIP_BUILD=1 reuses the last build.
 set -u
 filter=${1:-}
 
