@@ -207,7 +207,10 @@ STATUS bits:
   until the core's acknowledge has fallen).
 * start_error is set by a START write that is refused: while pending is 1, while
   the core is in reset, or when FIELD holds a width outside 1..90 or a height
-  outside 1..72. A refused START changes nothing else.
+  outside 1..72. A refused START changes nothing else. The fabric sees the core
+  in reset from the moment core_rst_n falls until the second fab_clk rising
+  edge after it rises, so a START whose data phase ends at either of those two
+  edges is refused.
 * abort is set when a core reset cuts a pending handshake or a running field.
 * done is set when a field completes. BLOCKS is loaded at the same time.
 
