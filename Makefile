@@ -1,0 +1,173 @@
+# mcdi: synthesis, floorplan, power grid, scan and placement, with checks. The tools are named in tools/tools.mk.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PYTHON ?= python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN_JSON ?= design.json
+TOP := mcdi
+B ?= build/$(TOP)
+LOGS := $(B)/logs
+export BUILD_DIR := $(B)
+
+RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
+
+.PHONY: all synth floorplan taps pdn scan place check-placed check-placed-bad check-gate-cases \
+        equivalence early ci-flow pictures ir-estimate clean-flow FORCE
+all: place
+
+# Each stage records the sha256 of its inputs, and runs again only when that record changes.
+define record_inputs
+	@mkdir -p $(dir $(1)) $(LOGS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+define run_step
+	@echo "== $(1)"
+	@mkdir -p $(LOGS)
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }
+endef
+
+define run_stage
+	$(call run_step,$(1),$(2))
+	@touch $@
+endef
+
+# macro views
+$(B)/views.inputs: FORCE
+	$(call record_inputs,$@,scripts/macro_views.py $(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib) $(SRAMS:%=$(SRAM_DIR)/lef/%.lef))
+$(B)/views.done: $(B)/views.inputs
+	$(call run_stage,views,$(PYTHON) scripts/macro_views.py --pdk-root $(PDK_ROOT) --out $(B)/views \
+	    --lef-out $(B)/antenna_views)
+
+# synthesis
+SYNTH_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAMS:%=$(B)/views/%_ss.lib)
+SYNTH_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    $(SRAMS:%=$(B)/antenna_views/%.lef)
+SYNTH_DONT_USE := sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__edfxtp_1
+$(B)/synth.inputs: FORCE $(B)/views.done
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call record_inputs,$@,tools/synth.tcl tools/tools.mk $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_LIBS) $(SYNTH_LEFS),$(SYNTH_DONT_USE) $(THREADS))
+$(B)/synth.done: $(B)/synth.inputs
+	$(call run_stage,1_synth,env DESIGN_TOP=$(TOP) SYNTH_OUT=$(B)/1_synth SYNTH_THREADS=$(THREADS) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=constraints/mcdi_func.sdc \
+	    TECH_LEF=$(firstword $(SYNTH_LEFS)) CELL_LEFS="$(wordlist 2,9,$(SYNTH_LEFS))" \
+	    RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
+synth: $(B)/synth.done
+
+# layout stages, each from the database of the one before
+$(B)/floorplan.inputs: FORCE $(B)/synth.done
+	$(call record_inputs,$@,flow/floorplan.tcl $(FLOW_COMMON) $(B)/1_synth/$(TOP).v)
+$(B)/floorplan.done: $(B)/floorplan.inputs
+	$(call run_stage,2_floorplan,NETLIST=$(B)/1_synth/$(TOP).v $(ROUTER_RUN) flow/floorplan.tcl)
+
+$(B)/taps.inputs: FORCE $(B)/floorplan.done
+	$(call record_inputs,$@,flow/taps.tcl $(FLOW_COMMON) $(B)/2_floorplan.odb)
+$(B)/taps.done: $(B)/taps.inputs
+	$(call run_stage,3_taps,$(ROUTER_RUN) flow/taps.tcl)
+
+$(B)/pdn.inputs: FORCE $(B)/taps.done
+	$(call record_inputs,$@,flow/pdn.tcl $(FLOW_COMMON) $(B)/3_taps.odb)
+$(B)/pdn.done: $(B)/pdn.inputs
+	$(call run_stage,4_pdn,$(ROUTER_RUN) flow/pdn.tcl)
+
+$(B)/scan.inputs: FORCE $(B)/pdn.done
+	$(call record_inputs,$@,flow/scan_swap.tcl $(FLOW_COMMON) $(B)/4_pdn.odb)
+$(B)/scan.done: $(B)/scan.inputs
+	$(call run_stage,5_scan,$(ROUTER_RUN) flow/scan_swap.tcl)
+
+$(B)/place.inputs: FORCE $(B)/scan.done
+	$(call record_inputs,$@,flow/place.tcl flow/scan_stitch.tcl flow/gate.tcl flow/gate_check.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/5_scan.odb)
+$(B)/place.done: $(B)/place.inputs
+	$(call run_stage,6_place,$(ROUTER_RUN) flow/place.tcl)
+	@grep -E '^(place|gate|scan):' $(LOGS)/6_place.log
+	$(call run_stage,6_place_shift,GATE_SDC=constraints/mcdi_shift.sdc $(ROUTER_RUN) flow/gate_check.tcl)
+	@grep -E '^gate:' $(LOGS)/6_place_shift.log | sed 's/^gate:/gate (shift):/'
+
+floorplan: $(B)/floorplan.done
+taps: $(B)/taps.done
+pdn: $(B)/pdn.done
+scan: $(B)/scan.done
+place: $(B)/place.done
+
+# checks of the placed design
+check-placed: $(B)/place.done
+	@CHECK_DEF=$(B)/6_place.def $(ROUTER_RUN) scripts/check_placed.tcl > $(LOGS)/check_placed.log 2>&1; \
+	    status=$$?; grep '^check_placed:' $(LOGS)/check_placed.log; \
+	    test $$status -eq 0 || { tail -5 $(LOGS)/check_placed.log; exit 1; }
+
+# A deliberately bad layout must fail the check with the misses listed beside it.
+check-placed-bad: $(B)/views.done
+	@mkdir -p $(LOGS)
+	@if CHECK_DEF=tests/cases/placed_bad.def $(ROUTER_RUN) scripts/check_placed.tcl \
+	    > $(LOGS)/check_placed_bad.log 2>&1; then echo "check_placed passed a bad layout"; exit 1; fi
+	@while read -r miss; do \
+	    grep -qF -- "$$miss" $(LOGS)/check_placed_bad.log || { echo "check_placed missed: $$miss"; exit 1; }; \
+	done < tests/cases/placed_bad.expect
+	@echo "check_placed failed the bad layout as expected ($$(grep -c FAIL $(LOGS)/check_placed_bad.log) misses)"
+
+# The gate of the placement step must fail on each of these faults, made on a copy of the placed design.
+GATE_CASES := sdc_unmatched sdc_unconstrained macro_overlap supply_open
+check-gate-cases: $(B)/place.done
+	@for case in $(GATE_CASES); do \
+	    base=tests/cases/gate_$$case; settings=""; \
+	    if [ -f $$base.sdc ]; then settings="GATE_SDC=$$base.sdc"; fi; \
+	    if [ -f $$base.tcl ]; then settings="GATE_FAULT=$$base.tcl"; fi; \
+	    if env $$settings $(ROUTER_RUN) flow/gate_check.tcl > $(LOGS)/gate_$$case.log 2>&1; then \
+	        echo "gate passed the faulty case $$case"; exit 1; fi; \
+	    expected=$$(cat $$base.expect); \
+	    grep -qF -- "$$expected" $(LOGS)/gate_$$case.log || { echo "gate case $$case: '$$expected' not reported"; exit 1; }; \
+	    echo "gate case $$case: failed as expected ($$expected)"; \
+	done
+
+# equivalence of the placed netlist with the RTL
+$(B)/equivalence.inputs: FORCE $(B)/place.done
+	$(call record_inputs,$@,$(EQUIV_INPUTS) $(RTL_FILES) $(SYNTH_LIBS) $(B)/1_synth/$(TOP).v $(B)/6_place.v,$(TOP))
+$(B)/equivalence.done: $(B)/equivalence.inputs
+	$(call run_stage,equivalence,$(EQUIV_JOB) $(B) $(TOP) "$(RTL_FILES)" "$(SYNTH_LIBS)")
+equivalence: $(B)/equivalence.done
+
+# sign-off's early checks on the placed DEF
+early: $(B)/place.done
+	signoff run signoff/$(TOP).toml --early $(B)/6_place.def
+
+# static drop of the grid on the placed design, an estimate ahead of sign-off's
+ir-estimate: $(B)/place.done
+	$(call run_step,ir_estimate,$(ROUTER_RUN) flow/ir_estimate.tcl)
+	@grep -E 'Net  |Percentage drop' $(LOGS)/ir_estimate.log
+
+pictures: $(B)/place.done
+	@for stage in 2_floorplan 6_place; do \
+	    STAGE=$$stage QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_splash -no_init flow/picture.tcl \
+	        > $(LOGS)/picture_$$stage.log 2>&1 || exit 1; done
+	@ls $(B)/pictures
+
+ci-flow: place check-placed check-placed-bad check-gate-cases equivalence early
+
+clean-flow:
+	rm -rf $(B)
+
+include flow/backend.mk
+include scripts/checks.mk
+
+# CI on every landing: sign-off's function checks, the flow through placement with its own checks,
+# and the reset and scan checks, each of which is also seen to fail on its bad input.
+.PHONY: ci ci-function ci-checks
+ci-function:
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-checks: xcheck xcheck-bad scan-shift scan-shift-bad
+
+ci: ci-function ci-flow ci-checks

@@ -1,0 +1,191 @@
+# Floorplan: outline, macro rows, channels and pins
+
+source flow/load.tcl
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design_top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {int(round($value * $::dbu))} }
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $macros] != 8} {
+    error "expected 8 SRAM macros, found [llength $macros]"
+}
+
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} { set site_object $found }
+}
+set site_width [um [$site_object getWidth]]
+set row_height [um [$site_object getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {$core_height * $aspect_ratio}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.1f%% utilization)" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/make_tracks.tcl
+
+# macro rows
+proc find_macro {wrapper} {
+    set found {}
+    foreach inst $::macros {
+        if {[string match "*$wrapper.u_sram" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "no single SRAM under $wrapper: [llength $found] found" }
+    return [lindex $found 0]
+}
+
+proc snap {value step origin} {
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+# Spare width is shared by the three inner gaps and the two row ends.
+proc place_row {wrappers orient y_of} {
+    global core_x0 core_y0 core_width macro_gap_min macro_edge_min site_width row_height
+    set insts [lmap wrapper $wrappers { find_macro $wrapper }]
+    set widths [lmap inst $insts { um [[$inst getMaster] getWidth] }]
+    set spare [expr {$core_width - [tcl::mathop::+ {*}$widths]}]
+    set gap [expr {max($macro_gap_min, $spare / 5.0)}]
+    set edge [expr {($spare - 3 * $gap) / 2.0}]
+    if {$edge < $macro_edge_min} {
+        error [format "macro row does not fit: %.1f um at the row ends, %.1f needed" $edge $macro_edge_min]
+    }
+    set x [expr {$core_x0 + $edge}]
+    foreach inst $insts width $widths {
+        set height [um [[$inst getMaster] getHeight]]
+        set x [expr {$core_x0 + ceil(($x - $core_x0) / $site_width) * $site_width}]
+        set y [snap [apply [list {height} $y_of] $height] $row_height $core_y0]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width + $gap}]
+    }
+}
+
+place_row $north_row $north_orient [format {expr {%f - %f - $height}} $core_y1 $outer_channel]
+place_row $south_row $south_orient [format {expr {%f + %f}} $core_y0 $outer_channel]
+
+# the central band and the gaps, as the macros left them
+proc macro_box {wrapper} {
+    set box [[find_macro $wrapper] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value }
+}
+set band_y0 [tcl::mathfunc::max {*}[lmap wrapper $south_row { lindex [macro_box $wrapper] 3 }]]
+set band_y1 [tcl::mathfunc::min {*}[lmap wrapper $north_row { lindex [macro_box $wrapper] 1 }]]
+proc row_gaps {wrappers} {
+    set gaps {}
+    foreach left [lrange $wrappers 0 end-1] right [lrange $wrappers 1 end] {
+        lappend gaps [list [lindex [macro_box $left] 2] [lindex [macro_box $right] 0]]
+    }
+    return $gaps
+}
+set row_gaps(top) [row_gaps $north_row]
+set row_gaps(bottom) [row_gaps $south_row]
+puts [format "floorplan: central band %.1f to %.1f um" $band_y0 $band_y1]
+
+# halos and channels
+proc add_blockage {x0 y0 x1 y1 soft} {
+    set blockage [odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    if {$soft} { $blockage setSoft }
+}
+foreach wrapper [concat $north_row $south_row] {
+    lassign [macro_box $wrapper] x0 y0 x1 y1
+    add_blockage [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+        [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}] 0
+}
+if {$channel_blockage eq "soft"} {
+    foreach side {top bottom} wrappers [list $north_row $south_row] {
+        set boxes [lmap wrapper $wrappers { macro_box $wrapper }]
+        set row_y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+        set row_y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+        set y0 [expr {$side eq "top" ? $row_y0 : $core_y0}]
+        set y1 [expr {$side eq "top" ? $core_y1 : $row_y1}]
+        add_blockage $core_x0 $y0 [lindex $boxes 0 0] $y1 1
+        add_blockage [lindex $boxes end 2] $y0 $core_x1 $y1 1
+        foreach gap $row_gaps($side) { add_blockage [lindex $gap 0] $y0 [lindex $gap 1] $y1 1 }
+        set outer_y0 [expr {$side eq "top" ? $row_y1 : $core_y0}]
+        set outer_y1 [expr {$side eq "top" ? $core_y1 : $row_y0}]
+        add_blockage $core_x0 $outer_y0 $core_x1 $outer_y1 1
+    }
+}
+
+# pins
+proc ports_matching {patterns direction} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {$direction ne "any" && [string tolower [$bterm getIoType]] ne $direction} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend names $name; break }
+        }
+    }
+    return $names
+}
+
+set placed_ports {}
+foreach {pattern where} $pin_gaps {
+    lassign $where side gap_index direction
+    if {$direction eq ""} { set direction any }
+    set names [ports_matching [list $pattern] $direction]
+    if {![llength $names]} { error "no port matches $pattern" }
+    lassign [lindex $row_gaps($side) $gap_index] x0 x1
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $x0 $x1]
+    lappend placed_ports {*}$names
+}
+proc bit_order {names} {
+    set keyed [lmap name $names {
+        list [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}] $name
+    }]
+    lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }
+}
+set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
+foreach {pattern side} $passthrough_pins {
+    set names [bit_order [ports_matching [list $pattern] any]]
+    if {![llength $names]} { error "no port matches $pattern" }
+    set_io_pin_constraint -pin_names $names -group -order -region [format "%s:%.2f-%.2f" $side \
+        [expr {$band_middle - $passthrough_pin_span / 2}] [expr {$band_middle + $passthrough_pin_span / 2}]]
+    lappend placed_ports {*}$names
+}
+foreach {side patterns} $pin_edges {
+    if {$side ni {left right}} continue
+    set names [lmap name [ports_matching $patterns any] { expr {$name in $placed_ports ? [continue] : $name} }]
+    if {![llength $names]} { error "no port matches $patterns" }
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $band_y0 $band_y1]
+    lappend placed_ports {*}$names
+}
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $placed_ports} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} { error "ports without an edge: $unplaced" }
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_floorplan

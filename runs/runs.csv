@@ -1,0 +1,10 @@
+run,design,stage_reached,core_wns_ns,core_tns_ns,fab_wns_ns,fab_tns_ns,hold_ff_ideal_ns,gpl_overflow,drc,cells_synth,utilization_pct,result
+r001-scratch-place,scratch top,placement,-0.960,-8.39,0.000,0.00,0.13,0.099,n/a,29663,48.7,gate failed: supply pins of new tie cells open
+r002-scratch-gate-dangling,scratch top,placement,-0.960,-8.39,0.000,0.00,0.13,0.099,n/a,29663,48.7,gate failed: 6 unconstrained ends on load-less buffers
+r003-scratch-read-registers,scratch top,placement,-0.866,-1.96,0.000,0.00,0.03,0.099,n/a,29796,48.1,check_placed failed then passed after fix
+r004-scratch-equivalence-early,scratch top,placement,-0.866,-1.96,0.000,0.00,0.03,0.099,n/a,29796,48.1,equivalence exit 0; early PARTIAL with 5 checks passed
+r005-real-place,mcdi RTL,placement,-0.032,-0.03,0.000,0.00,0.06,0.100,n/a,30417,48.5,gate clean; check_placed met after two fixes
+r006-real-density,mcdi RTL,placement,0.696,0.00,3.654,0.00,0.06,0.099,n/a,30829,48.5,density 0.45; routing estimate top 5% 1.002 from 1.068
+r007-real-checks,mcdi RTL,placement,0.394,0.00,3.749,0.00,0.06,0.100,n/a,34264,48.7,equivalence exit 0; early PARTIAL 5 passed; crossings 10 of 10
+r008-real-equivalence-split,mcdi RTL,placement,0.308,0.00,3.410,0.00,0.06,0.100,n/a,34653,48.7,equivalence in two jobs: 14 s and 1.5 s; both exit 0
+r009-real-ir-estimate,mcdi RTL,placement,0.308,0.00,3.410,0.00,0.06,0.100,n/a,34653,48.7,static drop 0.37% per rail at 71 mW
