@@ -1,0 +1,18 @@
+# Tool commands and options, included by the top Makefile.
+
+THREADS ?= 8
+PIN_CPUS ?= 0-7
+PINNED = taskset -c $(PIN_CPUS)
+
+SYNTH_TOOL = gatesyn
+ROUTER_TOOL = laypnr
+
+# synthesis
+SYNTH_RUN = $(PINNED) $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route: the router reads OpenROAD's Tcl
+ROUTER_RUN = $(PINNED) $(ROUTER_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+
+# equivalence: the reference, then two eqcheck jobs (tools/eqcheck/run.sh)
+EQUIV_JOB = THREADS=$(THREADS) PIN_CPUS=$(PIN_CPUS) tools/eqcheck/run.sh
+EQUIV_INPUTS = tools/eqcheck/run.sh tools/eqcheck/synthesis.yaml tools/eqcheck/layout.yaml tools/eqcheck/strip_ports.py
