@@ -1,0 +1,56 @@
+# mcdi back end: clock trees, routing, fill, GDS and the whole sign-off run, included by the Makefile
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_LEFS := $(SRAMS:%=$(B)/antenna_views/%.lef)
+SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: cts route finish gds signoff layout-picture
+
+# clock trees and repair at both corners
+$(B)/cts.inputs: FORCE $(B)/place.done
+	$(call record_inputs,$@,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/6_place.odb)
+$(B)/cts.done: $(B)/cts.inputs
+	$(call run_stage,7_cts,$(ROUTER_RUN) flow/cts.tcl)
+	@grep -E '^cts:' $(LOGS)/7_cts.log
+
+# routing
+$(B)/route.inputs: FORCE $(B)/cts.done
+	$(call record_inputs,$@,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/7_cts.odb)
+$(B)/route.done: $(B)/route.inputs
+	$(call run_stage,8_route,$(ROUTER_RUN) flow/route.tcl)
+	@grep -E '^route:' $(LOGS)/8_route.log
+
+# fill cells and the final netlist
+$(B)/finish.inputs: FORCE $(B)/route.done
+	$(call record_inputs,$@,flow/finish.tcl $(FLOW_COMMON) $(B)/8_route.odb)
+$(B)/finish.done: $(B)/finish.inputs
+	$(call run_stage,9_final,$(ROUTER_RUN) flow/finish.tcl)
+
+# GDS from the final DEF with the kit's cell and SRAM layouts
+$(B)/gds.inputs: FORCE $(B)/finish.done
+	$(call record_inputs,$@,scripts/merge_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(CELL_GDS) $(SRAM_GDS) $(B)/9_final.def)
+$(B)/gds.done: $(B)/gds.inputs
+	$(call run_stage,gds,$(PYTHON_EXE) scripts/merge_gds.py --def $(B)/9_final.def --top $(TOP) \
+	    --tech $(KLAYOUT_TECH) $(LAYOUT_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) $(SRAM_GDS:%=--gds %) \
+	    --out $(B)/$(TOP).gds)
+	@grep -E '^merge_gds:' $(LOGS)/gds.log
+
+cts: $(B)/cts.done
+route: $(B)/route.done
+finish: $(B)/finish.done
+gds: $(B)/gds.done
+
+# picture of the routed layout
+layout-picture: $(B)/finish.done
+	@mkdir -p doc
+	LAYOUT_DEF=$(B)/9_final.def PICTURE=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+# The whole sign-off run reads the build folder through the variable build_dir of its configuration.
+signoff: $(B)/gds.done
+	signoff run $(SIGNOFF_CONFIG) -D build_dir=$(B) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	    tail -1 $(LOGS)/signoff.log; exit $$status

@@ -1,0 +1,88 @@
+# Global route, repair on routed estimates, antennas, detailed route
+
+source flow/load.tcl
+
+read_stage 7_cts
+
+set ::clock_tree_built 1
+set sdc_shift constraints/mcdi_shift.sdc
+set_mode func
+set sdc_faults [read_constraints $sdc_func]
+set_mode shift
+incr sdc_faults [read_constraints $sdc_shift]
+dict for {corner libs} $corners {
+    set files [concat [lmap lib $libs { file join $cell_lib_dir $lib }] \
+        [lmap master $sram_masters { file join $views_dir ${master}_$corner.lib }]]
+    define_scene shift_$corner -mode shift -liberty $files
+}
+set_mode func
+if {$sdc_faults} { error "route: $sdc_faults SDC queries match nothing" }
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# npc.2: conb_1 leaves a notch in the npc layer beside several cells, and and2_0 beside several
+# cells on its west side, so both keep a free site there.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+file mkdir $build_dir/reports
+
+# global route
+# No capacity is held back for pin access. With reserves of 45% down to 20% on met1 the global router
+# still found 2 to 412 gcell edges over the reduced capacity in the logic cluster of the central band,
+# while the detailed router routed each of those trials clean.
+set_global_routing_layer_adjustment met1-met5 0.0
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+foreach scene [get_scenes] {
+    set name [$scene name]
+    puts [format "route: %s on global routes: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" $name \
+        [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+}
+
+# antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations router violations"
+check_antennas -report_file $build_dir/reports/antennas.rpt
+global_connect
+
+# The database and DEF are written ahead of the extraction, which drops the router's patches.
+save_stage 8_route
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+foreach scene [get_scenes] {
+    set name [$scene name]
+    puts [format "route: %s extracted: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" $name \
+        [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+}
+foreach clock {core_clk fab_clk} {
+    foreach {corner delay} {ss max ff min} {
+        set worst [get_property [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner] 0] slack]
+        set total 0.0
+        foreach path_end [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+            set total [expr {$total + [get_property $path_end slack]}]
+        }
+        puts [format "route: %s %s at %s: WNS %.3f ns, TNS %.2f ns" $clock \
+            [expr {$delay eq "max" ? "setup" : "hold"}] $corner $worst $total]
+    }
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/route_electrical.rpt
