@@ -313,3 +313,12 @@ model, checks AHB-Lite, the pass-through and the resets cycle by cycle where the
 specification fixes them, and prints the throughput of a sustained workload.
 The runs and what each covers are listed in ``tb/runs.txt`` and
 :doc:`design_review`.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``2aa504d``, after the first whole sign-off run
+(runs r102 and r103) had passed the bench, equivalence, crossings, timing and
+gate-level simulation on it. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and the ECO of the next stepping leaves the
+frozen RTL and scripts as they are.
