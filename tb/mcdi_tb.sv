@@ -173,6 +173,9 @@ module mcdi_tb;
   int blocks_old;
   longint core_reset_assert_fab;
   longint core_reset_release_fab;
+  bit core_reset_release_clear;
+  realtime fab_edge_time;
+  longint start_write_fab;
 
   // live registers
   logic [31:0] field_register;
@@ -209,6 +212,8 @@ module mcdi_tb;
   int pix_stall_percent;
   int vec_stall_percent;
   int stall_burst_max;
+  int block_stall_first;
+  int block_stall_cycles;
   int pix_stall_left;
   int vec_stall_left;
   int fetch_gap_left;
@@ -341,6 +346,8 @@ module mcdi_tb;
     idle_cycles = 0;
     if (jobs.size() == 0) return;
     jobs[0].pix_sent++;
+    if (block_stall_cycles > 0 && jobs[0].pix_sent % 32 == 1)
+      pix_stall_left = jobs[0].pix_sent == 1 ? block_stall_first : block_stall_cycles;
     pixels_checked++;
     workload_last_pix = core_cycle;
     if (jobs[0].outputs_done()) complete_job(jobs[0]);
@@ -507,7 +514,13 @@ module mcdi_tb;
   endfunction
 
   always @(negedge core_rst_n) core_reset_event();
-  always @(posedge core_rst_n) core_reset_release_fab = fab_cycle;
+  always @(posedge fab_clk) fab_edge_time = $realtime;
+
+  // A release at least 1 ns from any fab_clk edge has an exact edge count.
+  always @(posedge core_rst_n) begin
+    core_reset_release_fab = fab_cycle;
+    core_reset_release_clear = $realtime - fab_edge_time > 1.0 && $realtime - fab_edge_time < FAB_PERIOD - 1.0;
+  end
 
   // AHB master
 
@@ -563,6 +576,7 @@ module mcdi_tb;
 
   function automatic int core_in_reset_expect(longint now);
     if (!core_rst_n) return now >= core_reset_assert_fab + 3 ? 1 : 2;
+    if (core_reset_release_clear) return now <= core_reset_release_fab + 2 ? 1 : 0;
     return now >= core_reset_release_fab + 10 ? 0 : 2;
   endfunction
 
@@ -621,7 +635,10 @@ module mcdi_tb;
 
   function automatic void apply_write(logic [11:0] addr, logic [31:0] data, longint now);
     case (addr)
-      REG_CTRL: if (data[0]) start_request(now);
+      REG_CTRL: if (data[0]) begin
+        start_write_fab = now;
+        start_request(now);
+      end
       REG_FIELD: field_register = data & FIELD_MASK;
       REG_GLOBAL: global_register = data & 32'hFFFF;
       REG_THRESH: thresh_register = data & 32'hFFFF;
@@ -1066,6 +1083,56 @@ module mcdi_tb;
     endcase
   endfunction
 
+  // label by the rules with the left neighbour replaced (-1 for none)
+  function automatic int label_with_left(mcdi_field_model m, int row, int column, int left);
+    int block, agree_forward, agree_backward;
+    int neighbours[$];
+    block = row * m.width + column;
+    if ((m.cost_forward[block] < m.cost_backward[block] ? m.cost_forward[block] : m.cost_backward[block]) >
+        m.cost_threshold)
+      return LABEL_UNRELIABLE;
+    if (distance(m.forward[block], m.backward[block]) <= m.agree_threshold) return LABEL_CONSISTENT;
+    if (left >= 0) neighbours.push_back(left);
+    if (column < m.width - 1) neighbours.push_back(block + 1);
+    if (row > 0) neighbours.push_back(block - m.width);
+    agree_forward = 0;
+    agree_backward = 0;
+    foreach (neighbours[i]) begin
+      if (distance(m.forward[block], m.forward[neighbours[i]]) <= m.agree_threshold) agree_forward++;
+      if (distance(m.backward[block], m.backward[neighbours[i]]) <= m.agree_threshold) agree_backward++;
+    end
+    if (agree_backward != agree_forward) return agree_backward > agree_forward ? LABEL_COVERED : LABEL_UNCOVERED;
+    return m.cost_backward[block] <= m.cost_forward[block] ? LABEL_COVERED : LABEL_UNCOVERED;
+  endfunction
+
+  // Mixed scene, redrawn until some label hangs on the left neighbour: a block past the
+  // first column that loses its label without it, or a first-column block that would
+  // change if the last block of the row above counted as its left.
+  function automatic void left_sensitive_job(mcdi_job job, mcdi_job previous, bit first_column);
+    int without_left, false_left, block;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      mosaic_job(job, 3, 20, previous);
+      job.model.agree_threshold = random_range(0, 3);
+      job.model.cost_threshold = 16'hFFFF;
+      job.model.first_field = 0;
+      job.model.run();
+      without_left = 0;
+      false_left = 0;
+      for (int r = 0; r < job.model.height; r++)
+        for (int b = 0; b < job.model.width; b++) begin
+          block = r * job.model.width + b;
+          if (b > 0 && label_with_left(job.model, r, b, -1) != job.model.label[block]) without_left++;
+          if (b == 0 && r > 0 && label_with_left(job.model, r, b, block - 1) != job.model.label[block]) false_left++;
+        end
+      if (first_column ? false_left > 0 : without_left > 0) begin
+        $display("field %0d: %0d labels hang on the left neighbour, %0d on a false left (attempt %0d)", job.id,
+                 without_left, false_left, attempt + 1);
+        return;
+      end
+    end
+    fail("stimulus: no scene with a label that hangs on the left neighbour");
+  endfunction
+
   function automatic logic [31:0] field_word(mcdi_job job);
     return {15'd0, job.model.parity, 1'b0, 7'(job.model.height), 1'b0, 7'(job.model.width)};
   endfunction
@@ -1273,6 +1340,15 @@ module mcdi_tb;
       run_field(job);
       previous = job;
     end
+
+    // labels that hang on the left neighbour
+    for (int i = 0; i < 2; i++) begin
+      job = i == 0 ? new_job(3, 8, 0) : new_job(6, 4, 1);
+      left_sensitive_job(job, previous, i == 0);
+      run_field(job);
+      previous = job;
+    end
+
     settle();
     report_stimulus();
     check_stimulus(1, 1);
@@ -1295,6 +1371,34 @@ module mcdi_tb;
       job.model.global_vector = make_vector(shifts[i][0], shifts[i][1]);
       run_field(job);
       if (job.model.invalid_count == 0) fail("stimulus: no invalid candidate in an edge scene");
+    end
+
+    // Noise everywhere except the first column, where next one line down repeats cur
+    // and prev one line up repeats it with the two words of each group swapped. No
+    // candidate matches there, so those blocks must stay unreliable. A search region
+    // that is overwritten while still being scored would make (1, 0) match.
+    for (int i = 0; i < 3; i++) begin
+      int texture_seed;
+      job = new_job(2 + i, 6, i % 2);
+      texture_seed = int'(random32());
+      for (int y = 0; y < job.model.lines(); y++)
+        for (int x = 0; x < job.model.pixels_per_line(); x++) begin
+          job.model.set_pixel(PLANE_CUR, x, y, texture(texture_seed, x, y, 0));
+          job.model.set_pixel(PLANE_PREV, x, y, texture(texture_seed + 1, x, y, 0));
+          job.model.set_pixel(PLANE_NEXT, x, y, texture(texture_seed + 2, x, y, 0));
+          job.model.set_pixel(PLANE_OLD, x, y, texture(texture_seed + 3, x, y, 0));
+        end
+      for (int y = 0; y < job.model.lines(); y++)
+        for (int x = 0; x < 8; x++) begin
+          if (y + 1 < job.model.lines()) job.model.set_pixel(PLANE_PREV, x, y, job.model.pixel(PLANE_CUR, x ^ 4, y + 1));
+          if (y > 0) job.model.set_pixel(PLANE_NEXT, x, y, job.model.pixel(PLANE_CUR, x, y - 1));
+        end
+      wild_last_vectors(job);
+      job.model.global_vector = make_vector(0, -2);
+      job.model.cost_threshold = 1500;
+      job.model.agree_threshold = 2;
+      job.model.still_threshold = 6;
+      run_field(job);
     end
 
     // small and odd sizes
@@ -1498,6 +1602,32 @@ module mcdi_tb;
     ahb_write(REG_STATUS, 32'h0000_0700);
     run_field(job);
     settle();
+
+    // START ending at the first, second and third fab_clk edge after the core reset ends
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      int id;
+      job = new_job(2, 1, edge_count % 2);
+      mosaic_job(job, 2, 8, null);
+      prepare(job);
+      configure(job);
+      core_rst_n = 1'b0;
+      wait_fab(8);
+      id = ahb_submit(1, REG_CTRL, 32'h1, 3'd2, 1);
+      repeat (3 - edge_count) @(posedge fab_clk);
+      #(edge_count == 3 ? FAB_PERIOD / 2.0 - 3.0 : FAB_PERIOD / 2.0);
+      core_rst_n = 1'b1;
+      ahb_wait(id);
+      if (start_write_fab - core_reset_release_fab != edge_count || !core_reset_release_clear)
+        fail($sformatf("bench: START ended %0d fab_clk edges after the core reset, meant %0d",
+                       start_write_fab - core_reset_release_fab, edge_count));
+      ahb_read(REG_STATUS, data);
+      if (data[8] !== (edge_count < 3))
+        fail($sformatf("START at fab_clk edge %0d after the core reset: start_error %b", edge_count, data[8]));
+      ahb_write(REG_STATUS, 32'h0000_0700);
+      if (edge_count == 3) finish(job);
+      else wait_core(200);
+      settle();
+    end
   endtask
 
   task automatic test_stalls();
@@ -1531,6 +1661,23 @@ module mcdi_tb;
       run_field(job);
       previous = job;
     end
+
+    // Motion of 60 pixels with the pixel sink stopped in every block, so the filler
+    // runs to the ring limit while the next block still reads eight groups back.
+    fetch_gap_percent = 0;
+    pix_stall_percent = 0;
+    vec_stall_percent = 0;
+    progress_limit = 6000;
+    job = new_job(44, 1, seed % 2);
+    mcdi_scene::shift(job.model, int'(random32()), 0, seed % 2 ? -60 : 60, 1);
+    wild_last_vectors(job);
+    job.model.global_vector = make_vector(0, seed % 2 ? -60 : 60);
+    block_stall_first = 2500;
+    block_stall_cycles = 300;
+    run_field(job);
+    block_stall_cycles = 0;
+    progress_limit = 3000;
+    previous = job;
 
     // one long stall on each sink
     for (int i = 0; i < 2; i++) begin
@@ -1782,6 +1929,8 @@ module mcdi_tb;
     pix_stall_percent = 0;
     vec_stall_percent = 0;
     stall_burst_max = 8;
+    block_stall_first = 0;
+    block_stall_cycles = 0;
     pix_stall_left = 0;
     vec_stall_left = 0;
     fetch_gap_left = 0;
@@ -1799,6 +1948,9 @@ module mcdi_tb;
     blocks_old = 0;
     core_reset_assert_fab = -100;
     core_reset_release_fab = -100;
+    core_reset_release_clear = 0;
+    fab_edge_time = 0;
+    start_write_fab = -1;
     field_register = FIELD_RESET;
     global_register = 0;
     thresh_register = THRESH_RESET;
