@@ -59,7 +59,7 @@ test $$status -eq 0 && grep -q '^check_clocks: .* PASS$$' $(3) && ! grep -q '^ch
 endef
 
 # The SRAM LEFs that the layout scripts read are made with the antenna views.
-CLOCK_STAGE := $(B)/antenna_views.done $(if $(filter $(B)/7_cts.def,$(CLOCK_DEF)),$(B)/cts.done)
+CLOCK_STAGE := $(B)/views.done $(if $(filter $(B)/7_cts.def,$(CLOCK_DEF)),$(B)/cts.done)
 
 check-clocks: $(CLOCK_STAGE)
 	@mkdir -p $(LOGS)
