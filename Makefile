@@ -163,11 +163,16 @@ include scripts/checks.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,
 # and the reset and scan checks, each of which is also seen to fail on its bad input.
-.PHONY: ci ci-function ci-checks
+.PHONY: ci ci-function ci-checks bench-four-state
 ci-function:
 	@mkdir -p $(LOGS)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci-checks: xcheck xcheck-bad scan-shift scan-shift-bad
+# The testbench again in the four-state simulator, which also checks the RTL's own assertions.
+bench-four-state:
+	@mkdir -p $(B)
+	BENCH_BUILD=$(abspath $(B))/bench_four_state BENCH_THREADS=$(THREADS) tools/run_sim.sh
+
+ci-checks: bench-four-state xcheck xcheck-bad scan-shift scan-shift-bad
 
 ci: ci-function ci-flow ci-checks
