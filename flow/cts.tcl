@@ -8,8 +8,8 @@ set sdc_faults [read_constraints $sdc_func]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# npc.2: conb_1 leaves a notch in the npc layer beside several cells, and and2_0 beside several
-# cells on its west side, so both keep a free site there.
+# The npc shapes of conb_1 on both sides, and of and2_0 on its west side, leave a notch narrower
+# than rule npc.2 against several neighbours, so these cells keep a free site there.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
@@ -96,9 +96,10 @@ detailed_placement
 foreach inst $macro_clock_drivers { $inst setPlacementStatus FIRM }
 
 # clock trees
-# Sign-off wants clock pins at 150 ps at the typical corner; 0.22 ns at ss comes out near that.
+# Sign-off allows 150 ps on clock pins at the typical corner. An aim of 0.22 ns at ss gave 147 ps
+# there, so the aim is 0.2 ns.
 set clock_max_skew 0.6
-set clock_max_slew 0.22
+set clock_max_slew 0.2
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 foreach inst $macro_clock_drivers { $inst setPlacementStatus PLACED }
@@ -123,7 +124,7 @@ dict for {corner libs} $corners {
 set_mode func
 if {$sdc_faults} { error "cts: $sdc_faults SDC queries match nothing" }
 
-# Scan enable tree
+# scan enable tree
 # scan_en reaches every scan flop and clock gate, and is timed only in shift mode.
 estimate_parasitics -placement
 repair_design -case_ports

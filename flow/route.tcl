@@ -1,9 +1,9 @@
 # Global route, repair on routed estimates, antennas, detailed route
 
 source flow/load.tcl
-
 read_stage 7_cts
 
+# constraints of both modes, with the tree
 set ::clock_tree_built 1
 set sdc_shift constraints/mcdi_shift.sdc
 set_mode func
@@ -20,8 +20,8 @@ if {$sdc_faults} { error "route: $sdc_faults SDC queries match nothing" }
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# npc.2: conb_1 leaves a notch in the npc layer beside several cells, and and2_0 beside several
-# cells on its west side, so both keep a free site there.
+# The npc shapes of conb_1 on both sides, and of and2_0 on its west side, leave a notch narrower
+# than rule npc.2 against several neighbours, so these cells keep a free site there.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 file mkdir $build_dir/reports

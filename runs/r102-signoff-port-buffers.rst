@@ -36,7 +36,7 @@ netlist was synthesized).
      - With port buffers (next netlist)
    * - Cells at synthesis
      - 34,586
-     - see r103
+     - 34,653
    * - core_clk setup WNS at ss, router's extraction
      - 1.304 ns
      - 0.659 ns
@@ -57,4 +57,5 @@ netlist was synthesized).
      - 0
 
 The two columns are not the same netlist: the RTL changed between the runs, and the core_clk figure
-moved with it, not with the buffers. The drc result of the first layout was not read.
+moved with it, not with the buffers. The stopped drc check had written one npc.2 marker by then,
+which r103 follows up.

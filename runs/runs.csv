@@ -8,3 +8,7 @@ r006-real-density,mcdi RTL,placement,0.696,0.00,3.654,0.00,0.06,0.099,n/a,30829,
 r007-real-checks,mcdi RTL,placement,0.394,0.00,3.749,0.00,0.06,0.100,n/a,34264,48.7,equivalence exit 0; early PARTIAL 5 passed; crossings 10 of 10
 r008-real-equivalence-split,mcdi RTL,placement,0.308,0.00,3.410,0.00,0.06,0.100,n/a,34653,48.7,equivalence in two jobs: 14 s and 1.5 s; both exit 0
 r009-real-ir-estimate,mcdi RTL,placement,0.308,0.00,3.410,0.00,0.06,0.100,n/a,34653,48.7,static drop 0.37% per rail at 71 mW
+r101-route-first,mcdi RTL,detailed route,0.976,0.00,n/a,n/a,0.092,0.099,0 (router),30811,49.3,trees and routing clean; core WNS and hold are the worst of both clocks with built trees; routing reserve dropped
+r102-signoff-port-buffers,mcdi RTL,sign-off,1.304,0.00,3.215,0.00,0.099,n/a,not read,34586,49.5,sign-off FAIL: electrical port_buffers (223 ports); hold with built trees
+r103-signoff-npc,mcdi RTL,sign-off,0.652,0.00,3.413,0.00,0.095,0.099,0,34653,49.1,sign-off FAIL on mutants (stale pending row) and record only; drc and lvs clean; hold with built trees
+r104-clock-slew-aim,mcdi RTL,sign-off (clocks slack electrical),0.485,0.00,3.312,0.00,0.108,0.099,0 (router),34653,49.1,clock-pin slew 134.6 ps at tt (was 147.4); setup slack 0.412 ns; hold with built trees
