@@ -10,7 +10,7 @@ block is one flat level, ``mcdi``, in sky130hd with eight SRAM macros, closed at
 75 MHz on the core clock.
 
 What the ports and registers do, the algorithm included, is given in
-:doc:`interface`. This page explains how the block is built, why its sizes are
+``doc/interface.rst``. This page explains how the block is built, why its sizes are
 what they are, and how it is laid out.
 
 Clocks, resets and modes
@@ -306,13 +306,13 @@ outline from the synthesized area.
 Verification
 ------------
 
-The reference model (``model/mcdi_model.sv``) follows :doc:`interface` and was
+The reference model (``model/mcdi_model.sv``) follows ``doc/interface.rst`` and was
 written before the RTL. The top-level testbench (``tb/``) was written from the
 specification alone. It compares every pixel pair and vector word with the
 model, checks AHB-Lite, the pass-through and the resets cycle by cycle where the
 specification fixes them, and prints the throughput of a sustained workload.
 The runs and what each covers are listed in ``tb/runs.txt`` and
-:doc:`design_review`.
+``doc/design_review.rst``.
 
 RTL freeze
 ----------

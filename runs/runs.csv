@@ -12,3 +12,4 @@ r101-route-first,mcdi RTL,detailed route,0.976,0.00,n/a,n/a,0.092,0.099,0 (route
 r102-signoff-port-buffers,mcdi RTL,sign-off,1.304,0.00,3.215,0.00,0.099,n/a,not read,34586,49.5,sign-off FAIL: electrical port_buffers (223 ports); hold with built trees
 r103-signoff-npc,mcdi RTL,sign-off,0.652,0.00,3.413,0.00,0.095,0.099,0,34653,49.1,sign-off FAIL on mutants (stale pending row) and record only; drc and lvs clean; hold with built trees
 r104-clock-slew-aim,mcdi RTL,sign-off (clocks slack electrical),0.485,0.00,3.312,0.00,0.108,0.099,0 (router),34653,49.1,clock-pin slew 134.6 ps at tt (was 147.4); setup slack 0.412 ns; hold with built trees
+r105-signoff-record,mcdi RTL,sign-off (whole),0.485,0.00,3.312,0.00,0.117,0.099,0,34653,49.1,SIGNOFF PASS with 29 checks; sign-off setup slack 0.412 ns and hold 0.117 ns; figures recorded in runs/signoff.csv
