@@ -10,28 +10,13 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 set diode_master sky130_fd_sc_hd__diode_2
 set rc_rules {ss max ff min}
 
-# Extracts each corner with the kit's rules for its RC side, writes the SPEFs and times every scene
-# from them. The platform's technology LEF gives the vias no resistance, so the cuts take the
-# kit's nominal values first, as sign-off's extraction does.
+# Each corner is extracted with the kit's rules for its RC side, and every scene is timed from the SPEFs.
+source flow/extract.tcl
 proc extract_corners {folder} {
     global rc_rules
-    set tech [ord::get_db_tech]
-    set layer ""
-    set lef [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-    foreach line [split [read $lef] \n] {
-        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} continue
-        if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && $layer ne ""} {
-            set found [$tech findLayer $layer]
-            if {$found ne "NULL" && [$found getType] eq "CUT"} { $found setResistance $ohms }
-        }
-    }
-    close $lef
     file mkdir $folder
-    define_process_corner -ext_model_index 0 X
     dict for {corner side} $rc_rules {
-        extract_parasitics -ext_model_file \
-            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$side.calibre
-        write_spef [file join $folder [corner_label $corner].spef]
+        extract_corner $side [file join $folder [corner_label $corner].spef]
     }
     read_corner_parasitics $folder
 }

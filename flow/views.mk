@@ -47,8 +47,9 @@ define view_step
 endef
 
 $(HANDOFF)/inputs: FORCE
-	$(call record_inputs,$@,flow/views_load.tcl flow/views_spef.tcl flow/views_sdc.tcl flow/views_model.tcl \
-	    flow/views_layout.tcl $(FLOW_COMMON) $(SDC_FILES) $(REVISION)/9_final.odb,$(FUNC_SDC) $(SHIFT_SDC))
+	$(call record_inputs,$@,flow/views_load.tcl flow/extract.tcl flow/views_spef.tcl flow/views_sdc.tcl \
+	    flow/views_model.tcl flow/views_layout.tcl $(FLOW_COMMON) $(SDC_FILES) $(REVISION)/9_final.odb \
+	    $(REVISION)/9_final.def,$(FUNC_SDC) $(SHIFT_SDC))
 
 # The SRAMs have a typical view only, so the tt copy is the ss copy under a library name of its own.
 $(HANDOFF)/work/%_tt.lib: $(B)/views/%_ss.lib
@@ -57,9 +58,10 @@ $(HANDOFF)/work/%_tt.lib: $(B)/views/%_ss.lib
 	@head -1 $@.new | grep -q '^library (.*_tt)' || { echo "$<: no library name to change"; exit 1; }
 	@mv $@.new $@
 
-# parasitics, one corner a session
+# Parasitics, one corner a session, extracted by OpenROAD from the DEF. The router's own extraction
+# read 4.3% more capacitance than sign-off's on the same layout with the same rules, so it stands aside.
 $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs $(SRAM_TT_VIEWS)
-	$(call view_step,views_spef_$*,VIEW_CORNER=$* $(ROUTER_RUN) flow/views_spef.tcl)
+	$(call view_step,views_spef_$*,VIEW_CORNER=$* $(OPENROAD_RUN) flow/views_spef.tcl)
 
 # stand-alone constraints of each mode
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/inputs $(HANDOFF_SPEF)

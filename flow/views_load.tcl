@@ -6,13 +6,12 @@ set layout_dir $::env(VIEW_LAYOUT)
 set handoff_dir [file join $layout_dir handoff]
 set handoff_work [file join $handoff_dir work]
 
-# corner: cell library, extraction rules (the kit's max, nominal and min RC)
+# corner: cell library, RC side of the kit's extraction rules
 set view_corners {
-    ss {sky130_fd_sc_hd__ss_100C_1v60.lib rules.openrcx.sky130A.max.calibre}
-    tt {sky130_fd_sc_hd__tt_025C_1v80.lib rules.openrcx.sky130A.nom.calibre}
-    ff {sky130_fd_sc_hd__ff_n40C_1v95.lib rules.openrcx.sky130A.min.calibre}
+    ss {sky130_fd_sc_hd__ss_100C_1v60.lib max}
+    tt {sky130_fd_sc_hd__tt_025C_1v80.lib nom}
+    ff {sky130_fd_sc_hd__ff_n40C_1v95.lib min}
 }
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # The SRAMs have a typical view only, so their timing in every view and at every corner is an estimate.
 # The flow makes ss and ff copies of it; the tt copy is made beside the hand-off.

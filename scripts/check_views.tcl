@@ -215,9 +215,14 @@ if {$step eq "ports"} {
         foreach line [split $report \n] {
             if {![regexp {^\s+(\S+)$} $line -> name]} continue
             set pin [get_pins -quiet $name]
-            if {![llength $pin]} { set pin [get_ports -quiet $name] }
-            if {![llength $pin]} { fault "SPEF: unannotated driver $name is not in the netlist"; continue }
-            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $pin]} {
+                set net [get_nets -quiet -of_objects $pin]
+            } elseif {[llength [get_ports -quiet $name]]} {
+                set net [get_nets -quiet $name]
+            } else {
+                fault "SPEF: unannotated driver $name is not in the netlist"
+                continue
+            }
             if {![llength $net]} continue
             set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                 [get_ports -quiet -of_objects $net -filter "direction == output"]]
