@@ -11,6 +11,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
+set fetch_budget 6.0
+set pixel_budget 5.3
+set vector_budget 6.7
 source constraints/core_ports.sdc
 source constraints/fabric_ports.sdc
 source constraints/test_ports.sdc
