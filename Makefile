@@ -8,20 +8,27 @@ PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-DESIGN_JSON ?= design.json
+# Configurations of the one level mcdi: the released block (mcdi) and the 100 MHz speed grade
+# (mcdi_100). Each has its design file, SDC files by mode, sign-off configuration and build folder.
 TOP := mcdi
-B ?= build/$(TOP)
+CONFIG ?= mcdi
+DESIGN_JSON ?= $(if $(filter mcdi_100,$(CONFIG)),design_100.json,design.json)
+B ?= build/$(CONFIG)
 LOGS := $(B)/logs
 export BUILD_DIR := $(B)
+export SDC_FUNC := constraints/$(CONFIG)_func.sdc
+export SDC_SHIFT := constraints/$(CONFIG)_shift.sdc
+export FLOW_CONFIG := $(CONFIG)
 
 RTL_FILES = $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-# The stepping's constraints belong to the ECO alone, so the base stages do not depend on them.
-SDC_FILES := $(filter-out constraints/mcdi_eco_%,$(wildcard constraints/*.sdc))
-FLOW_COMMON = flow/settings.tcl flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
+# A configuration's stages read the shared constraints and its own two modes. The stepping's
+# constraints belong to the ECO alone.
+SDC_FILES := $(sort $(filter-out constraints/mcdi_%,$(wildcard constraints/*.sdc)) $(SDC_FUNC) $(SDC_SHIFT))
+FLOW_COMMON = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl) flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
 
 .PHONY: all synth floorplan taps pdn scan place check-placed check-placed-bad check-gate-cases \
         equivalence early ci-flow pictures ir-estimate clean-flow FORCE
@@ -62,7 +69,7 @@ $(B)/synth.inputs: FORCE $(B)/views.done
 	$(call record_inputs,$@,tools/synth.tcl tools/tools.mk $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(SYNTH_LIBS) $(SYNTH_LEFS),$(SYNTH_DONT_USE) $(THREADS))
 $(B)/synth.done: $(B)/synth.inputs
 	$(call run_stage,1_synth,env DESIGN_TOP=$(TOP) SYNTH_OUT=$(B)/1_synth SYNTH_THREADS=$(THREADS) \
-	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=constraints/mcdi_func.sdc \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SDC_FUNC) \
 	    TECH_LEF=$(firstword $(SYNTH_LEFS)) CELL_LEFS="$(wordlist 2,9,$(SYNTH_LEFS))" \
 	    RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
 synth: $(B)/synth.done
@@ -93,7 +100,7 @@ $(B)/place.inputs: FORCE $(B)/scan.done
 $(B)/place.done: $(B)/place.inputs
 	$(call run_stage,6_place,$(ROUTER_RUN) flow/place.tcl)
 	@grep -E '^(place|gate|scan):' $(LOGS)/6_place.log
-	$(call run_stage,6_place_shift,GATE_SDC=constraints/mcdi_shift.sdc $(ROUTER_RUN) flow/gate_check.tcl)
+	$(call run_stage,6_place_shift,GATE_SDC=$(SDC_SHIFT) $(ROUTER_RUN) flow/gate_check.tcl)
 	@grep -E '^gate:' $(LOGS)/6_place_shift.log | sed 's/^gate:/gate (shift):/'
 
 floorplan: $(B)/floorplan.done
@@ -141,7 +148,7 @@ equivalence: $(B)/equivalence.done
 
 # sign-off's early checks on the placed DEF
 early: $(B)/place.done
-	signoff run signoff/$(TOP).toml --early $(B)/6_place.def
+	signoff run signoff/$(CONFIG).toml --early $(B)/6_place.def
 
 # static drop of the grid on the placed design, an estimate ahead of sign-off's
 ir-estimate: $(B)/place.done
@@ -164,10 +171,11 @@ include scripts/checks.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,
 # and the reset and scan checks, each of which is also seen to fail on its bad input.
-.PHONY: ci ci-function ci-checks bench-four-state
+.PHONY: ci ci-function ci-checks ci-grade bench-four-state
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function:
 	@mkdir -p $(LOGS)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run signoff/$(CONFIG).toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function-$(CONFIG)
 
 # The testbench again in the four-state simulator, which also checks the RTL's own assertions.
 bench-four-state:
@@ -176,7 +184,13 @@ bench-four-state:
 
 ci-checks: bench-four-state xcheck xcheck-bad scan-shift scan-shift-bad
 
-ci: ci-function ci-flow ci-checks
+# The speed grade shares the RTL, so its bench at 100 MHz, its flow through placement with the
+# placed-design check, its equivalence and its early sign-off run are what it adds.
+ci-grade:
+	$(MAKE) --no-print-directory CONFIG=mcdi_100 CI_FUNCTION_CHECKS=design,bench ci-function
+	$(MAKE) --no-print-directory CONFIG=mcdi_100 place check-placed equivalence early
+
+ci: ci-function ci-flow ci-checks ci-grade
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk

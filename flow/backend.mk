@@ -6,9 +6,9 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_LEFS := $(SRAMS:%=$(B)/antenna_views/%.lef)
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
-.PHONY: cts route finish gds signoff layout-picture congestion-picture
+.PHONY: cts route finish gds signoff signoff-config layout-picture congestion-picture
 
 # clock trees and repair at both corners
 $(B)/cts.inputs: FORCE $(B)/place.done
@@ -50,17 +50,22 @@ layout-picture: $(B)/finish.done
 	LAYOUT_DEF=$(B)/9_final.def PICTURE=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
-# The whole sign-off run reads the build folder through the variable build_dir of its configuration.
-# The own checks then run on the final layout: clock skew and transition, hold share, the reset X
-# check and the scan shift through the final netlist. The stepping follows: its ECO on this layout,
-# with sign-off's parasitics, the equivalence proof, its own sign-off run and its own checks.
-signoff: $(B)/gds.done
+# The whole sign-off run of one configuration reads its build folder through the variable build_dir.
+# The own checks then run on its final layout: clock skew and transition, hold share, the reset X
+# check and the scan shift through the final netlist.
+signoff-config: $(B)/gds.done
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -D build_dir=$(B) --record > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	    tail -1 $(LOGS)/signoff.log; exit $$status
 	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(B)/9_final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/9_final.v
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_FLAGS=--record
+
+# Every revision: the released block, the stepping's ECO on its layout (with sign-off's parasitics,
+# the equivalence proof, its own sign-off run and its own checks), then the 100 MHz speed grade.
+signoff:
+	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi
+	$(MAKE) --no-print-directory signoff-eco CONFIG=mcdi ECO_SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_100
 
 # picture of the global-route congestion of the final placement, at the route stage's reserves
 congestion-picture: $(B)/finish.done

@@ -91,7 +91,6 @@ foreach inst $macro_clock_drivers {
 # The port budgets are measured from the mean clock arrival at the registers, so the constraints
 # are read again once the tree stands.
 set ::clock_tree_built 1
-set sdc_shift constraints/mcdi_shift.sdc
 set_mode func
 incr sdc_faults [read_constraints $sdc_func]
 set_mode shift

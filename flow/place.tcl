@@ -266,6 +266,35 @@ foreach bterm [$block getBTerms] {
 }
 foreach inst $port_buffers { $inst setDoNotTouch 1 }
 
+# reset copies at their pin
+# A reset synchronizer on the other clock hangs on its port's buffer alone and sits beside the pin.
+# The port's other loads move behind a buffer of their own, and the short net keeps its shape.
+set reset_copies {}
+foreach {port_name pattern} $reset_copies_at_pin {
+    set bterm [$block findBTerm $port_name]
+    set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set net [[lindex [lmap iterm [$port_buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    set copy_flops {}
+    set other_pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match $pattern [$inst getName]]} {
+            lappend copy_flops $inst
+        } else {
+            lappend other_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {![llength $copy_flops]} { error "place: no register $pattern on $port_name" }
+    set location [pin_location $bterm]
+    insert_buffer -buffer_cell $port_buffer_master -load_pins $other_pins -location $location \
+        -buffer_name ${port_name}_tree -net_name ${port_name}_tree
+    foreach inst $copy_flops { fix_near $inst {*}$location }
+    $net setDoNotTouch 1
+    lappend reset_copies {*}$copy_flops
+    puts "place: [llength $copy_flops] reset copy flops at $port_name, [llength $other_pins] loads behind ${port_name}_tree"
+}
+
 # first global placement
 # The full adders of the SAD trees and the AOI gates of the region's read multiplexers sat at every
 # spot where global routing overflowed, so they keep a free site on both sides while the placer
@@ -281,6 +310,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 set_placement_padding -masters [concat $compressor_masters $read_mux_masters] -left 0 -right 0
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
 foreach inst $passthrough_registers { $inst setPlacementStatus PLACED }
+foreach inst $reset_copies { $inst setPlacementStatus PLACED }
 
 # scan chains
 stitch_scan_chains

@@ -5,7 +5,6 @@ read_stage 7_cts
 
 # constraints of both modes, with the tree
 set ::clock_tree_built 1
-set sdc_shift constraints/mcdi_shift.sdc
 set_mode func
 set sdc_faults [read_constraints $sdc_func]
 set_mode shift

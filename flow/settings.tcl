@@ -15,7 +15,8 @@ set corners {
     ff {sky130_fd_sc_hd__ff_n40C_1v95.lib}
 }
 set dont_use_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__edfxtp_1}
-set sdc_func constraints/mcdi_func.sdc
+set sdc_func $::env(SDC_FUNC)
+set sdc_shift $::env(SDC_SHIFT)
 set power_net VDD
 set ground_net VSS
 
@@ -103,3 +104,9 @@ set driver_master sky130_fd_sc_hd__buf_4
 set driver_pins {addr0 addr1 wmask0}
 set driver_reach 30.0
 set dout_register_reach 100.0
+# port and reset synchronizer on the other clock, placed at the pin (none in the released block)
+set reset_copies_at_pin {}
+
+# the configuration's own settings, read last
+set config_settings flow/settings_$::env(FLOW_CONFIG).tcl
+if {[file exists $config_settings]} { source $config_settings }

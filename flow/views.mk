@@ -17,8 +17,8 @@ views-eco: $(B)/views.done $(ECO_LAYOUT)
 
 # the views of one revision: its build folder and the SDC of each mode
 REVISION ?= $(B)
-FUNC_SDC ?= constraints/mcdi_func.sdc
-SHIFT_SDC ?= constraints/mcdi_shift.sdc
+FUNC_SDC ?= $(SDC_FUNC)
+SHIFT_SDC ?= $(SDC_SHIFT)
 SDC_func = $(FUNC_SDC)
 SDC_shift = $(SHIFT_SDC)
 HANDOFF = $(REVISION)/handoff
