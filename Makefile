@@ -31,7 +31,7 @@ SDC_FILES := $(sort $(filter-out constraints/mcdi_%,$(wildcard constraints/*.sdc
 FLOW_COMMON = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl) flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
 
 .PHONY: all synth floorplan taps pdn scan place check-placed check-placed-bad check-gate-cases \
-        equivalence early ci-flow pictures ir-estimate clean-flow FORCE
+        equivalence early ci-flow pictures ir-estimate endpoint-classes clean-flow FORCE
 all: place
 
 # Each stage records the sha256 of its inputs, and runs again only when that record changes.
@@ -154,6 +154,14 @@ early: $(B)/place.done
 ir-estimate: $(B)/place.done
 	$(call run_step,ir_estimate,$(ROUTER_RUN) flow/ir_estimate.tcl)
 	@grep -E 'Net  |Percentage drop' $(LOGS)/ir_estimate.log
+
+# setup endpoints at ss by unit and path type, with the ten worst paths, at one stage
+CLASS_STAGE ?= 6_place
+CLASS_WINDOW ?= 1.5
+endpoint-classes:
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_WINDOW=$(CLASS_WINDOW) $(ROUTER_RUN) scripts/endpoint_classes.tcl \
+	    > $(LOGS)/classes_$(CLASS_STAGE).log 2>&1 || { tail -5 $(LOGS)/classes_$(CLASS_STAGE).log; exit 1; }
+	@grep '^classes:' $(LOGS)/classes_$(CLASS_STAGE).log
 
 pictures: $(B)/place.done
 	@for stage in 2_floorplan 6_place; do \

@@ -268,6 +268,42 @@ Port budgets are the specification's: fetch 6.0 ns in and out, pixels 5.3 ns,
 vectors 6.7 ns, AHB-Lite 7.6 ns, pass-through 8.3 ns, scan 40% of the period.
 Each counts from the mean clock arrival at the registers.
 
+Speed grade at 100 MHz
+----------------------
+
+``mcdi_100`` is the same block with core_clk at 10.0 ns (100 MHz): the same
+RTL, LANES = 4, macros, outline, pin sides and pin order, and fab_clk at
+15.151 ns as before. It takes the second stepping's figures from the start
+(60 ps of hold uncertainty, 1.0 ns on data nets), and its core_clk port budgets
+keep the released share of the period: fetch 4.5 ns, pixels 3.975 ns, vectors
+5.025 ns. In scan shift it has the released figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget at 10.0 ns
+     - derivation
+   * - logic a core stage at ss
+     - about 7.4 ns
+     - 10.0 ns less clock-to-Q (0.72), setup (0.44), 0.4 ns uncertainty, 0.6 ns skew and 5% derate
+   * - window read to first register
+     - about 3.0 ns (estimate)
+     - half a cycle (5.0 ns) less the same items and the macro's own delay after the falling edge
+   * - block cycles
+     - at most 231
+     - the released figure; 100 MHz alone would allow 308
+
+Synthesis for 10.0 ns maps every unit within that budget (run r110), so the
+pipeline is the released one: no stage is added, the winner recurrence keeps
+its 6 cycles and its assertion, and the workload still takes 109 cycles a
+block. The only layout change is at the fabric reset. Its copy on core_clk
+counts the 7.6 ns input delay from the fabric clock's mean arrival, about
+2.2 ns into the fabric tree, so about 0.6 ns of the one-period crossing bound
+is left for its wire. The copy's two flops therefore sit beside the fab_rst_n
+pin on the port buffer alone. The target density of placement falls from 0.30
+to 0.285 with the 5.3% more cells that synthesis gives at 10.0 ns.
+
 Floorplan
 ---------
 
