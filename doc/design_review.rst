@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added four
-cases (S1 to S4). Each row gives the failing case, its severity, what changed
+cases (S1 to S4). The 100 MHz speed grade was reviewed the same way against
+the requirements, the specification and its change (V1 to V6). Each row gives the failing case, its severity, what changed
 and the test or run that covers it. Run names are those of ``tb/runs.txt``.
 
 .. list-table::
@@ -132,3 +133,52 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - Still-area pixels are labelled spatial. Previous always means field n-1
        displaced by the backward winner. The model checks it.
      - run ``test=edges`` and ``test=workload`` (every source code compared)
+   * - V1
+     - At a 10.0 ns period the locked bench drops core_rst_n in the same time
+       step as its own check 1 ns after a core_clk edge (runs ``test=resets``,
+       seeds 8 and 11), and reads fetch_ready before the RTL's asynchronous
+       clear of that step. Every run passes at 13.333 ns.
+     - moderate
+     - None in the design: the RTL clears the output in that step. The bench is
+       locked for the speed grade, so the two runs and the checks that need
+       them stand in ``tb/pending``.
+     - sign-off of ``mcdi_100`` in run r112 (bench, coverage, mutants,
+       gate-level simulation listed)
+   * - V2
+     - The stage budget at 10.0 ns comes to 7.34 ns with the 5% derate taken
+       on the period, not 7.4 ns, and the window read's half-cycle budget to
+       2.73 to 2.89 ns with the SRAM's own 0.42 to 0.58 ns, not 3.0 ns.
+     - minor
+     - Budgets corrected to about 7.3 ns and about 2.8 ns. No window read is
+       within 1.0 ns of failing on the routed layout.
+     - specification, section Speed grade at 100 MHz; run r112
+   * - V3
+     - With the final settings one path failed at placement by 0.278 ns (a
+       ripple of seven full adders in a lane's absolute difference, from
+       ``u_region.lane_prev_row`` to ``diff_bwd``), which the statement that
+       every unit fits the budget did not show.
+     - minor
+     - The specification names the path. The repair after the clock tree
+       closes it: the worst setup at ss is +0.290 ns after the tree and
+       +0.264 ns on the router's extraction.
+     - run r111
+   * - V4
+     - The density was said to keep the band's spread, but 5.3% more cells at
+       0.285 spread it about 11% wider.
+     - minor
+     - Reason restated in the specification and the run record.
+     - run r111
+   * - V5
+     - The change edits constraints and scripts that the released block also
+       reads, so its database is rebuilt, and nothing showed that it is
+       unchanged.
+     - minor
+     - The base's synthesized netlist and final DEF of the clean run are
+       compared byte for byte with those of the release.
+     - run r112
+   * - V6
+     - Chip integration had no figures of the speed grade (port budgets, slack,
+       power, IR drop).
+     - minor
+     - ``doc/integration.rst``, section Speed grade mcdi_100.
+     - run r112

@@ -33,7 +33,10 @@ Ports
 -----
 
 Every output comes from a register, and no input reaches an output without
-passing a register.
+passing a register. Every latency on this page counts in clock edges, so it
+holds for the speed grade ``mcdi_100`` as well, whose ports behave cycle for
+cycle as the base's. The one figure in nanoseconds, the minimum reset length,
+is set by the fabric clock and holds for both.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +50,7 @@ passing a register.
      - in
      - 1
      -
-     - core clock, 75 MHz
+     - core clock, 75 MHz (100 MHz in the speed grade ``mcdi_100``)
    * - fab_clk
      - in
      - 1

@@ -285,24 +285,28 @@ keep the released share of the period: fetch 4.5 ns, pixels 3.975 ns, vectors
      - budget at 10.0 ns
      - derivation
    * - logic a core stage at ss
-     - about 7.4 ns
-     - 10.0 ns less clock-to-Q (0.72), setup (0.44), 0.4 ns uncertainty, 0.6 ns skew and 5% derate
+     - about 7.3 ns
+     - 10.0 ns less clock-to-Q (0.72), setup (0.44), 0.4 ns uncertainty, 0.6 ns skew and a 5% derate of the period
    * - window read to first register
-     - about 3.0 ns (estimate)
-     - half a cycle (5.0 ns) less the same items and the macro's own delay after the falling edge
+     - about 2.8 ns (estimate)
+     - half a cycle (5.0 ns) less setup, uncertainty, skew, derate and the macro's own delay after the falling edge (0.42 to 0.58 ns in its typical view with the 1.10 derate)
    * - block cycles
      - at most 231
      - the released figure; 100 MHz alone would allow 308
 
-Synthesis for 10.0 ns maps every unit within that budget (run r110), so the
-pipeline is the released one: no stage is added, the winner recurrence keeps
-its 6 cycles and its assertion, and the workload still takes 109 cycles a
-block. The only layout change is at the fabric reset. Its copy on core_clk
+Synthesis for 10.0 ns maps every unit close to that budget (run r110), and the
+repair after the clock tree closes the one path that placement left short (a
+seven-full-adder ripple of a lane's absolute difference, from the region
+buffer's row register to ``diff_bwd``, -0.278 ns at placement, run r111). The pipeline is therefore the released one: no stage is added, the
+winner recurrence keeps its 6 cycles and its assertion, and the workload still
+takes 109 cycles a block. The only layout change is at the fabric reset. Its copy on core_clk
 counts the 7.6 ns input delay from the fabric clock's mean arrival, about
 2.2 ns into the fabric tree, so about 0.6 ns of the one-period crossing bound
 is left for its wire. The copy's two flops therefore sit beside the fab_rst_n
-pin on the port buffer alone. The target density of placement falls from 0.30
-to 0.285 with the 5.3% more cells that synthesis gives at 10.0 ns.
+pin on the port buffer alone. The target density of placement falls by 5%,
+from 0.30 to 0.285, in proportion to the 5.3% more cells that synthesis gives at
+10.0 ns. That spreads the central band about 11% wider than the base's and
+keeps global routing inside its reserve.
 
 Floorplan
 ---------

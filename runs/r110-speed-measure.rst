@@ -85,9 +85,10 @@ Two misses came out of it:
   and ``stage2``) missed the crossing bound of one core period by 1.196 ns. Its
   arrival counts the 7.6 ns input delay from the fabric clock's mean arrival,
   which is 2.2 ns into the fabric tree once the tree is built, so only about
-  0.6 ns of the 10.0 ns bound is left for the wire. The reset tree took 2.8 ns
-  (ten buffers to the copy, which was one load among 131). At placement, with
-  ideal clocks, the path still showed +0.342 ns.
+  0.6 ns of the bound (10.0 ns plus the flop's recovery time, less that
+  arrival) is left for the wire. Here the reset tree took about 1.8 ns to the
+  copy, which was one load among 131 (2.8 ns in the released layout, ten
+  buffers). At placement, with ideal clocks, the path still showed +0.342 ns.
 * One global-route edge over the region buffer's row multiplexers (at
   1387, 1090 um, beside ``u_core.u_region.lane_prev_row``) went one track over
   the 20% reserve.

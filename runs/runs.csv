@@ -16,3 +16,6 @@ r105-signoff-record,mcdi RTL,sign-off (whole),0.485,0.00,3.312,0.00,0.117,0.099,
 r106-clean-checkout-gds,mcdi RTL,sign-off (stopped in drc),0.485,0.00,3.312,0.00,0.117,0.099,not read,34653,49.1,first make signoff from a clean checkout: lvs FAIL gds/cells (SRAM LEFs missed by the GDS merge with a relative build folder); 25 other checks passed
 r107-clean-signoff-base,mcdi RTL,sign-off (whole),1.103,0.00,3.736,0.00,0.111,0.099,0,34653,49.3,make signoff from a clean checkout of 8d9ca11: SIGNOFF PASS with 28 checks; setup 1.014 ns and hold 0.103 ns at sign-off; global route with 20/20/10% reserve and no edge over
 r108-clean-signoff-both,mcdi RTL and its ECO,sign-off (whole; both revisions),1.103,0.00,3.736,0.00,0.111,0.099,0,34653,49.3,make signoff from a clean checkout of 2b61019: SIGNOFF PASS for mcdi (28 checks) and mcdi_eco (29 checks); ECO 348 added 106 resized 0.09% moved; proved equivalent
+r109-clean-signoff-lock,mcdi RTL,sign-off (whole; base only),1.103,0.00,3.736,0.00,0.111,0.099,0,34653,49.3,make signoff from a clean checkout of ce5aa7e beside the locked folder: lock FAIL (the speed grade's locked limits were not in the commit) and 28 other checks passed; the hand-off views read back equal to sign-off
+r110-speed-measure,mcdi_100 (released RTL at 10.0 ns),route (router's extraction),0.489,0.00,3.591,0.00,0.094,0.099,n/a,36503,49.3,no failing end at placement (+0.308 ns); after the trees the fabric reset's copy missed its crossing bound (-1.196 ns) and one global-route edge went over the reserve
+r111-speed-flow,mcdi_100 (released RTL at 10.0 ns),sign-off (in parts),0.264,0.00,3.830,0.00,0.063,0.099,not run,36503,49.5,reset copy at its pin and density 0.285: 0 edges over; sign-off setup 0.309 ns and hold 0.071 ns; bench misses 2 runs on the locked bench's race at 10.0 ns
