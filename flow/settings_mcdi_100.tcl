@@ -7,5 +7,6 @@ set reset_copies_at_pin {fab_rst_n u_cfg_cdc.u_fab_reset_copy.stage*}
 
 # Synthesis at 10 ns gives 36,503 cells against the released 34,653 (5.3% more), and at the released
 # density of 0.30 one global-route edge over the region buffer's row multiplexers went over its
-# reserve. The target density drops by the same share, so the band spreads as far as before.
+# reserve. The target density drops by 5% (0.30 to 0.285); with 5.3% more cells the band then
+# takes about 11% more area than the released one (1.053 / 0.95).
 set place_density 0.285
