@@ -31,7 +31,7 @@ SDC_FILES := $(sort $(filter-out constraints/mcdi_%,$(wildcard constraints/*.sdc
 FLOW_COMMON = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl) flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
 
 .PHONY: all synth floorplan taps pdn scan place check-placed check-placed-bad check-gate-cases \
-        equivalence early ci-flow pictures ir-estimate endpoint-classes clean-flow FORCE
+        equivalence early ci-flow pictures ir-estimate endpoint-classes worst-paths worst-paths-bad clean-flow FORCE
 all: place
 
 # Each stage records the sha256 of its inputs, and runs again only when that record changes.
@@ -163,6 +163,20 @@ endpoint-classes:
 	    > $(LOGS)/classes_$(CLASS_STAGE).log 2>&1 || { tail -5 $(LOGS)/classes_$(CLASS_STAGE).log; exit 1; }
 	@grep '^classes:' $(LOGS)/classes_$(CLASS_STAGE).log
 
+# The worst path of each path group in a sign-off run's setup reports at ss and hold reports at ff.
+WORST_OF ?= $(CONFIG)
+worst-paths:
+	@python3 scripts/worst_paths.py build/signoff/$(WORST_OF)/timing/*/ss_*/setup.rpt \
+	    build/signoff/$(WORST_OF)/timing/*/ff_*/hold.rpt
+
+# A report cut off inside a path must fail the reader.
+worst-paths-bad:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/worst_paths.py tests/cases/worst_paths_cut.rpt > $(LOGS)/worst_paths_bad.log 2>&1; then \
+	    echo "worst_paths passed a report cut off inside a path"; exit 1; fi
+	@grep -q 'lacks slack' $(LOGS)/worst_paths_bad.log || { cat $(LOGS)/worst_paths_bad.log; exit 1; }
+	@echo "worst_paths: the cut report failed as expected"
+
 pictures: $(B)/place.done
 	@for stage in 2_floorplan 6_place; do \
 	    STAGE=$$stage QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_splash -no_init flow/picture.tcl \
@@ -190,7 +204,7 @@ bench-four-state:
 	@mkdir -p $(B)
 	BENCH_BUILD=$(abspath $(B))/bench_four_state BENCH_THREADS=$(THREADS) tools/run_sim.sh
 
-ci-checks: bench-four-state xcheck xcheck-bad scan-shift scan-shift-bad
+ci-checks: bench-four-state xcheck xcheck-bad scan-shift scan-shift-bad worst-paths-bad
 
 # The speed grade shares the RTL, so its bench at 100 MHz, its flow through placement with the
 # placed-design check, its equivalence and its early sign-off run are what it adds.
