@@ -51,14 +51,17 @@ layout-picture: $(B)/finish.done
 	    openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # The whole sign-off run of one configuration reads its build folder through the variable build_dir.
-# The own checks then run on its final layout: clock skew and transition, hold share, the reset X
-# check and the scan shift through the final netlist.
+# The own checks then run on its final layout, whatever the sign-off's verdict: clock skew and
+# transition, hold share, the reset X check and the scan shift through the final netlist. The rule
+# fails if the sign-off run or any own check failed.
 signoff-config: $(B)/gds.done
-	$(PINNED) signoff run $(SIGNOFF_CONFIG) -D build_dir=$(B) --record > $(LOGS)/signoff.log 2>&1; status=$$?; \
-	    tail -1 $(LOGS)/signoff.log; exit $$status
+	@$(PINNED) signoff run $(SIGNOFF_CONFIG) -D build_dir=$(B) --record > $(LOGS)/signoff.log 2>&1; \
+	    echo $$? > $(LOGS)/signoff.status; tail -1 $(LOGS)/signoff.log
 	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(B)/9_final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/9_final.v
 	$(MAKE) --no-print-directory xcheck
+	@status=$$(cat $(LOGS)/signoff.status); test "$$status" = 0 || \
+	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
 # Every revision: the released block, the stepping's ECO on its layout (with sign-off's parasitics,
 # the equivalence proof, its own sign-off run and its own checks), then the 100 MHz speed grade.
