@@ -11,7 +11,11 @@ revisions were signed off in run r108. The stepping is an ECO of the base with a
 uncertainty of 60 ps at both corners and a 1.0 ns transition limit on data
 nets. Its logic, macros, pins, power grid and clock tree are those of the base,
 cells are only added or resized, and at most 3% of the standard cells move.
-Figures on this page are the base's unless a column names the stepping.
+Figures on this page are the base's unless a column names the stepping. The
+speed grade ``mcdi_100`` (core_clk at 100 MHz, same RTL and socket) has a
+section of its own at the end. All three were signed off together in run
+r112, in which the base's layout was release 1.0's and the base and the
+stepping repeated r108's figures.
 
 Outline and pins
 ----------------
@@ -127,8 +131,11 @@ port skew, sign-off                                 0.179 ns                    
 clock-net transition at ss                          0.439 ns                     0.438 ns
 ==================================================  ===========================  =========
 
-The other figures are from run r108 and the block's clock check on its layouts. The fab_clk latency has not been recorded for this layout (run
-r101 gave 1.68 to 1.70 ns on an earlier netlist).
+The other figures are from run r108 and the block's clock check on its layouts,
+repeated exactly by run r112. Sign-off's mean clock arrival at the port
+registers in r112 was 3.224 ns (ss) and 1.209 ns (ff) on core_clk, and 2.075 ns
+(ss) and 0.765 ns (ff) on fab_clk, for the base; the stepping's differ by at
+most 1 ps.
 
 ===========  ============  ======================================  =====================================
 reset        asserted      released                                timing at the pin
@@ -249,3 +256,45 @@ netlist, GDS, Liberty, SPEF, SDC       base                    rebuilt
 
 The chip keeps its floorplan and supply connections for the stepping, and
 replaces the netlist, GDS, Liberty, SPEF and SDC together.
+
+Speed grade mcdi_100
+--------------------
+
+``mcdi_100`` is the same block with core_clk at 100 MHz. Its RTL, ports, pin
+places and order, outline, macro rows and supply pins are the base's, so it
+fits the same socket. Every port sees the same cycles as in the base, so the
+interface specification holds unchanged; only the time of a cycle is shorter.
+It is built with ``make gds CONFIG=mcdi_100`` into ``build/mcdi_100`` and
+handed off with ``make views CONFIG=mcdi_100``.
+
+=======================================  ===================  ===================
+item                                     mcdi                 mcdi_100
+=======================================  ===================  ===================
+core_clk, functional                     13.333 ns, 75 MHz    10.0 ns, 100 MHz
+fab_clk, scan shift                      unchanged            unchanged
+hold uncertainty                         0.04 ns              0.06 ns
+data-net transition limit                1.5 ns               1.0 ns
+fetch budget, in and out                 6.0 ns               4.5 ns
+pixel budget                             5.3 ns               3.975 ns
+vector budget                            6.7 ns               5.025 ns
+AHB-Lite, pass-through, scan budgets     unchanged            unchanged
+logic cells                              34,635               36,485
+setup slack, worst                       1.014 ns (r108)      0.309 ns (r112)
+hold slack, worst (ff)                   0.103 ns (r108)      0.071 ns (r112)
+clock skew, port skew (sign-off)         0.303, 0.179 ns      0.393, 0.207 ns
+mean core_clk arrival at port registers  3.224 ns ss          3.348 ns ss (r112)
+mean fab_clk arrival at port registers   2.075 ns ss          2.074 ns ss (r112)
+power at tt on the workload (estimate)   123.6 mW             160.5 mW (r112)
+static IR drop per rail (estimate)       0.33%                0.45%, 8.2 mV (r112)
+=======================================  ===================  ===================
+
+The core_clk budgets keep the base's share of the period, so the chip's side of
+each core_clk port has less time at 100 MHz. In scan shift the speed grade has
+the base's figures. The drop of 0.45% per rail stays inside the 1.0% given to
+the block, so the chip's share of 2.0% is unchanged, with every strap end fed
+as for the base.
+
+Inside the block, the fabric reset's copy on core_clk sits beside the fab_rst_n
+pin (``doc/specification.rst``, section Speed grade at 100 MHz). For the chip,
+fab_rst_n keeps its 7.6 ns budget on fab_clk and both resets keep their minimum
+length of 64 ns.

@@ -13,6 +13,20 @@ mcdi,setup_slack_ns,1.01414
 mcdi,synth_cells,34645
 mcdi,timed_endpoints,50333
 mcdi,wire_length_um,4.3421e+06
+mcdi_100,bench_block_cycles,109
+mcdi_100,cell_area_um2,555589
+mcdi_100,core_area_um2,5.39647e+06
+mcdi_100,die_area_um2,5.5004e+06
+mcdi_100,excepted_endpoints,20390
+mcdi_100,exceptions,9
+mcdi_100,hold_slack_ns,0.071164
+mcdi_100,max_delays_ns,56
+mcdi_100,period_ns,10
+mcdi_100,power_mw,160.468
+mcdi_100,setup_slack_ns,0.308639
+mcdi_100,synth_cells,36495
+mcdi_100,timed_endpoints,50333
+mcdi_100,wire_length_um,4.70327e+06
 mcdi_eco,bench_block_cycles,109
 mcdi_eco,cell_area_um2,520973
 mcdi_eco,cells_moved_pct,0.0892522
