@@ -12,7 +12,9 @@ The commits after ``b085de9`` change no stage's inputs: they add this record,
 the README and integration figures, the report reader ``scripts/worst_paths.py``
 with its bad input, and the rule that runs the own checks whatever the
 sign-off's verdict (``flow/backend.mk``). The make files are not among the
-stages' recorded inputs.
+stages' recorded inputs. With r112's build checked out at ``f84eddb`` (this
+record's first commit), ``make gds`` of the base and of the speed grade, the
+stepping's GDS target and ``make views views-eco`` ran no stage.
 
 Verdicts
 --------
