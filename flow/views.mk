@@ -107,8 +107,30 @@ $(CHECK_DIR)/timing_%.log: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(CHECK_DIR)/refer
 	    CHECK_SDC=$(HANDOFF)/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
 	    CHECK_SPEF=$(HANDOFF)/$(TOP)_$(word 2,$(subst _, ,$*)).spef $(STA_RUN))
 
-$(HANDOFF)/readback.txt: $(CHECK_DIR)/ports.log $(CHECK_DIR)/ports_pwr.log $(HANDOFF_TIMING)
-	@grep -h '^check_views: .* WNS' $(HANDOFF_TIMING) > $@
+# The timing model of each corner against the netlist, port by port, in the functional mode that it
+# was written in: first the netlist with the boundary SDC, then the model in a wrapper. A model may
+# read a port's slack up to MODEL_OPTIMISM above the netlist's and MODEL_PESSIMISM below it.
+MODEL_OPTIMISM ?= 0.010
+MODEL_PESSIMISM ?= 0.100
+HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(CHECK_DIR)/model_func_%.log)
+# boundary_check: corner
+boundary_check = CHECK_MODE=func CHECK_CORNER=$(1) CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
+    CHECK_BOUNDARY_SDC=$(CHECK_DIR)/boundary_func_$(1).sdc CHECK_SLACKS=$(CHECK_DIR)/boundary_func_$(1).txt
+model_check = CHECK_STEP=model $(call boundary_check,$(1)) CHECK_OPTIMISM=$(MODEL_OPTIMISM) \
+    CHECK_PESSIMISM=$(MODEL_PESSIMISM)
+
+.SECONDARY: $(HANDOFF_CORNERS:%=$(CHECK_DIR)/boundary_func_%.log)
+$(CHECK_DIR)/boundary_func_%.log: $(HANDOFF_VIEWS) scripts/check_views.tcl
+	$(call check_session,CHECK_STEP=boundary $(call boundary_check,$*) CHECK_SDC=$(HANDOFF)/$(TOP)_func.sdc \
+	    CHECK_SPEF=$(HANDOFF)/$(TOP)_$*.spef $(STA_RUN))
+
+$(CHECK_DIR)/model_func_%.log: $(CHECK_DIR)/boundary_func_%.log
+	$(call check_session,$(call model_check,$*) CHECK_MODEL=$(HANDOFF)/$(TOP)_$*.lib $(STA_RUN))
+
+$(HANDOFF)/readback.txt: $(CHECK_DIR)/ports.log $(CHECK_DIR)/ports_pwr.log $(HANDOFF_TIMING) $(HANDOFF_MODELS)
+	@grep -h '^check_views: .* WNS' $(HANDOFF_TIMING) > $@.new
+	@grep -h '^check_views: model' $(HANDOFF_MODELS) >> $@.new
+	@mv $@.new $@
 
 # Faulty copies of the views must each fail the read-back with the faults that their .expect file
 # names. bad_case: case, view, environment of the check with the copy in it
@@ -120,7 +142,7 @@ define bad_case
 	@while read -r expected; do grep -qF -- "$$expected" $(HANDOFF)/bad/$(1).log || \
 	    { echo "handoff case $(1): '$$expected' not reported"; exit 1; }; done < tests/cases/handoff_$(1).expect
 	@echo "handoff case $(1): failed as expected"
-	@grep '^check_views: FAIL' $(HANDOFF)/bad/$(1).log | head -4
+	@grep -m 4 '^check_views: FAIL' $(HANDOFF)/bad/$(1).log
 endef
 
 handoff-bad: $(HANDOFF)/readback.txt
@@ -133,3 +155,5 @@ handoff-bad: $(HANDOFF)/readback.txt
 	    CHECK_SPEF=$(HANDOFF)/$(TOP)_ss.spef $(STA_RUN))
 	$(call bad_case,spef_net,$(TOP)_ff.spef,$(call timing_check,func,ff) CHECK_SDC=$(HANDOFF)/$(TOP)_func.sdc \
 	    CHECK_SPEF=$(HANDOFF)/bad/$(TOP)_ff.spef $(STA_RUN))
+	$(call bad_case,model_slow_as_fast,$(TOP)_ss.lib,$(call model_check,ff) \
+	    CHECK_MODEL=$(HANDOFF)/bad/$(TOP)_ss.lib $(STA_RUN))

@@ -159,6 +159,143 @@ if {$step eq "ports"} {
         }
         puts "check_views: [file tail $file]: [describe $model_ports], supplies [dict keys $model_supplies]"
     }
+} elseif {$step in {boundary model}} {
+    # The timing model against the netlist that it was made from, at the ports. A model holds
+    # arcs from the clock ports, so both are timed with a boundary copy of the stand-alone SDC:
+    # port delays from the clock's edge at its port (no -reference_pin), no driving cells, and
+    # false paths between the clocks in place of the bounds that ignore clock latency (the
+    # crossings and core_rst_n's), which no model can carry; those stay sign-off's to judge.
+    # Each port's worst setup and hold slack must agree; an input that the netlist leaves
+    # without a load must have no arc in the model. The clock ports, which time the paths inside,
+    # are left out.
+    set corner $::env(CHECK_CORNER)
+    set boundary_sdc $::env(CHECK_BOUNDARY_SDC)
+    set slack_file $::env(CHECK_SLACKS)
+    if {$step eq "boundary"} {
+        set source [open $::env(CHECK_SDC)]
+        set text [string map [list "\\\n" " "] [read $source]]
+        close $source
+        set kept {}
+        set clocks {}
+        foreach line [split $text \n] {
+            if {[regexp {^\s*set_driving_cell\s} $line]} continue
+            if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency} $line]} continue
+            if {[regexp {^\s*set_false_path\s+-hold\s} $line]} continue
+            if {[regexp {^\s*create_clock\s.*get_ports \{?([^\]\}]+)\}?\]} $line -> clock_port]} {
+                lappend clocks [string trim $clock_port]
+            }
+            regsub {\s-reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+            if {[regexp {get_pins} $line]} { fault "boundary SDC: a pin remains in: [string range $line 0 80]" }
+            lappend kept $line
+        }
+        lappend kept "set_false_path -from \[get_clocks core_clk\] -to \[get_clocks fab_clk\]"
+        lappend kept "set_false_path -from \[get_clocks fab_clk\] -to \[get_clocks core_clk\]"
+        if {![llength $clocks]} { fault "boundary SDC: no clock on a port" }
+        set target [open $boundary_sdc w]
+        puts $target "# clock ports: $clocks"
+        puts $target [join $kept \n]
+        close $target
+        read_netlist $corner
+        clean_load "SDC $boundary_sdc" [list read_sdc $boundary_sdc]
+        clean_load "SPEF $::env(CHECK_SPEF)" [list read_spef $::env(CHECK_SPEF)]
+    } else {
+        set source [open $boundary_sdc]
+        set text [read $source]
+        close $source
+        regexp {^# clock ports: ([^\n]*)} $text -> clocks
+        # The model session has no SRAM cells, and its top is a wrapper around the model.
+        set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*current_design\s|get_lib_cells}]
+        set model_sdc [file rootname $boundary_sdc]_model.sdc
+        set target [open $model_sdc w]
+        puts $target [join $lines \n]
+        close $target
+        # the wrapper: the model's cell with every port of the netlist's top
+        set source [open $netlist]
+        set text [read $source]
+        close $source
+        if {![regexp "module $design_top \\((\[^;\]*)\\);" $text -> header]} {
+            fault "[file tail $netlist]: no module $design_top"
+        }
+        set names [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $header]
+        set wrapper "module ${design_top}_model_top ([join $names {, }]);\n"
+        foreach name $names {
+            if {![regexp "\n\\s*(input|output|inout)\\s*(\\\[\\d+:\\d+\\\])?\\s*$name\\s*;" $text -> direction range]} {
+                fault "[file tail $netlist]: no declaration of port $name"
+                continue
+            }
+            append wrapper " $direction $range $name;\n"
+        }
+        append wrapper " $design_top u_model ([join [lmap name $names { format .%s(%s) $name $name }] {, }]);\nendmodule\n"
+        set wrapper_file [file rootname $boundary_sdc]_wrapper.v
+        set target [open $wrapper_file w]
+        puts -nonewline $target $wrapper
+        close $target
+        clean_load "Liberty $::env(CHECK_MODEL)" [list read_liberty $::env(CHECK_MODEL)]
+        clean_load "wrapper" [list read_verilog $wrapper_file]
+        clean_load "wrapper" [list link_design ${design_top}_model_top]
+        clean_load "SDC $model_sdc" [list read_sdc $model_sdc]
+    }
+    set slacks {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clocks} continue
+        set loads 1
+        if {$step eq "boundary" && [get_property $port direction] eq "input"} {
+            set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]]
+        }
+        lappend slacks [list $name $loads [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    if {$step eq "boundary"} {
+        set target [open $slack_file w]
+        puts $target [join $slacks \n]
+        close $target
+        puts "check_views: [llength $slacks] ports timed on the netlist, boundary SDC [file tail $boundary_sdc]"
+    } else {
+        set source [open $slack_file]
+        set expected {}
+        foreach entry [split [string trim [read $source]] \n] { dict set expected [lindex $entry 0] [lrange $entry 1 end] }
+        close $source
+        # A model slack above the netlist's is optimism, which the chip would not see; one below is
+        # pessimism, which costs the chip margin only. Each has its limit.
+        set optimism_limit $::env(CHECK_OPTIMISM)
+        set pessimism_limit $::env(CHECK_PESSIMISM)
+        set most_optimistic {0.0 none}
+        set most_pessimistic {0.0 none}
+        set compared 0
+        foreach entry $slacks {
+            lassign $entry name - model_max model_min
+            if {![dict exists $expected $name]} { fault "model port $name is not a port of the netlist"; continue }
+            lassign [dict get $expected $name] loads netlist_max netlist_min
+            dict unset expected $name
+            if {!$loads} {
+                if {$model_max ne "INF" || $model_min ne "INF"} {
+                    fault "$name has no load in the netlist, but arcs in the model (slack $model_max, $model_min)"
+                }
+                continue
+            }
+            foreach kind {max min} netlist_slack [list $netlist_max $netlist_min] model_slack [list $model_max $model_min] {
+                if {$netlist_slack eq "INF" || $model_slack eq "INF"} {
+                    if {$netlist_slack ne $model_slack} {
+                        fault "$name $kind slack: netlist $netlist_slack, model $model_slack"
+                    }
+                    continue
+                }
+                incr compared
+                set difference [expr {$model_slack - $netlist_slack}]
+                if {$difference > [lindex $most_optimistic 0]} { set most_optimistic [list $difference "$name $kind"] }
+                if {-$difference > [lindex $most_pessimistic 0]} { set most_pessimistic [list [expr {-$difference}] "$name $kind"] }
+                if {$difference > $optimism_limit || -$difference > $pessimism_limit} {
+                    fault [format "%s %s slack: netlist %+.3f ns, model %+.3f ns" $name $kind $netlist_slack $model_slack]
+                }
+            }
+        }
+        foreach name [dict keys $expected] { fault "netlist port $name is not in the model" }
+        if {!$compared} { fault "$::env(CHECK_MODE) $corner: no port slack compared" }
+        puts [format "check_views: model %s %s: %d port slacks; model above the netlist by at most %.1f ps (%s, limit %.0f), below by at most %.1f ps (%s, limit %.0f)" \
+            $::env(CHECK_MODE) $corner $compared [expr {[lindex $most_optimistic 0] * 1000}] [lindex $most_optimistic 1] \
+            [expr {$optimism_limit * 1000}] [expr {[lindex $most_pessimistic 0] * 1000}] [lindex $most_pessimistic 1] \
+            [expr {$pessimism_limit * 1000}]]
+    }
 } else {
     set corner $::env(CHECK_CORNER)
     set sdc $::env(CHECK_SDC)
