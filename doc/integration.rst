@@ -240,6 +240,15 @@ stepping's, both into the build folder. None of it is committed. Each revision
 contains the routed database (for the block's own flow), the GDS, the netlist
 with and without supply pins, the abstract LEF, Liberty views at ss, tt and ff,
 SPEF at each corner and a stand-alone SDC for each mode (func and shift).
+The SPEF comes from the same extraction as sign-off's, and the read-back of the
+netlist with it gave sign-off's slack within 4 ps at every mode and corner (run
+r112). The Liberty models are written from the functional mode, one corner a
+session. Against the netlist, port by port, no model reads a slack more than
+3.7 ps above the netlist's; the largest pessimism is 78 ps on the hold of
+``fetch_tag[0]`` at ss, whose model arc stands for some twenty registers with
+different clock arrivals (``runs/r112-release-1.1.rst``). The inputs
+``ahb_hwdata[31:17]`` and ``ahb_htrans[0]`` have no load inside the block and
+no arc in the models.
 
 =====================================  ======================  =================
 item                                   base                    stepping

@@ -186,4 +186,50 @@ func ff hold       +0.103 / +0.103       +0.103 / +0.103       +0.071 / +0.071
 largest difference is 3.7 ps (base func tt setup, speed grade func tt setup).
 The port check of the views passed for all three: 521 bits in 33 ports in the
 LEF, both netlists and the three Liberty models, with supplies VDD and VSS.
-The Liberty models themselves were not timed against the netlist.
+
+Timing models
+-------------
+
+The Liberty models were then read back against the netlist they were made
+from, port by port, with the check added at ``b96c0d0`` and run in r112's build
+(``make views``, ``make views-eco``, ``make views CONFIG=mcdi_100``; the views
+themselves were not made again). Each corner's model, in a wrapper, and the
+netlist with that corner's SPEF were timed with a boundary copy of the
+functional stand-alone SDC (port delays from the clock's edge at its port, no
+driving cells, false paths between the clocks in place of the bounds that
+ignore clock latency), and each port's worst setup and hold slack compared,
+1,004 figures a corner. Inputs that the netlist leaves without a load
+(``ahb_hwdata[31:17]`` and ``ahb_htrans[0]``) have no arc in any model, as
+they must. The clock ports are left out:
+
+==========  ==========================  ==========================  ==========================
+corner      mcdi (and mcdi_eco)         mcdi_100                    limit
+==========  ==========================  ==========================  ==========================
+ss          +3.7 ps / -77.9 ps          +2.7 ps / -36.9 ps          +10 ps / -100 ps
+tt          +3.3 ps / -51.4 ps          +1.4 ps / -18.6 ps          +10 ps / -100 ps
+ff          +1.8 ps / -8.7 ps           +1.3 ps / -8.8 ps           +10 ps / -100 ps
+==========  ==========================  ==========================  ==========================
+
+(model slack above the netlist's at most / below it at most; the stepping's
+figures equal the base's except tt, +3.4 ps.) No model is optimistic by more
+than 3.7 ps. The largest pessimism is the hold of ``fetch_tag[0]`` at ss: the
+netlist's worst hold path from the falling input reads -2.020 ns against the
+boundary SDC's zero input delay, the model's arc -2.096 ns. The input fans out
+to some twenty registers of the filler with different clock arrivals; the
+latest capture (2.94 ns required) against the earliest data (0.77 ns) would
+give 2.17 ns, so the model's arc lies between the worst single path and that
+bound. The model costs the chip up to 78 ps of hold margin there and never
+gives it margin that the block lacks.
+
+The faulty case of the trap in which the fast model gets the slow delays (the
+ss model under the ff library name, checked at ff; ``make handoff-bad``) failed
+the read-back as it must, for example::
+
+    check_views: FAIL ahb_hreadyout max slack: netlist +5.752 ns, model +3.383 ns
+    check_views: FAIL ahb_hreadyout min slack: netlist +1.096 ns, model +3.088 ns
+
+The other four faulty cases failed as before.
+
+A rebuild of the speed grade with ``make views CONFIG=mcdi_100`` in a developer
+build at ``b96c0d0``, started there by mistake, gave a final DEF equal byte for
+byte to r112's and the same model figures.
