@@ -13,8 +13,10 @@ the README and integration figures, the report reader ``scripts/worst_paths.py``
 with its bad input, and the rule that runs the own checks whatever the
 sign-off's verdict (``flow/backend.mk``). The make files are not among the
 stages' recorded inputs. With r112's build checked out at ``f84eddb`` (this
-record's first commit), ``make gds`` of the base and of the speed grade, the
-stepping's GDS target and ``make views views-eco`` ran no stage.
+record's first commit) and again at ``820ec85`` (after the timing-model
+read-back was added), ``make gds`` of the base and of the speed grade, the
+stepping's GDS target, ``make views views-eco`` and ``make views
+CONFIG=mcdi_100`` ran no stage.
 
 Verdicts
 --------
