@@ -204,7 +204,7 @@ bench-four-state:
 	@mkdir -p $(B)
 	BENCH_BUILD=$(abspath $(B))/bench_four_state BENCH_THREADS=$(THREADS) tools/run_sim.sh
 
-ci-checks: bench-four-state xcheck xcheck-bad scan-shift scan-shift-bad worst-paths-bad
+ci-checks: bench-four-state bench-cases xcheck xcheck-bad scan-shift scan-shift-bad worst-paths-bad
 
 # The speed grade shares the RTL, so its bench at 100 MHz, its flow through placement with the
 # placed-design check, its equivalence and its early sign-off run are what it adds.

@@ -354,6 +354,56 @@ specification fixes them, and prints the throughput of a sustained workload.
 The runs and what each covers are listed in ``tb/runs.txt`` and
 ``doc/design_review.rst``.
 
+Testbench timing
+~~~~~~~~~~~~~~~~
+
+The testbench samples the outputs of each clock domain once a cycle, 1 ns after
+the rising edge of that domain's clock (the check instant). The core check
+reads fetch_ready and the pixel and vector streams. The fabric check reads the
+AHB-Lite response and the pass-through outputs. Stimulus must never share a
+time step with a check, because the simulator may then run the check before or
+after the design reacts to the stimulus. The table lists every stimulus event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - When it happens
+     - Why it cannot meet a check
+   * - fetch_valid, fetch_tag, fetch_data, pix_ready, vec_ready
+     - at the core check instant, driven by the core check process after its
+       checks
+     - One process does both in program order, so the checks always read the
+       outputs from before the new inputs.
+   * - AHB-Lite master signals, the other master's HREADY, pt_in_valid,
+       pt_in_data
+     - at the fabric check instant, driven by the fabric check process (AHB-Lite
+       before its checks, pass-through after them)
+     - The same process, with no time step between drive and check, so the
+       checks read the outputs from before the drive.
+   * - core_rst_n falling and rising, fab_rst_n falling, test_mode
+     - any time, from the test sequences (a number of whole nanoseconds after a
+       point 2 or 3 ns past an edge, or a fixed length after the last change)
+     - Each one goes through ``clear_of_checks``, which waits 0.25 ns while
+       the time is a check instant of either domain.
+   * - fab_rst_n rising
+     - 0.5 ns after the fab_clk edge that follows a release request
+     - It comes before that edge's check, and ``clear_of_checks`` also applies.
+
+At 13.333 ns the test sequences' whole-nanosecond offsets rarely reach a check
+instant. At 10.0 ns they do, since every core check instant then lies a whole
+number of nanoseconds after every core_clk edge. A reset edge that meets a
+clock edge is legal, because the resets assert asynchronously, and the
+sequences still produce it.
+
+The testbench also checks the rule itself. A reset or test_mode edge in the time
+step of a check fails the run with a ``bench:`` message, in whichever order the
+simulator takes the two, and so does a time step that holds both domains'
+checks. Each run prints how many stimulus edges were moved. The faulty copies in
+``tests/cases/bench_cases.txt`` show that these checks and the reset checks
+work. ``make bench-cases`` applies each patch to a copy of the sources, runs the
+listed runs and requires each run to fail with its message.
+
 RTL freeze
 ----------
 

@@ -1,7 +1,7 @@
 # Checks beside the flow: reset X check of the RTL, scan shift on the stitched netlist, clock trees.
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad bench-cases
 
 CHECKS := $(B)/checks
 
@@ -21,6 +21,12 @@ xcheck-bad:
 	@grep -E 'unknown|FAIL' $(CHECKS)/xcheck_bad/result.txt | head -n 4
 	@grep -q 'vec_valid unknown' $(CHECKS)/xcheck_bad/result.txt || { echo "xcheck failed, but not on vec_valid"; exit 1; }
 	@echo "xcheck failed the RTL copy without a reset, as expected"
+
+# Each faulty copy of tests/cases/bench_cases.txt must fail its runs with its message.
+BENCH_CASE_JOBS ?= 4
+bench-cases:
+	@mkdir -p $(CHECKS)
+	@taskset -c $(PIN_CPUS) scripts/bench_cases.sh $(CHECKS)/bench_cases $(BENCH_CASE_JOBS)
 
 # scan shift
 SCAN_NETLIST ?= $(B)/6_place.v

@@ -113,11 +113,13 @@ module mcdi_tb;
   int pt_checked;
   int status_bits_checked;
   int status_bits_open;
+  int stimulus_moved;
 
   function automatic void finish_run();
     $display("checked %0d fields, %0d pixel pairs, %0d vector words, %0d fetch beats, %0d AHB transfers, %0d pt beats",
              fields_checked, pixels_checked, vectors_checked, beats_checked, transfers_checked, pt_checked);
     $display("STATUS bits compared %0d, left open near an event %0d", status_bits_checked, status_bits_open);
+    $display("asynchronous stimulus moved off a check instant %0d times", stimulus_moved);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
     $finish;
@@ -154,6 +156,75 @@ module mcdi_tb;
   always @(posedge fab_clk) fab_cycle <= fab_cycle + 1;
   always @(posedge fab_clk) fab_edge_since_step = 1;
   always @(posedge core_clk) core_edge_since_step = 1;
+
+  // time steps of the checks and of the asynchronous stimulus
+  localparam longint CHECK_DELAY_PS = 1000;
+  longint core_edge_ps;
+  longint fab_edge_ps;
+  longint core_check_ps;
+  longint fab_check_ps;
+  longint reset_edge_ps;
+  string reset_edge_name;
+
+  // The product goes through a variable, because Verilator rounds $realtime to the unit inside
+  // an expression.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge core_clk) core_edge_ps = now_ps();
+  always @(posedge fab_clk) fab_edge_ps = now_ps();
+
+  function automatic bit at_check_instant();
+    longint now;
+    now = now_ps();
+    return now == core_edge_ps + CHECK_DELAY_PS || now == fab_edge_ps + CHECK_DELAY_PS;
+  endfunction
+
+  // A reset edge in the time step of a check is a race between the bench and the design's
+  // asynchronous clear, so it fails the run whichever of the two the simulator takes first.
+  function automatic void reset_edge_seen(string name);
+    reset_edge_ps = now_ps();
+    reset_edge_name = name;
+    if (reset_edge_ps == core_check_ps || reset_edge_ps == fab_check_ps)
+      fail($sformatf("bench: %s changed in the time step of a check", name));
+  endfunction
+
+  function automatic void check_instant_seen(output longint check_ps, input longint other_ps, input string domain);
+    check_ps = now_ps();
+    if (check_ps == reset_edge_ps)
+      fail($sformatf("bench: %s check in the time step of a %s edge", domain, reset_edge_name));
+    if (check_ps == other_ps) fail("bench: core and fabric checks in one time step");
+  endfunction
+
+  always @(core_rst_n) reset_edge_seen("core_rst_n");
+  always @(fab_rst_n) reset_edge_seen("fab_rst_n");
+  always @(test_mode) reset_edge_seen("test_mode");
+
+  // Asynchronous stimulus waits a quarter nanosecond when it would fall on a check instant.
+  task automatic clear_of_checks();
+    while (at_check_instant()) begin
+      stimulus_moved++;
+      #0.25;
+    end
+  endtask
+
+  task automatic set_core_reset(logic value);
+    clear_of_checks();
+    core_rst_n = value;
+  endtask
+
+  task automatic set_fab_reset(logic value);
+    clear_of_checks();
+    fab_rst_n = value;
+  endtask
+
+  task automatic set_test_mode(logic value);
+    clear_of_checks();
+    test_mode = value;
+  endtask
 
   // bench state
 
@@ -422,6 +493,7 @@ module mcdi_tb;
     bit long_beat;
     long_beat = 0;
     core_edge_since_step = 0;
+    check_instant_seen(core_check_ps, fab_check_ps, "core");
 
     // transfers at the edge just passed
     if (!core_reset_seen && core_rst_n) begin
@@ -571,6 +643,7 @@ module mcdi_tb;
   bit fab_reset_seen;
   bit fab_edge_since_step;
   bit fab_release_request;
+  bit fab_release_step;
   bit ahb_restart;
 
   assign ahb_hready = data_owner_ours ? ahb_hreadyout : other_ready;
@@ -935,11 +1008,11 @@ module mcdi_tb;
 
   task automatic fab_step();
     fab_edge_since_step = 0;
+    check_instant_seen(fab_check_ps, core_check_ps, "fabric");
     slave_reference();
     pt_reference();
-    if (fab_release_request) begin
-      fab_rst_n = 1'b1;
-      fab_release_request = 0;
+    if (fab_release_step) begin
+      fab_release_step = 0;
       ahb_restart = 1;
       start_error_bit.clear(fab_cycle);
       abort_bit.clear(fab_cycle);
@@ -970,6 +1043,19 @@ module mcdi_tb;
     @(posedge fab_clk);
     #1;
     fab_step();
+  end
+
+  // A requested release comes half a nanosecond after a fab_clk edge, ahead of that edge's check.
+  // The edge itself found the fabric in reset, which the check's reference must know.
+  initial forever begin
+    @(posedge fab_clk);
+    #0.5;
+    if (fab_release_request) begin
+      set_fab_reset(1'b1);
+      fab_release_request = 0;
+      fab_release_step = 1;
+      fab_reset_seen = 1;
+    end
   end
 
   // fabric reset clears the registers and abandons a handshake
@@ -1015,17 +1101,17 @@ module mcdi_tb;
   // reset tasks
 
   task automatic core_reset_pulse(real length_ns);
-    core_rst_n = 1'b0;
+    set_core_reset(1'b0);
     #(length_ns);
-    core_rst_n = 1'b1;
+    set_core_reset(1'b1);
   endtask
 
   // asserted at any time, released just after a fab_clk edge
   task automatic fab_reset_pulse(real length_ns);
-    fab_rst_n = 1'b0;
+    set_fab_reset(1'b0);
     #(length_ns);
     fab_release_request = 1;
-    wait (fab_rst_n === 1'b1);
+    wait (fab_rst_n === 1'b1 && !fab_release_step);
   endtask
 
   task automatic both_reset_pulse(real length_ns, real skew_ns);
@@ -1489,7 +1575,7 @@ module mcdi_tb;
       // write, read and pt beat in the first cycle after release
       wait_fab(random_range(3, 20));
       #(random32() % 15);
-      fab_rst_n = 1'b0;
+      set_fab_reset(1'b0);
       #(RESET_NS + round * 7);
       @(posedge fab_clk);
       ids[0] = ahb_submit(1, REG_GLOBAL, random32(), 3'd2, 1);
@@ -1498,7 +1584,7 @@ module mcdi_tb;
       ids[3] = ahb_submit(1, REG_STATUS, 32'hFFFF_FFFF, 3'd2, 1);
       pt_force = 1;
       fab_release_request = 1;
-      wait (fab_rst_n === 1'b1);
+      wait (fab_rst_n === 1'b1 && !fab_release_step);
       foreach (ids[i]) ahb_wait(ids[i]);
 
       // first beat waiting when the core reset ends
@@ -1526,7 +1612,7 @@ module mcdi_tb;
     settle();
 
     // test mode, resets without synchronizers
-    test_mode = 1'b1;
+    set_test_mode(1'b1);
     job = new_job(2, 2, 0);
     mosaic_job(job, 3, 16, null);
     prepare(job, 2);
@@ -1534,7 +1620,7 @@ module mcdi_tb;
     wait_fab(12);
     run_field(job);
     settle();
-    test_mode = 1'b0;
+    set_test_mode(1'b0);
     both_reset_pulse(RESET_NS, 3.0);
     wait_fab(12);
     job = new_job(2, 1, 1);
@@ -1550,7 +1636,7 @@ module mcdi_tb;
       for (int i = 0; i < 4; i++) void'(ahb_submit(chance(50), 12'(4 * random_range(2, 5)), random32(), 3'd2, 1));
       wait_fab(random_range(0, 3));
       #(random32() % 15);
-      fab_rst_n = 1'b0;
+      set_fab_reset(1'b0);
       #(RESET_NS + round * 13);
 
       // a transfer and a pt beat in the first cycle after release, then every register read back
@@ -1561,7 +1647,7 @@ module mcdi_tb;
       for (int a = 0; a <= 12'h1C; a += 4) traffic_ids.push_back(ahb_submit(0, 12'(a), 0, 3'd2, 1));
       pt_force = 1;
       fab_release_request = 1;
-      wait (fab_rst_n === 1'b1);
+      wait (fab_rst_n === 1'b1 && !fab_release_step);
       foreach (traffic_ids[i]) begin
         ahb_wait(traffic_ids[i]);
         if (ahb_state[traffic_ids[i]] != 1) fail($sformatf("AHB transfer %0d after the fabric reset not completed",
@@ -1575,12 +1661,12 @@ module mcdi_tb;
       start(job);
       wait_pixels(job, 10 + round * 30);
       #(random32() % 11);
-      core_rst_n = 1'b0;
+      set_core_reset(1'b0);
       next = new_job(2 + round, 2, (round + 1) % 2);
       mosaic_job(next, 3, 16, null);
       prepare(next, round);
       #(RESET_NS + round * 11);
-      core_rst_n = 1'b1;
+      set_core_reset(1'b1);
       wait_fab(12);
       start(next);
       finish(next);
@@ -1674,13 +1760,13 @@ module mcdi_tb;
     mosaic_job(job, 3, 16, null);
     prepare(job);
     configure(job);
-    core_rst_n = 1'b0;
+    set_core_reset(1'b0);
     wait_fab(8);
     ahb_write(REG_CTRL, 32'h1);
     ahb_read(REG_STATUS, data);
     if (!data[8]) fail("START in core reset not refused");
     wait_fab(4);
-    core_rst_n = 1'b1;
+    set_core_reset(1'b1);
     wait_core(300);
     ahb_write(REG_STATUS, 32'h0000_0700);
     run_field(job);
@@ -1693,12 +1779,12 @@ module mcdi_tb;
       mosaic_job(job, 2, 8, null);
       prepare(job);
       configure(job);
-      core_rst_n = 1'b0;
+      set_core_reset(1'b0);
       wait_fab(8);
       id = ahb_submit(1, REG_CTRL, 32'h1, 3'd2, 1);
       repeat (3 - edge_count) @(posedge fab_clk);
       #(edge_count == 3 ? FAB_PERIOD / 2.0 - 3.0 : FAB_PERIOD / 2.0);
-      core_rst_n = 1'b1;
+      set_core_reset(1'b1);
       ahb_wait(id);
       if (start_write_fab - core_reset_release_fab != edge_count || !core_reset_release_clear)
         fail($sformatf("bench: START ended %0d fab_clk edges after the core reset, meant %0d",
@@ -2071,7 +2157,15 @@ module mcdi_tb;
     fab_reset_seen = 0;
     fab_edge_since_step = 0;
     fab_release_request = 0;
+    fab_release_step = 0;
     ahb_restart = 0;
+    core_edge_ps = -1000000;
+    fab_edge_ps = -1000000;
+    core_check_ps = -1;
+    fab_check_ps = -1;
+    reset_edge_ps = -1;
+    reset_edge_name = "";
+    stimulus_moved = 0;
     slave_phase = PHASE_IDLE;
     pt_stage1_valid = 0;
     pt_stage2_valid = 0;
