@@ -2,11 +2,11 @@
 # Run the testbench on each faulty copy of tests/cases/bench_cases.txt and pass only if every
 # listed run fails with its message. Usage: bench_cases.sh OUT_DIR [JOBS]
 set -u
-out=${1:?output folder}
 jobs=${2:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-mkdir -p "$out"
+mkdir -p "${1:?output folder}"
+out=$(cd "$1" && pwd)
 
 one_case() {
   local patch=$1 filter=$2 periods=$3 message=$4
