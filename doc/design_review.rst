@@ -139,11 +139,14 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        seeds 8 and 11), and reads fetch_ready before the RTL's asynchronous
        clear of that step. Every run passes at 13.333 ns.
      - moderate
-     - None in the design: the RTL clears the output in that step. The bench is
-       locked for the speed grade, so the two runs and the checks that need
-       them stand in ``tb/pending``.
-     - sign-off of ``mcdi_100`` in run r112 (bench, coverage, mutants,
-       gate-level simulation listed)
+     - None in the design: the RTL clears the output in that step. The bench
+       now moves a reset or test_mode edge that would fall on a check instant
+       by 0.25 ns, releases the fabric reset 0.5 ns after its edge, and fails
+       with a ``bench:`` message if a reset edge still meets a check
+       (``doc/specification.rst``, Testbench timing).
+     - sign-off of all three revisions in run r113; ``make bench-cases``
+       (the bench without the move fails seed 8 at 10.0 ns with the
+       ``bench:`` message)
    * - V2
      - The stage budget at 10.0 ns comes to 7.34 ns with the 5% derate taken
        on the period, not 7.4 ns, and the window read's half-cycle budget to

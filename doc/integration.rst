@@ -14,8 +14,9 @@ cells are only added or resized, and at most 3% of the standard cells move.
 Figures on this page are the base's unless a column names the stepping. The
 speed grade ``mcdi_100`` (core_clk at 100 MHz, same RTL and socket) has a
 section of its own at the end. All three were signed off together in run
-r112, in which the base's layout was release 1.0's and the base and the
-stepping repeated r108's figures.
+r113 (release 1.1.1), whose layouts and figures are those of r112, in which the
+base's layout was release 1.0's and the base and the stepping repeated r108's
+figures.
 
 Outline and pins
 ----------------
