@@ -96,7 +96,7 @@ $(B)/scan.done: $(B)/scan.inputs
 	$(call run_stage,5_scan,$(ROUTER_RUN) flow/scan_swap.tcl)
 
 $(B)/place.inputs: FORCE $(B)/scan.done
-	$(call record_inputs,$@,flow/place.tcl flow/scan_stitch.tcl flow/gate.tcl flow/gate_check.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/5_scan.odb)
+	$(call record_inputs,$@,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gate.tcl flow/gate_check.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/5_scan.odb)
 $(B)/place.done: $(B)/place.inputs
 	$(call run_stage,6_place,$(ROUTER_RUN) flow/place.tcl)
 	@grep -E '^(place|gate|scan):' $(LOGS)/6_place.log

@@ -311,6 +311,7 @@ set_placement_padding -masters [concat $compressor_masters $read_mux_masters] -l
 foreach inst $port_buffers { $inst setDoNotTouch 0 }
 foreach inst $passthrough_registers { $inst setPlacementStatus PLACED }
 foreach inst $reset_copies { $inst setPlacementStatus PLACED }
+if {[info exists spare_modules] && $spare_modules} { source flow/spares.tcl }
 
 # scan chains
 stitch_scan_chains
@@ -334,7 +335,7 @@ if {[llength $unbuffered]} { error "place: ports without a buffer of their own: 
 # Placement repairs can leave a buffer without loads.
 set removed 0
 foreach inst [$block getInsts] {
-    if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} continue
+    if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue

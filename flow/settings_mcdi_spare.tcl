@@ -1,0 +1,20 @@
+# Block with spare cells: the settings that differ from the released block
+
+# spare cells
+# Two kinds of module take turns on the grid, so that every function of the plan in
+# doc/specification.rst lies within reach twice over. Names are the kit's without its prefix.
+set spare_modules 1
+set spare_kinds {
+    a {inv_2 buf_2 nand2_1 nor2_1 a21oi_1 xor2_1 mux2_1 sdfrtp_1 diode_2}
+    b {inv_2 nand2_1 nor2_1 and2_1 or2_1 o21ai_1 xnor2_1 sdfrtp_1}
+}
+set spare_tie conb_1
+# The flow aims 5 um inside the check's limit. Over the central band, four staggered rows 85 um from
+# the macros and 233 um apart then stand 230 um apart within a row.
+set spare_reach 145.0
+set spare_edge 85.0
+set spare_row_pitch 235.0
+set spare_reach_limit 150.0
+set spare_margin 14.0
+# share of the standard cells, taps and fill aside
+set spare_share_pct {1.0 2.0}
