@@ -8,8 +8,9 @@ PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-# Configurations of the one level mcdi: the released block (mcdi) and the 100 MHz speed grade
-# (mcdi_100). Each has its design file, SDC files by mode, sign-off configuration and build folder.
+# Configurations of the one level mcdi: the released block (mcdi), the 100 MHz speed grade
+# (mcdi_100) and the block with spare cells (mcdi_spare). Each has its design file, SDC files by
+# mode, sign-off configuration and build folder.
 TOP := mcdi
 CONFIG ?= mcdi
 DESIGN_JSON ?= $(if $(filter mcdi_100,$(CONFIG)),design_100.json,design.json)
@@ -193,7 +194,7 @@ include scripts/checks.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,
 # and the reset and scan checks, each of which is also seen to fail on its bad input.
-.PHONY: ci ci-function ci-checks ci-grade bench-four-state
+.PHONY: ci ci-function ci-checks ci-grade ci-spare bench-four-state
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function:
 	@mkdir -p $(LOGS)
@@ -212,7 +213,12 @@ ci-grade:
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 CI_FUNCTION_CHECKS=design,bench ci-function
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 place check-placed equivalence early
 
-ci: ci-function ci-flow ci-checks ci-grade
+# The spare revision shares the RTL too: its flow through placement, the placed-design check and
+# the spare check, which must also fail its bad layout.
+ci-spare:
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad
+
+ci: ci-function ci-flow ci-checks ci-grade ci-spare
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk

@@ -1,7 +1,7 @@
 # Checks beside the flow: reset X check of the RTL, scan shift on the stitched netlist, clock trees.
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad check-spares check-spares-bad
 
 CHECKS := $(B)/checks
 
@@ -92,3 +92,25 @@ check-clocks-bad: $(CLOCK_STAGE)
 	@grep -q '^check_clocks: floorplan_utilization_pct .* FAIL' $(LOGS)/check_clocks_bad_floorplan.log || \
 	    { echo "check_clocks did not fail the floorplan utilization"; exit 1; }
 	@echo "check_clocks failed both faulty cases, as expected"
+
+# spare cells against the plan of the configuration's settings
+SPARE_DEF ?= $(B)/6_place.def
+SPARE_STAGE := $(B)/views.done $(if $(filter $(B)/6_place.def,$(SPARE_DEF)),$(B)/place.done)
+
+check-spares: $(SPARE_STAGE)
+	@mkdir -p $(LOGS)
+	@test -s $(SPARE_DEF) || { echo "check_spares: FAIL no layout $(SPARE_DEF)"; exit 1; }
+	@CHECK_DEF=$(SPARE_DEF) $(ROUTER_RUN) scripts/check_spares.tcl > $(LOGS)/check_spares.log 2>&1; \
+	    status=$$?; grep '^check_spares:' $(LOGS)/check_spares.log || tail -n 5 $(LOGS)/check_spares.log; \
+	    test $$status -eq 0 && grep -q '^check_spares: all targets met$$' $(LOGS)/check_spares.log
+
+# A small layout with faulty spares must fail the check against the spare revision's plan, with the
+# misses listed beside it.
+check-spares-bad: $(B)/views.done
+	@mkdir -p $(LOGS)
+	@if FLOW_CONFIG=mcdi_spare CHECK_DEF=tests/cases/spares_bad.def $(ROUTER_RUN) scripts/check_spares.tcl \
+	    > $(LOGS)/check_spares_bad.log 2>&1; then echo "check_spares passed a bad layout"; exit 1; fi
+	@while read -r miss; do \
+	    grep -qF -- "$$miss" $(LOGS)/check_spares_bad.log || { echo "check_spares missed: $$miss"; exit 1; }; \
+	done < tests/cases/spares_bad.expect
+	@echo "check_spares failed the bad layout as expected ($$(grep -c FAIL $(LOGS)/check_spares_bad.log) misses)"
