@@ -343,6 +343,173 @@ outline from the synthesized area.
   pins are the met5 strap ends on the west and east edges. Signals route on
   met1 to met5.
 
+Spare cells
+-----------
+
+``mcdi_spare`` is the block with spare cells, so that a late change can be made in
+the metal layers alone. It has the frozen RTL, the released socket (outline,
+macros and their places, pins, power grid) and a layout of its own, timed at the
+second stepping's figures (60 ps of hold uncertainty, 1.0 ns on data nets). The
+spares are grouped in small modules over the whole standard-cell area. A change
+cuts a spare's inputs from its tie net and wires them, and takes the output,
+which no other cell loads. A metal-only change cannot add a cell, so the mix,
+the count and the spacing below decide which changes remain possible.
+
+**Mix.** We expect late changes in the consistency checker, the interpolator,
+the search control, the output stages and the AHB-Lite slave. To see what their
+logic is made of, ``scripts/unit_cells.py`` counts the cells of the synthesized
+netlist in the fan-in cones of each unit's registers (run r201; the netlist is
+equal to the base's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gates in their cones
+     - largest classes
+   * - consistency checker
+     - 503
+     - 1,397
+     - AO/AOI 542, inverters 257, OA/OAI 207, adders 158, XOR/XNOR 83
+   * - interpolator
+     - 1,956
+     - 4,859
+     - AO/AOI 3,015, NAND 531, OA/OAI 414, inverters 369, NOR 130
+   * - search control
+     - 143
+     - 456
+     - inverters 112, AO/AOI 110, OA/OAI 83, adders 43, NAND 38
+   * - pixel output
+     - 38
+     - 168
+     - AO/AOI 84, inverters 35, OA/OAI 24
+   * - vector output
+     - 66
+     - 122
+     - AO/AOI 93, inverters 15
+   * - AHB-Lite slave
+     - 168
+     - 204
+     - AO/AOI 99, NAND 31, inverters 26, OA/OAI 22, NOR 12
+
+Of the 10,025 cells in these cones, 39% are AO and AOI gates, 29% flip-flops,
+8% inverters, 8% OA and OAI gates, 7% NAND, 3% adders, 2% NOR, 2% XOR and
+XNOR, and AND and OR 1% each. Most of the AO gates are ``a22o`` and ``a221o``
+cells that select a register's next value, so a new enable or a new source for
+a register needs a 2-to-1 multiplexer or an AOI gate, and the spares hold both.
+The adders of the checker and the search control are XOR gates and majority
+logic, which XOR, XNOR, AOI and OAI spares rebuild. Flip-flops are over a
+quarter of the cones, but a late change mostly alters logic and adds at most a
+status bit or a stage of a few bits, and every spare flop loads a clock tree.
+A module therefore holds one scan flop, 12% of the spares. Every second module
+also holds an antenna diode, for the long nets that a change draws across the
+block. For example, a new labelling rule in the checker that compares the
+forward and backward winners with a threshold takes an XOR per bit, a NOR tree
+and an AOI gate to merge the result, and a register for the label, from the
+two or three nearest modules.
+
+Two kinds of module take turns on the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind a
+     - kind b
+     - block (98 modules)
+   * - ``inv_2``
+     - 1
+     - 1
+     - 98
+   * - ``buf_2``
+     - 1
+     - \-
+     - 49
+   * - ``nand2_1``, ``nor2_1``
+     - 1 each
+     - 1 each
+     - 98 each
+   * - ``and2_1``, ``or2_1``
+     - \-
+     - 1 each
+     - 49 each
+   * - ``a21oi_1``
+     - 1
+     - \-
+     - 49
+   * - ``o21ai_1``
+     - \-
+     - 1
+     - 49
+   * - ``xor2_1``
+     - 1
+     - \-
+     - 49
+   * - ``xnor2_1``
+     - \-
+     - 1
+     - 49
+   * - ``mux2_1``
+     - 1
+     - \-
+     - 49
+   * - ``sdfrtp_1``
+     - 1
+     - 1
+     - 98
+   * - ``diode_2``
+     - 1
+     - \-
+     - 49
+   * - spares
+     - 9
+     - 8
+     - 833
+   * - ``conb_1`` (tie)
+     - 1
+     - 1
+     - 98
+
+**Count.** The plan allows 1 to 2% of the standard cells. The final layout of run
+r201 has 833 spares among 48,009 standard cells (taps and fill left out), 1.74%,
+and they take 7,084 um2, with 368 um2 of tie cells.
+
+**Spacing.** No point of the standard-cell area (the core less the macros and their
+10 um halos) may lie farther than 150 um from a module centre. The flow aims at
+145 um and places modules in rows along the three free bands across the core.
+The central band is 869 um tall. Its four rows stand 85 um from the macros and
+233 um apart, staggered by half a pitch. The farthest point then lies either at
+the band's edge between two modules of an outer row, which allows a pitch of
+2 x sqrt(145^2 - 85^2) = 235 um, or at the centre of the circle through two
+neighbours of one row and the module between them in the next, which allows
+2 x sqrt(2 x 233 x 145 - 233^2) = 230 um. The rows therefore hold 13 and 14
+modules, 219 um apart. Each outer channel (73 and 76 um tall) has one row of 11
+modules, 259 um apart. The gaps between macros and the row ends, 35 to 57 um
+wide, are the narrowest parts of the area, and each of these ten strips gets two
+modules. That makes 96 modules on the grid. The flow adds a module wherever a
+point is still out of reach. It added two, where the 1 kB vector memories leave
+the band 19 and 27 um taller than the window memories do. Measured on a 5 um
+grid over the final layout of run r201, the farthest point lies 148.1 um from a
+module.
+
+Each module is packed around its centre on free sites, with its tie cell in the
+middle and a free site on each side of the tie (npc.2). The modules keep out of
+the macro halos, and the centres keep 14 um from every halo and from the core's
+edge.
+
+**Ties, clocks and scan.** One ``conb_1`` a module holds every spare input: gate
+inputs, diodes and flop D pins low, flop resets high. Gates, diodes, ties and
+the tie nets are dont_touch. The flops are left free, because the tree builder
+cannot take a dont_touch flop. Each is hung on the root of the clock of most of
+the 12 scan flops nearest its module, and the tree builder then puts it on that
+clock's tree. In run r201, 90 spare flops are on core_clk and 8 on fab_clk,
+beside the AHB-Lite slave and the pass-through stages. Their SCE pins are on
+scan_en, and the stitching by location puts them into the chains of their clock
+(seven core_clk chains of 1,312 flops and a fab_clk chain of 491). A change that
+uses a spare flop rewires D and takes Q, which still drives the next scan
+input, so the block keeps full scan and needs no edit of the clock tree.
+
 Verification
 ------------
 
