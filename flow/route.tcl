@@ -38,7 +38,19 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
+# Where the settings ask for it, the nets between the port buffers and the pins are held during hold
+# repair, because a hold cell there drives the whole wire to a pin over a macro gap.
+set held_port_nets {}
+if {[info exists hold_off_port_nets] && $hold_off_port_nets} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held_port_nets $net
+    }
+}
 repair_timing -hold -hold_margin 0.03
+foreach net $held_port_nets { $net setDoNotTouch 0 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 check_placement -verbose

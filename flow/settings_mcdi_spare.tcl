@@ -18,3 +18,8 @@ set spare_reach_limit 150.0
 set spare_margin 14.0
 # share of the standard cells, taps and fill aside
 set spare_share_pct {1.0 2.0}
+
+# routing
+# Hold repair on global routes put a buf_1 between the port buffer of vec_data[19] and its pin, 530 um
+# away over a macro gap (1.92 ns and 105 fF at ss in sign-off), so port nets are held during it.
+set hold_off_port_nets 1
