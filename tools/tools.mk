@@ -15,7 +15,8 @@ ROUTER_RUN = $(PINNED) $(ROUTER_TOOL) -exit -no_splash -no_init -threads $(THREA
 
 # equivalence: the reference, then two eqcheck jobs (tools/eqcheck/run.sh)
 EQUIV_JOB = THREADS=$(THREADS) PIN_CPUS=$(PIN_CPUS) tools/eqcheck/run.sh
-EQUIV_INPUTS = tools/eqcheck/run.sh tools/eqcheck/synthesis.yaml tools/eqcheck/layout.yaml tools/eqcheck/strip_ports.py
+EQUIV_INPUTS = tools/eqcheck/run.sh tools/eqcheck/synthesis.yaml tools/eqcheck/layout.yaml tools/eqcheck/strip_ports.py \
+    tools/eqcheck/tie_spares.py
 
 # equivalence of the stepping's ECO: its final netlist against the frozen one (tools/eqcheck/eco.sh)
 EQUIV_ECO_JOB = THREADS=$(THREADS) PIN_CPUS=$(PIN_CPUS) tools/eqcheck/eco.sh

@@ -36,7 +36,9 @@ libraries=$(IFS=,; echo "${lib_copies[*]}")
 taskset -c "$pin" gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/ref.findings" -o "$work/in/ref.v" "${rtl_paths[@]}"
 python3 "$tools/strip_ports.py" scan_out < "$build/1_synth/$top.v" > "$work/in/synth.v"
-python3 "$tools/strip_ports.py" scan_out < "$build/6_place.v" > "$work/in/net.v"
+# Spare flops have no partner in the synthesized netlist, and with scan_en at 0 their outputs reach
+# nothing but scan inputs, so the copy of the placed netlist holds their Q nets low instead.
+python3 "$tools/strip_ports.py" scan_out < "$build/6_place.v" | python3 "$tools/tie_spares.py" > "$work/in/net.v"
 cp -r "$build/1_synth/stages" "$work/in/stages"
 
 cd "$work"
