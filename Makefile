@@ -213,10 +213,10 @@ ci-grade:
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 CI_FUNCTION_CHECKS=design,bench ci-function
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 place check-placed equivalence early
 
-# The spare revision shares the RTL too: its flow through placement, the placed-design check and
-# the spare check, which must also fail its bad layout.
+# The spare revision shares the RTL too: its flow through placement, the placed-design check, the
+# spare check, which must also fail its bad layout, equivalence and the early sign-off run.
 ci-spare:
-	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad equivalence early
 
 ci: ci-function ci-flow ci-checks ci-grade ci-spare
 
