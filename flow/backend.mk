@@ -65,11 +65,13 @@ signoff-config: $(B)/gds.done
 	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
 # Every revision: the released block, the stepping's ECO on its layout (with sign-off's parasitics,
-# the equivalence proof, its own sign-off run and its own checks), then the 100 MHz speed grade.
+# the equivalence proof, its own sign-off run and its own checks), the 100 MHz speed grade and the
+# block with spare cells.
 signoff:
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi
 	$(MAKE) --no-print-directory signoff-eco CONFIG=mcdi ECO_SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_100
+	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_spare
 
 # picture of the global-route congestion of the final placement, at the route stage's reserves
 congestion-picture: $(B)/finish.done

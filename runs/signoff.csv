@@ -42,3 +42,17 @@ mcdi_eco,setup_slack_ns,1.01176
 mcdi_eco,synth_cells,34645
 mcdi_eco,timed_endpoints,50333
 mcdi_eco,wire_length_um,4.34341e+06
+mcdi_spare,bench_block_cycles,109
+mcdi_spare,cell_area_um2,545498
+mcdi_spare,core_area_um2,5.39211e+06
+mcdi_spare,die_area_um2,5.49598e+06
+mcdi_spare,excepted_endpoints,20586
+mcdi_spare,exceptions,9
+mcdi_spare,hold_slack_ns,0.091515
+mcdi_spare,max_delays_ns,59.333
+mcdi_spare,period_ns,13.333
+mcdi_spare,power_mw,125.929
+mcdi_spare,setup_slack_ns,0.332723
+mcdi_spare,synth_cells,34645
+mcdi_spare,timed_endpoints,50627
+mcdi_spare,wire_length_um,4.37828e+06
