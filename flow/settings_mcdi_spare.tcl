@@ -1,8 +1,8 @@
 # Block with spare cells: the settings that differ from the released block
 
 # spare cells
-# Two kinds of module take turns on the grid, so that every function of the plan in
-# doc/specification.rst lies within reach twice over. Names are the kit's without its prefix.
+# Two kinds of module take turns on the grid (doc/specification.rst, Spare cells). Names are the
+# kit's without its prefix.
 set spare_modules 1
 set spare_kinds {
     a {inv_2 buf_2 nand2_1 nor2_1 a21oi_1 xor2_1 mux2_1 sdfrtp_1 diode_2}
@@ -10,7 +10,7 @@ set spare_kinds {
 }
 set spare_tie conb_1
 # The flow aims 5 um inside the check's limit. Over the central band, four staggered rows 85 um from
-# the macros and 233 um apart then stand 230 um apart within a row.
+# the macros and 233 um apart then stand at most 230 um apart within a row.
 set spare_reach 145.0
 set spare_edge 85.0
 set spare_row_pitch 235.0
