@@ -13,7 +13,8 @@ nets. Its logic, macros, pins, power grid and clock tree are those of the base,
 cells are only added or resized, and at most 3% of the standard cells move.
 Figures on this page are the base's unless a column names the stepping. The
 speed grade ``mcdi_100`` (core_clk at 100 MHz, same RTL and socket) has a
-section of its own at the end. All three were signed off together in run
+section of its own near the end, as has the block with spare cells,
+``mcdi_spare`` (run r201). The first three were signed off together in run
 r112, in which the base's layout was release 1.0's and the base and the
 stepping repeated r108's figures.
 
@@ -307,3 +308,36 @@ Inside the block, the fabric reset's copy on core_clk sits beside the fab_rst_n
 pin (``doc/specification.rst``, section Speed grade at 100 MHz). For the chip,
 fab_rst_n keeps its 7.6 ns budget on fab_clk and both resets keep their minimum
 length of 64 ns.
+
+Block with spare cells mcdi_spare
+---------------------------------
+
+``mcdi_spare`` is the block with spare cells for a change in the metal layers
+alone. Its RTL, ports, pin places and order, outline, macro rows and supply pins
+are the base's, and its timing constraints are the stepping's. The layout is
+its own: 98 modules of spare gates, scan flops and antenna diodes lie over the
+standard-cell area (``doc/specification.rst``, section Spare cells). Spare
+instances are named ``spare_<module>_<cell>``, and each module's tie cell
+``spare_<module>_tie``. It is built with ``make gds CONFIG=mcdi_spare`` into
+``build/mcdi_spare``.
+
+=======================================  ===================  ===================
+item                                     stepping             mcdi_spare
+=======================================  ===================  ===================
+outline, pins, supply pins               as above             unchanged
+hold uncertainty, data-net transition    0.06 ns, 1.0 ns      unchanged
+spare cells, share of standard cells     none                 833, 1.74% (r201)
+setup slack, worst                       1.012 ns (r108)      0.333 ns (r201)
+hold slack, worst (ff)                   0.103 ns (r108)      0.092 ns (r201)
+port skew (sign-off)                     0.187 ns (r112)      0.233 ns (r201)
+mean core_clk arrival at port registers  \-                   3.271 ns ss (r201)
+mean fab_clk arrival at port registers   \-                   2.277 ns ss (r201)
+chains 0 to 6, chain 7                   1,299 or 1,300, 483  1,312 each, 491
+power at tt on the workload (estimate)   123.6 mW (r112)      125.9 mW (r201)
+static IR drop per rail (estimate)       0.33%                0.33%, 5.9 mV (r201)
+=======================================  ===================  ===================
+
+The spare flops are in the scan chains, so the chains are longer, and patterns
+must be made from this revision's final netlist. A later metal-only change
+keeps the chains, the clock tree and the pins as they are. The revision has no
+hand-off views yet.

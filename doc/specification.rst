@@ -472,7 +472,7 @@ Two kinds of module take turns on the grid:
      - 98
 
 **Count.** The plan allows 1 to 2% of the standard cells. The final layout of run
-r201 has 833 spares among 48,009 standard cells (taps and fill left out), 1.74%,
+r201 has 833 spares among 48,010 standard cells (taps and fill left out), 1.74%,
 and they take 7,084 um2, with 368 um2 of tie cells.
 
 **Spacing.** No point of the standard-cell area (the core less the macros and their

@@ -8,6 +8,11 @@ with ``signoff run signoff/mcdi_spare.toml --out build/signoff/mcdi_spare
 
     SIGNOFF PASS mcdi_spare: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Of the stages' inputs, the commits after ``c35644b`` up to ``f5e5b97`` change
+only comments in ``flow/settings_mcdi_spare.tcl``. At ``f5e5b97``, ``make gds
+CONFIG=mcdi_spare`` ran every stage again and gave the same final DEF and
+netlist byte for byte.
+
 Its synthesized netlist is equal byte for byte to the base's, so the floorplan
 gives the released outline, macro places, pins and grid. The spare modules are
 inserted after the first global placement (``flow/spares.tcl``): 98 modules,
