@@ -112,8 +112,12 @@ Not checked
 * No metal-only change was made with the spares, so the mix and the spacing are
   judged by the plan alone, and no route to a spare was tried.
 * One gcell edge of the global route (17 of 16 tracks, near x 1,891 um and
-  y 932 um, in the lanes) is over the reserve where the base has none. It was
-  read but not worked on.
+  y 932 um, in the lanes) is over the reserve where the base has none. The
+  scratch build with the same constraints and no spares, routed at ``09de99c``,
+  has one edge over at the same x (16 of 15 tracks at y 897 um), so the edge
+  comes with the 1.0 ns limit's repair, not with the spares. It was not worked
+  on. That scratch build reached +1.087 ns of setup at ss with the router's
+  extraction, against this layout's +0.255 ns.
 * The first run did not reach the end of drc, and its layout was not kept.
 * No hand-off views of ``mcdi_spare`` were made.
 * ``make signoff`` now ends with this revision, but was not run as a whole.
