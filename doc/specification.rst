@@ -503,8 +503,11 @@ inputs, diodes and flop D pins low, flop resets high. Gates, diodes, ties and
 the tie nets are dont_touch. The flops are left free, because the tree builder
 cannot take a dont_touch flop. Each is hung on the root of the clock of most of
 the 12 scan flops nearest its module, and the tree builder then puts it on that
-clock's tree. In run r201, 90 spare flops are on core_clk and 8 on fab_clk,
-beside the AHB-Lite slave and the pass-through stages. Their SCE pins are on
+clock's tree. In run r201, 90 spare flops are on core_clk and 8 on fab_clk.
+The eight lie in the north channel, the north gaps and at the band's north
+edge, where the AHB-Lite slave's registers are. No module beside the
+pass-through stages took fab_clk, because core_clk flops are the majority
+around them. Their SCE pins are on
 scan_en, and the stitching by location puts them into the chains of their clock
 (seven core_clk chains of 1,312 flops and a fab_clk chain of 491). A change that
 uses a spare flop rewires D and takes Q, which still drives the next scan
