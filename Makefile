@@ -214,9 +214,11 @@ ci-grade:
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 place check-placed equivalence early
 
 # The spare revision shares the RTL too: its flow through placement, the placed-design check, the
-# spare check, which must also fail its bad layout, equivalence and the early sign-off run.
+# spare check, which must also fail its bad layout, the scan shift through chains that now hold the
+# spare flops, equivalence and the early sign-off run.
 ci-spare:
-	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad equivalence early
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad scan-shift \
+	    equivalence early
 
 ci: ci-function ci-flow ci-checks ci-grade ci-spare
 
