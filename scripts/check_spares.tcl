@@ -89,6 +89,23 @@ dict set figures spare_cells $spare_count
 dict set figures by_cell [lsort -stride 2 -index 0 $by_master]
 if {!$module_count} { fault "no spare module" }
 
+# Every function that the plan names must stand in at least every second module, whatever the
+# settings' module kinds hold.
+set functions {
+    inverter {^(clk)?inv_} buffer {^(clk)?buf_} nand {^nand} nor {^nor} and {^and} or {^or}
+    aoi {^a\d+oi_} oai {^o\d+ai_} xor {^xor} xnor {^xnor} mux {^mux2i?_} "scan flop" {^sdf} diode {^diode_}
+}
+set function_counts {}
+foreach {function pattern} $functions {
+    set count 0
+    dict for {cell number} $by_master { if {[regexp $pattern $cell]} { incr count $number } }
+    lappend function_counts $function $count
+    if {$count < $module_count / 2} {
+        fault "$count spare cells of function $function, planned at least [expr {$module_count / 2}]"
+    }
+}
+dict set figures by_function $function_counts
+
 # share of the standard cells
 set share [expr {$standard_cells ? 100.0 * $spare_count / $standard_cells : 0.0}]
 dict set figures standard_cells $standard_cells
