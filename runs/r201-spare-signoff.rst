@@ -89,7 +89,10 @@ behind the tree and in a chain of their clock), the placed-design check
 skew 0.420 ns at ss and 0.192 ns at ff, clock-net transition 0.456 ns, hold
 buffers 1.001% of cell area, the scan shift through all 8 chains of
 ``9_final.v`` and the reset X check. The bad layout
-``tests/cases/spares_bad.def`` failed the spare check with 11 misses.
+``tests/cases/spares_bad.def`` failed the spare check with 11 misses. After the
+check also counted each function of the plan (``08dca24``), it passed again on
+this final layout (every function in at least 49 cells) and failed the bad
+layout with 12 misses, the missing XNOR among them.
 Equivalence of the placed netlist with the RTL passed once the job's copy tied
 the spare flops low (``25b5b38``).
 
