@@ -8,8 +8,9 @@ PYTHON ?= python3
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-# Configurations of the one level mcdi: the released block (mcdi) and the 100 MHz speed grade
-# (mcdi_100). Each has its design file, SDC files by mode, sign-off configuration and build folder.
+# Configurations of the one level mcdi: the released block (mcdi), the 100 MHz speed grade
+# (mcdi_100) and the block with spare cells (mcdi_spare). Each has its design file, SDC files by
+# mode, sign-off configuration and build folder.
 TOP := mcdi
 CONFIG ?= mcdi
 DESIGN_JSON ?= $(if $(filter mcdi_100,$(CONFIG)),design_100.json,design.json)
@@ -96,7 +97,7 @@ $(B)/scan.done: $(B)/scan.inputs
 	$(call run_stage,5_scan,$(ROUTER_RUN) flow/scan_swap.tcl)
 
 $(B)/place.inputs: FORCE $(B)/scan.done
-	$(call record_inputs,$@,flow/place.tcl flow/scan_stitch.tcl flow/gate.tcl flow/gate_check.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/5_scan.odb)
+	$(call record_inputs,$@,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gate.tcl flow/gate_check.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/5_scan.odb)
 $(B)/place.done: $(B)/place.inputs
 	$(call run_stage,6_place,$(ROUTER_RUN) flow/place.tcl)
 	@grep -E '^(place|gate|scan):' $(LOGS)/6_place.log
@@ -193,7 +194,7 @@ include scripts/checks.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,
 # and the reset and scan checks, each of which is also seen to fail on its bad input.
-.PHONY: ci ci-function ci-checks ci-grade bench-four-state
+.PHONY: ci ci-function ci-checks ci-grade ci-spare bench-four-state
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function:
 	@mkdir -p $(LOGS)
@@ -212,7 +213,14 @@ ci-grade:
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 CI_FUNCTION_CHECKS=design,bench ci-function
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 place check-placed equivalence early
 
-ci: ci-function ci-flow ci-checks ci-grade
+# The spare revision shares the RTL too: its flow through placement, the placed-design check, the
+# spare check, which must also fail its bad layout, the scan shift through chains that now hold the
+# spare flops, equivalence and the early sign-off run.
+ci-spare:
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad scan-shift \
+	    equivalence early
+
+ci: ci-function ci-flow ci-checks ci-grade ci-spare
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk

@@ -52,23 +52,26 @@ layout-picture: $(B)/finish.done
 
 # The whole sign-off run of one configuration reads its build folder through the variable build_dir.
 # The own checks then run on its final layout, whatever the sign-off's verdict: clock skew and
-# transition, hold share, the reset X check and the scan shift through the final netlist. The rule
-# fails if the sign-off run or any own check failed.
+# transition, hold share, the reset X check, the scan shift through the final netlist and, for the
+# spare revision, the spare cells. The rule fails if the sign-off run or any own check failed.
 signoff-config: $(B)/gds.done
 	@$(PINNED) signoff run $(SIGNOFF_CONFIG) -D build_dir=$(B) --record > $(LOGS)/signoff.log 2>&1; \
 	    echo $$? > $(LOGS)/signoff.status; tail -1 $(LOGS)/signoff.log
 	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(B)/9_final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/9_final.v
 	$(MAKE) --no-print-directory xcheck
+	$(if $(filter mcdi_spare,$(CONFIG)),$(MAKE) --no-print-directory check-spares SPARE_DEF=$(B)/9_final.def)
 	@status=$$(cat $(LOGS)/signoff.status); test "$$status" = 0 || \
 	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
 # Every revision: the released block, the stepping's ECO on its layout (with sign-off's parasitics,
-# the equivalence proof, its own sign-off run and its own checks), then the 100 MHz speed grade.
+# the equivalence proof, its own sign-off run and its own checks), the 100 MHz speed grade and the
+# block with spare cells.
 signoff:
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi
 	$(MAKE) --no-print-directory signoff-eco CONFIG=mcdi ECO_SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_100
+	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_spare
 
 # picture of the global-route congestion of the final placement, at the route stage's reserves
 congestion-picture: $(B)/finish.done
