@@ -425,6 +425,14 @@ same field. With the agreement threshold ``A`` and the cost threshold ``C``:
    uncovered if ``nf > nb``, and when they are equal covered if
    ``costB <= costF`` and uncovered otherwise.
 
+Revision ``mcdi_meco`` changes rule 2 alone, which there reads: otherwise, if
+``d(F, B) <= A`` and both ``costF`` and ``costB`` are at most ``C``, the block
+is consistent. Rules 1 and 3 are the same, and no register, port or latency
+changes. For example, a block with ``F = B`` and costs of 300 (``costF``) and
+2,500 (``costB``) against ``C = 2048`` is consistent in the released block, but
+in ``mcdi_meco`` it goes to the neighbour vote of rule 3. If as many neighbours
+agree with ``F`` as with ``B``, it is uncovered, because ``costB > costF``.
+
 Interpolation
 ~~~~~~~~~~~~~
 
