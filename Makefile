@@ -217,3 +217,6 @@ ci: ci-function ci-flow ci-checks ci-grade
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk
 include flow/views.mk
+
+# revision mcdi_meco: the patched sources of eco/ and their testbench
+include scripts/meco.mk

@@ -1,0 +1,46 @@
+# Revision mcdi_meco: a copy of the sources with the patches of eco/, its testbench, and the
+# bench's new run against the released RTL, which must fail.
+
+.PHONY: meco-source meco-bench meco-bench-bad
+
+MECO_DIR := build/mcdi_meco
+MECO_SOURCE := $(MECO_DIR)/source
+MECO_PATCHES := eco/meco_rtl.patch eco/meco_model.patch eco/meco_bench.patch
+MECO_RUN := test=meco_rule
+
+# copy_patched: folder, patches
+define copy_patched
+rm -rf $(1) && mkdir -p $(1) && cp -r design.json rtl model tb sim $(1)/ && \
+for patch in $(2); do \
+    patch -s -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+done
+endef
+
+# The copy is made again on every call, so it always follows the released sources.
+meco-source:
+	@$(call copy_patched,$(MECO_SOURCE),$(MECO_PATCHES))
+	@echo "mcdi_meco sources in $(MECO_SOURCE)"
+
+# every run of the copy's tb/runs.txt on the patched RTL
+meco-bench: meco-source
+	@BENCH_BUILD=$(abspath $(MECO_DIR))/verilator BENCH_THREADS=$(THREADS) \
+	    taskset -c $(PIN_CPUS) $(MECO_SOURCE)/tb/run_verilator.sh > $(MECO_DIR)/bench.txt 2>&1; \
+	    status=$$?; cat $(MECO_DIR)/bench.txt; \
+	    test $$status -eq 0 && grep -q '^PASS $(MECO_RUN),' $(MECO_DIR)/bench.txt
+
+# The released RTL with the patched model and bench must fail the new run on a pixel source:
+# the old rule sends a blend (0) where the new one votes for previous or next.
+MECO_BAD := $(MECO_DIR)/released_rtl
+MECO_BAD_MESSAGE := pixel pair .* source [12], got [0-9a-f]+ source 0
+meco-bench-bad:
+	@$(call copy_patched,$(MECO_BAD)/source,eco/meco_model.patch eco/meco_bench.patch)
+	@if BENCH_BUILD=$(abspath $(MECO_BAD))/verilator BENCH_THREADS=$(THREADS) \
+	    taskset -c $(PIN_CPUS) $(MECO_BAD)/source/tb/run_verilator.sh $(MECO_RUN) > $(MECO_BAD)/result.txt 2>&1; then \
+	    cat $(MECO_BAD)/result.txt; echo "the released RTL passed $(MECO_RUN)"; exit 1; fi
+	@! grep -q '^build failed' $(MECO_BAD)/result.txt || { cat $(MECO_BAD)/result.txt; echo "the bench did not build"; exit 1; }
+	@test "$$(grep -c '^FAIL $(MECO_RUN),' $(MECO_BAD)/result.txt)" -eq 1 || \
+	    { cat $(MECO_BAD)/result.txt; echo "no failed run of $(MECO_RUN)"; exit 1; }
+	@log=$$(ls $(MECO_BAD)/verilator/$(MECO_RUN)*.log); \
+	    grep -m 1 -E 'BENCH FAIL at .*$(MECO_BAD_MESSAGE)' $$log || \
+	    { grep -m 3 'BENCH FAIL' $$log; echo "$(MECO_RUN) failed, but not on a pixel source"; exit 1; }
+	@echo "the released RTL failed $(MECO_RUN), as expected"
