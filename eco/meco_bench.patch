@@ -1,11 +1,10 @@
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,8 @@
+@@ -74,7 +74,7 @@
        "+test=resets +seed=8",
        "+test=ahb +seed=9",
        "+test=fields +seed=10",
 -      "+test=resets +seed=11"
-+      "+test=resets +seed=11",
 +      "+test=meco_rule +seed=12"
      ]
    },

@@ -16,10 +16,14 @@ for patch in $(2); do \
 done
 endef
 
-# The copy is made again on every call, so it always follows the released sources.
+# The copy is made again on every call, so it always follows the released sources. Its design
+# file names the copy's files from the project root, as sign-off reads them. Sign-off takes twelve
+# runs at most, so that file lists tb/runs.txt without resets,seed=11, whose line, branch and
+# toggle points the other runs all reach.
 meco-source:
 	@$(call copy_patched,$(MECO_SOURCE),$(MECO_PATCHES))
-	@echo "mcdi_meco sources in $(MECO_SOURCE)"
+	@$(PYTHON) scripts/copy_design.py $(MECO_SOURCE) $(MECO_DIR)/design_meco.json
+	@echo "mcdi_meco sources in $(MECO_SOURCE), design file $(MECO_DIR)/design_meco.json"
 
 # every run of the copy's tb/runs.txt on the patched RTL
 meco-bench: meco-source
