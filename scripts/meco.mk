@@ -30,14 +30,16 @@ meco-bench: meco-source
 	@BENCH_BUILD=$(abspath $(MECO_DIR))/verilator BENCH_THREADS=$(THREADS) \
 	    taskset -c $(PIN_CPUS) $(MECO_SOURCE)/tb/run_verilator.sh > $(MECO_DIR)/bench.txt 2>&1; \
 	    status=$$?; cat $(MECO_DIR)/bench.txt; \
-	    test $$status -eq 0 && grep -q '^PASS $(MECO_RUN),' $(MECO_DIR)/bench.txt
+	    test $$status -eq 0 || exit 1; \
+	    grep -q '^PASS $(MECO_RUN),' $(MECO_DIR)/bench.txt || { echo "no run of $(MECO_RUN) passed"; exit 1; }
 
 # The released RTL with the patched model and bench must fail the new run on a pixel source:
 # the old rule sends a blend (0) where the new one votes for previous or next.
 MECO_BAD := $(MECO_DIR)/released_rtl
+MECO_BAD_PATCHES ?= eco/meco_model.patch eco/meco_bench.patch
 MECO_BAD_MESSAGE := pixel pair .* source [12], got [0-9a-f]+ source 0
 meco-bench-bad:
-	@$(call copy_patched,$(MECO_BAD)/source,eco/meco_model.patch eco/meco_bench.patch)
+	@$(call copy_patched,$(MECO_BAD)/source,$(MECO_BAD_PATCHES))
 	@if BENCH_BUILD=$(abspath $(MECO_BAD))/verilator BENCH_THREADS=$(THREADS) \
 	    taskset -c $(PIN_CPUS) $(MECO_BAD)/source/tb/run_verilator.sh $(MECO_RUN) > $(MECO_BAD)/result.txt 2>&1; then \
 	    cat $(MECO_BAD)/result.txt; echo "the released RTL passed $(MECO_RUN)"; exit 1; fi
