@@ -105,7 +105,7 @@
      if (left >= 0) neighbours.push_back(left);
      if (column < m.width - 1) neighbours.push_back(block + 1);
      if (row > 0) neighbours.push_back(block - m.width);
-@@ -1254,6 +1256,58 @@
+@@ -1254,6 +1256,64 @@
      fail("stimulus: no scene with a label that hangs on the left neighbour");
    endfunction
  
@@ -121,7 +121,7 @@
 +  // the motion, PLANE_PREV or PLANE_NEXT moves that side's winner by an offset within A.
 +  function automatic void meco_job(mcdi_job job, bit first, int offset_plane);
 +    logic [15:0] motion, offset;
-+    int lower, count, best, dy, dx;
++    int lower, count, best, dy, dx, texture_seed, jitter;
 +    mcdi_field_model m;
 +    m = job.model;
 +    motion = make_vector(0, random_range(-4, 4));
@@ -132,14 +132,20 @@
 +    end
 +    m.still_threshold = random_range(2, 12);
 +    m.agree_threshold = random_range(1, 3);
-+    if (offset_plane < 0) mcdi_scene::loose_matches(m, int'(random32()), motion, random_range(30, 50));
-+    else begin
++
++    // one draw a statement, so that every simulator takes the same scene
++    texture_seed = int'(random32());
++    if (offset_plane < 0) begin
++      jitter = random_range(30, 50);
++      mcdi_scene::loose_matches(m, texture_seed, motion, jitter);
++    end else begin
 +      do begin
 +        dy = random_range(-1, 1);
 +        dx = random_range(-2, 2);
 +      end while (magnitude(dy) + magnitude(dx) == 0 || magnitude(dy) + magnitude(dx) > m.agree_threshold);
 +      offset = make_vector(dy, dx);
-+      mcdi_scene::offset_matches(m, int'(random32()), motion, offset, offset_plane, random_range(60, 80));
++      jitter = random_range(60, 80);
++      mcdi_scene::offset_matches(m, texture_seed, motion, offset, offset_plane, jitter);
 +    end
 +
 +    m.cost_threshold = 16'hFFFF;
@@ -164,7 +170,7 @@
    function automatic logic [31:0] field_word(mcdi_job job);
      return {15'd0, job.model.parity, 1'b0, 7'(job.model.height), 1'b0, 7'(job.model.width)};
    endfunction
-@@ -1950,6 +2004,42 @@
+@@ -1950,6 +2010,42 @@
      settle();
    endtask
  
@@ -207,7 +213,7 @@
    // random data that never requests a field
    function automatic logic [31:0] no_start(logic [11:0] address, logic [31:0] data);
      return address == REG_CTRL ? data & 32'hFFFF_FFFE : data;
-@@ -2207,6 +2297,7 @@
+@@ -2207,6 +2303,7 @@
        "stalls": test_stalls();
        "resets": test_resets();
        "ahb": test_ahb();
