@@ -1,7 +1,7 @@
 # Revision mcdi_meco: a copy of the sources with the patches of eco/, its testbench, and the
 # bench's new run against the released RTL, which must fail.
 
-.PHONY: meco-source meco-bench meco-bench-bad
+.PHONY: meco-source meco-bench meco-bench-bad meco-four-state
 
 MECO_DIR := build/mcdi_meco
 MECO_SOURCE := $(MECO_DIR)/source
@@ -32,6 +32,13 @@ meco-bench: meco-source
 	    status=$$?; cat $(MECO_DIR)/bench.txt; \
 	    test $$status -eq 0 || exit 1; \
 	    grep -q '^PASS $(MECO_RUN),' $(MECO_DIR)/bench.txt || { echo "no run of $(MECO_RUN) passed"; exit 1; }
+
+# The copy's runs again in the four-state simulator, which also checks the RTL's assertions. The
+# runner finds its sources from its own folder, so it goes into the copy.
+meco-four-state: meco-source
+	@mkdir -p $(MECO_SOURCE)/tools && cp tools/run_sim.sh $(MECO_SOURCE)/tools/
+	@BENCH_BUILD=$(abspath $(MECO_DIR))/four_state BENCH_THREADS=$(THREADS) \
+	    taskset -c $(PIN_CPUS) $(MECO_SOURCE)/tools/run_sim.sh
 
 # The released RTL with the patched model and bench must fail the new run on a pixel source:
 # the old rule sends a blend (0) where the new one votes for previous or next.
