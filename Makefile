@@ -228,3 +228,4 @@ include flow/views.mk
 
 # revision mcdi_meco: the patched sources of eco/ and their testbench
 include scripts/meco.mk
+include flow/meco.mk
