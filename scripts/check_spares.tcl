@@ -1,5 +1,6 @@
 # Spare cells of a layout against the spare plan in the configuration's settings. Run in the router:
 #   router -exit scripts/check_spares.tcl, with BUILD_DIR, FLOW_CONFIG and CHECK_DEF set. Exits with an error on any miss.
+# SPARE_USED may name a file of the spares that a metal-only change put to use, one a line.
 
 source flow/settings.tcl
 
@@ -36,6 +37,17 @@ proc signal_pins {inst direction} {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         expr {[$iterm getIoType] eq $direction ? $iterm : [continue]}
     }
+}
+
+# spares in use
+# A listed spare is reported and left out of the tie and load rules, but must really be in use.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set channel [open $::env(SPARE_USED)]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne ""} { dict set used [string trim $line] 1 }
+    }
+    close $channel
 }
 
 # spares by module
@@ -214,19 +226,41 @@ foreach module [dict keys $modules] {
                     SCE { if {![reaches_port $net $scan_enable_port]} { fault "$name/SCE is not on $scan_enable_port" }; continue }
                 }
             }
-            if {![is_tie $net]} { fault "$name/$pin is not tied" }
+            if {![is_tie $net]} {
+                if {[dict exists $used $name]} { set busy($name) 1; continue }
+                fault "$name/$pin is not tied"
+            }
         }
         foreach iterm [signal_pins $inst OUTPUT] {
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
             set pin [[$iterm getMTerm] getName]
             if {[is_flop $inst] && $pin eq "Q"} {
-                if {![chain_loads_only $net]} { fault "$name/Q drives more than the scan chain" }
+                if {[chain_loads_only $net]} continue
+                if {[dict exists $used $name]} { set busy($name) 1; continue }
+                fault "$name/Q drives more than the scan chain"
             } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                if {[dict exists $used $name]} { set busy($name) 1; continue }
                 fault "$name/$pin is loaded"
             }
         }
     }
+}
+
+set used_cells {}
+foreach name [lsort [dict keys $used]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_\d+_} $name]} {
+        fault "$name is listed as used but is no spare cell"
+    } elseif {![info exists busy($name)]} {
+        fault "$name is listed as used but is still tied and unloaded"
+    } else {
+        lappend used_cells "$name ([[$inst getMaster] getName])"
+    }
+}
+if {[dict size $used]} {
+    dict set figures used_spares [llength $used_cells]
+    foreach cell $used_cells { puts "check_spares: used $cell" }
 }
 
 # flops on a clock tree and on a chain
