@@ -11,7 +11,7 @@ MECO_LOGS = $(MECO_DIR)/logs
 MECO_LEFS = $(filter-out $(SRAM_LEFS),$(LAYOUT_LEFS)) $(SRAMS:%=$(MECO_BASE)/antenna_views/%.lef)
 MECO_SIGNOFF_CONFIG := signoff/mcdi_meco.toml
 .PHONY: meco-synth meco-cone meco meco-gds meco-layers meco-equivalence meco-equivalence-bad meco-timing \
-    meco-checks signoff-meco
+    meco-layers-bad meco-checks meco-spares-bad signoff-meco
 
 $(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/gds.done $(MECO_DIR)/gds.inputs \
     $(MECO_DIR)/equivalence.done $(MECO_DIR)/equivalence.inputs: private LOGS = $(MECO_LOGS)
@@ -45,14 +45,32 @@ $(MECO_DIR)/gds.done: $(MECO_DIR)/gds.inputs
 	@grep -E '^merge_gds:' $(MECO_LOGS)/meco_gds.log
 meco-gds: $(MECO_DIR)/gds.done
 
-# Layers changed against mcdi_spare's final layout: DEF shapes by net, then the GDS layer by layer.
+# Layers changed against mcdi_spare's final layout: DEF shapes by net, then the GDS mask by mask.
+# In the DEF, each new mcon via brings its li1 pad, which lies on a cell's li1 pin, so the li1 mask
+# is held in the GDS comparison alone.
 meco-layers: $(MECO_DIR)/gds.done
-	@$(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_DIR)/9_final.def --allowed $(MECO_LAYERS) \
+	@$(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_DIR)/9_final.def --allowed $(MECO_LAYERS),li1 \
 	    > $(MECO_LOGS)/compare_layers.log 2>&1; status=$$?; grep -v ' net ' $(MECO_LOGS)/compare_layers.log; \
 	    test $$status -eq 0 || exit 1
 	@$(PYTHON_EXE) scripts/compare_gds.py $(MECO_BASE)/$(TOP).gds $(MECO_DIR)/$(TOP).gds --top $(TOP) \
 	    --allowed $(MECO_LAYERS) > $(MECO_LOGS)/compare_gds.log 2>&1; status=$$?; cat $(MECO_LOGS)/compare_gds.log; \
 	    test $$status -eq 0
+
+# A copy of the ECO's DEF and of its GDS with one met4 wire added must fail both comparisons.
+MECO_BAD := $(MECO_DIR)/checks/layers_bad
+meco-layers-bad: $(MECO_DIR)/gds.done
+	@mkdir -p $(MECO_BAD)
+	@$(PYTHON) tests/cases/meco_met4_wire.py def $(MECO_DIR)/9_final.def $(MECO_BAD)/met4.def meco_relay_3
+	@if $(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_BAD)/met4.def --allowed $(MECO_LAYERS),li1 \
+	    > $(MECO_BAD)/compare_layers.log 2>&1; then echo "compare_layers passed a met4 wire"; exit 1; fi
+	@grep 'FAIL' $(MECO_BAD)/compare_layers.log
+	@grep -q 'FAIL layers outside .* changed: met4$$' $(MECO_BAD)/compare_layers.log
+	@$(PYTHON_EXE) tests/cases/meco_met4_wire.py gds $(MECO_DIR)/$(TOP).gds $(MECO_BAD)/met4.gds
+	@if $(PYTHON_EXE) scripts/compare_gds.py $(MECO_BASE)/$(TOP).gds $(MECO_BAD)/met4.gds --top $(TOP) \
+	    --allowed $(MECO_LAYERS) > $(MECO_BAD)/compare_gds.log 2>&1; then echo "compare_gds passed a met4 wire"; exit 1; fi
+	@grep 'FAIL' $(MECO_BAD)/compare_gds.log
+	@grep -q 'FAIL masks outside .* changed: met4$$' $(MECO_BAD)/compare_gds.log
+	@echo "both comparisons failed the added met4 wire, as expected"
 
 # The ECO's netlist against the synthesized patched RTL, register by register, with each used spare
 # flop standing for its register; only an exit 0 of the job passes.
@@ -89,15 +107,32 @@ meco-timing: $(MECO_DIR)/eco.done
 # Own checks on the ECO's layout: the spare cells, the scan shift through its netlist, the clock
 # trees, with mcdi_spare's settings and views.
 meco-checks: $(MECO_DIR)/eco.done
-	$(MAKE) --no-print-directory CONFIG=mcdi_spare check-spares SPARE_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
+	SPARE_USED=$(MECO_DIR)/spares_used.txt $(MAKE) --no-print-directory CONFIG=mcdi_spare check-spares \
+	    SPARE_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare scan-shift SCAN_NETLIST=$(MECO_DIR)/9_final.v \
 	    SCAN_LOG=$(MECO_BASE)/logs/6_place.log CHECKS=$(MECO_DIR)/checks
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare check-clocks CLOCK_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
+
+# The ECO's layout must fail the spare check without its list of spares in use, and with an idle
+# spare added to that list.
+meco-spares-bad: $(MECO_DIR)/eco.done
+	@mkdir -p $(MECO_LOGS)
+	@if CHECK_DEF=$(MECO_DIR)/9_final.def $(MECO_ENV) $(ROUTER_RUN) scripts/check_spares.tcl \
+	    > $(MECO_LOGS)/check_spares_unlisted.log 2>&1; then echo "check_spares passed spares in use without a list"; exit 1; fi
+	@grep -q 'FAIL spare_54_sdfrtp_1/Q drives more than the scan chain' $(MECO_LOGS)/check_spares_unlisted.log || \
+	    { echo "check_spares failed the unlisted spares, but not on the used flop"; exit 1; }
+	@{ cat $(MECO_DIR)/spares_used.txt; echo spare_0_inv_2; } > $(MECO_DIR)/spares_used_idle.txt
+	@if CHECK_DEF=$(MECO_DIR)/9_final.def SPARE_USED=$(MECO_DIR)/spares_used_idle.txt $(MECO_ENV) $(ROUTER_RUN) \
+	    scripts/check_spares.tcl > $(MECO_LOGS)/check_spares_idle.log 2>&1; then \
+	    echo "check_spares passed an idle spare listed as used"; exit 1; fi
+	@grep -q 'FAIL spare_0_inv_2 is listed as used but is still tied and unloaded' $(MECO_LOGS)/check_spares_idle.log || \
+	    { echo "check_spares failed the list with an idle spare, but not on that spare"; exit 1; }
+	@echo "check_spares failed both faulty cases, as expected ($$(grep -c FAIL $(MECO_LOGS)/check_spares_unlisted.log) and $$(grep -c FAIL $(MECO_LOGS)/check_spares_idle.log) misses)"
 
 # the whole revision: ECO, GDS, changed layers, equivalence, sign-off, own checks and cone timing
 signoff-meco: meco-synth $(MECO_DIR)/gds.done $(MECO_DIR)/equivalence.done meco-layers
 	@mkdir -p $(MECO_LOGS)
 	$(PINNED) signoff run $(MECO_SIGNOFF_CONFIG) -D build_dir=$(MECO_DIR) -D start_dir=$(MECO_BASE) \
 	    > $(MECO_LOGS)/signoff.log 2>&1; status=$$?; tail -1 $(MECO_LOGS)/signoff.log; exit $$status
-	$(MAKE) --no-print-directory meco-checks
+	$(MAKE) --no-print-directory meco-checks meco-spares-bad
 	$(MAKE) --no-print-directory meco-timing

@@ -125,6 +125,13 @@ dict for {name pins} $patch {
 
 foreach object $lifted { $object setDoNotTouch 1 }
 
+# The spare check takes this list of spares in use.
+set channel [open [file join $eco_dir spares_used.txt] w]
+foreach name [lsort [dict keys $patch]] {
+    if {[string match spare_* $name]} { puts $channel $name }
+}
+close $channel
+
 # Nets whose pins changed lose their wires and are routed again; every other wire stays.
 dict for {name net} $touched {
     set wire [$net getWire]
