@@ -42,6 +42,20 @@ mcdi_eco,setup_slack_ns,1.01176
 mcdi_eco,synth_cells,34645
 mcdi_eco,timed_endpoints,50333
 mcdi_eco,wire_length_um,4.34341e+06
+mcdi_meco,bench_block_cycles,109
+mcdi_meco,cell_area_um2,545498
+mcdi_meco,core_area_um2,5.39211e+06
+mcdi_meco,die_area_um2,5.49598e+06
+mcdi_meco,excepted_endpoints,20586
+mcdi_meco,exceptions,9
+mcdi_meco,hold_slack_ns,0.091488
+mcdi_meco,max_delays_ns,59.333
+mcdi_meco,period_ns,13.333
+mcdi_meco,power_mw,125.931
+mcdi_meco,setup_slack_ns,0.332723
+mcdi_meco,synth_cells,34627
+mcdi_meco,timed_endpoints,50629
+mcdi_meco,wire_length_um,4.38105e+06
 mcdi_spare,bench_block_cycles,109
 mcdi_spare,cell_area_um2,545498
 mcdi_spare,core_area_um2,5.39211e+06
