@@ -81,7 +81,7 @@ $(MECO_DIR)/equivalence.inputs: FORCE $(MECO_DIR)/eco.done
 	$(call record_inputs,$@,$(EQUIV_MECO_INPUTS) $(MECO_EQUIV_LIBS) $(MECO_DIR)/1_synth/$(TOP).v $(MECO_DIR)/9_final.v,$(MECO_REGISTERS))
 $(MECO_DIR)/equivalence.done: $(MECO_DIR)/equivalence.inputs
 	$(call run_stage,meco_equivalence,$(EQUIV_MECO_JOB) $(MECO_DIR)/1_synth/$(TOP).v $(MECO_DIR)/9_final.v \
-	    $(MECO_DIR)/eqcheck $(TOP) "$(MECO_EQUIV_LIBS)" '$(MECO_REGISTERS)')
+	    $(EQUIV_MECO_WORK) $(TOP) "$(MECO_EQUIV_LIBS)" '$(MECO_REGISTERS)')
 	@tail -n 2 $(MECO_LOGS)/meco_equivalence.log
 meco-equivalence: $(MECO_DIR)/equivalence.done
 
@@ -89,7 +89,7 @@ meco-equivalence: $(MECO_DIR)/equivalence.done
 meco-equivalence-bad: $(MECO_DIR)/eco.done
 	@mkdir -p $(MECO_LOGS)
 	@if MECO_CANDIDATE_EDIT=tests/cases/meco_hold_swapped.sed $(EQUIV_MECO_JOB) $(MECO_DIR)/1_synth/$(TOP).v \
-	    $(MECO_DIR)/9_final.v $(MECO_DIR)/eqcheck $(TOP) "$(MECO_EQUIV_LIBS)" '$(MECO_REGISTERS)' \
+	    $(MECO_DIR)/9_final.v $(EQUIV_MECO_WORK) $(TOP) "$(MECO_EQUIV_LIBS)" '$(MECO_REGISTERS)' \
 	    > $(MECO_LOGS)/meco_equivalence_bad.log 2>&1; then \
 	    cat $(MECO_LOGS)/meco_equivalence_bad.log; echo "equivalence passed a netlist with the hold inputs swapped"; exit 1; fi
 	@tail -n 2 $(MECO_LOGS)/meco_equivalence_bad.log

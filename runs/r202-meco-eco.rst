@@ -85,7 +85,7 @@ nets keep their tie cells, and the spares that were not used keep their ties.
 Routing attempts
 ----------------
 
-Each attempt reconnected the same pins in one laypnr session of about 4 s,
+Each attempt reconnected the same pins in one session of the router of about 4 s,
 destroyed the wires of the touched nets and routed them with
 ``global_route -start_incremental`` and ``-end_incremental``, then
 ``detailed_route``. ``scripts/compare_layers.py`` compared each final DEF with
@@ -145,13 +145,10 @@ Results
 -------
 
 Equivalence of the ECO's netlist with the synthesized patched RTL (``make
-meco-equivalence``, ``tools/eqcheck/meco.sh``) is register by register, with
-``spare_54_sdfrtp_1`` named as ``u_core.u_checker.parts_either_over$_DFFE_PP_``
-in the job's copy and the other 97 spare flops tied low::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, ...
-
-Sign-off's own ``equiv`` check against the same netlist passed 6 of 6 items, and
+meco-equivalence``) is proved register by register, with ``spare_54_sdfrtp_1``
+named as ``u_core.u_checker.parts_either_over$_DFFE_PP_`` in the job's copy and
+the other 97 spare flops tied low. The job ended with exit 0, a proof with no
+undecided point (excerpt in ``tools/logs/equivalence.rst``). Sign-off's own ``equiv`` check against the same netlist passed 6 of 6 items, and
 ``frozen`` passed 11 of 11. Figures from ``report.json`` of both runs:
 
 =========================================  ==================  ==================
@@ -183,7 +180,7 @@ clock), the scan shift through all 8 chains of ``9_final.v``, core skew
 buffers 1.001% of cell area, all as in r201. Each new check was seen to fail:
 
 * ``make meco-equivalence-bad``: the copy with ``A0`` and ``A1`` of
-  ``spare_54_mux2_1`` swapped ended ``NOT-EQUIVALENT (exit 1)``;
+  ``spare_54_mux2_1`` swapped ended with exit 1, not equivalent;
 * ``make meco-spares-bad``: the ECO's layout failed the spare check with 38
   misses without its list (``spare_54_sdfrtp_1/Q drives more than the scan
   chain`` among them) and with one miss when ``spare_0_inv_2`` was listed too;
@@ -195,7 +192,7 @@ buffers 1.001% of cell area, all as in r201. Each new check was seen to fail:
   DEF comparison.
 
 Timing through the cone, from ``make meco-timing`` (``flow/meco_timing.tcl``,
-laypnr with sign-off's parasitics of this run)::
+the router's timer with sign-off's parasitics of this run)::
 
     meco: setup func/ss through the new nets: slack 2.147 ns, u_cfg_cdc.cfg_cost[2]$_DFF_P_/Q to spare_54_sdfrtp_1/D
     meco: setup func/ss to u_core.u_checker.test_consistent$_DFFE_PP_/D: slack 7.019 ns from u_cfg_cdc.cfg_agree[0]$_DFF_P_/Q
@@ -212,7 +209,7 @@ ends of the checker's placement.
 Not checked
 -----------
 
-* The cone's figures come from laypnr on sign-off's SPEF, not from sign-off's
+* The cone's figures come from the router's timer on sign-off's SPEF, not from sign-off's
   own timer, whose reports list only the worst paths of each group.
 * The scratch-session method (held nets made special in a session from the DEF)
   was not tried, since attempt 3 met the target.

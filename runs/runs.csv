@@ -21,4 +21,4 @@ r110-speed-measure,mcdi_100 (released RTL at 10.0 ns),route (router's extraction
 r111-speed-flow,mcdi_100 (released RTL at 10.0 ns),sign-off (in parts),0.264,0.00,3.830,0.00,0.063,0.099,not run,36503,49.5,reset copy at its pin and density 0.285: 0 edges over; sign-off setup 0.309 ns and hold 0.071 ns; bench misses 2 runs on the locked bench's race at 10.0 ns
 r112-release-1.1,mcdi RTL with its ECO and mcdi_100,sign-off (whole; three revisions) and views,1.103,0.00,3.736,0.00,0.111,0.099,0,34653,49.3,make signoff of b085de9 beside the locked folder: SIGNOFF PASS mcdi (29 checks) and mcdi_eco (30) with the lock check; mcdi_100 OPEN (25 passed; bench race in tb/pending) at setup 0.309 ns hold 0.071 ns; views of all three read back within 4 ps of sign-off
 r201-spare-signoff,mcdi RTL with spare cells (mcdi_spare),sign-off (whole),0.255,0.00,3.541,0.00,0.103,0.099,0,34653,49.3,SIGNOFF PASS mcdi_spare with 29 checks after port nets were held during hold repair (first run failed electrical on vec_data[19]); 98 modules 833 spares 1.74% farthest point 148.1 um; +24525 um2 and +2.29 mW against mcdi_eco of r112
-r202-meco-eco,mcdi_meco (patched RTL as a metal-only ECO on mcdi_spare),sign-off (whole),0.368,0.00,3.602,0.00,n/a,n/a,0,34627,49.8,SIGNOFF PASS mcdi_meco with 30 checks; 15 spares of modules 53 to 60 and one pin reconnected and 31 nets routed again on met1 to met3 (attempt 3 of 3); masks changed mcon met1 via met2 via2 met3; eqcheck exit 0; cone setup +2.147 ns at ss and hold +0.444 ns at ff
+r202-meco-eco,mcdi_meco (patched RTL as a metal-only ECO on mcdi_spare),sign-off (whole),0.368,0.00,3.602,0.00,n/a,n/a,0,34627,49.8,SIGNOFF PASS mcdi_meco with 30 checks; 15 spares of modules 53 to 60 and one pin reconnected and 31 nets routed again on met1 to met3 (attempt 3 of 3); masks changed mcon met1 via met2 via2 met3; equivalence proved (exit 0); cone setup +2.147 ns at ss and hold +0.444 ns at ff
