@@ -7,12 +7,11 @@ set report_dir [file join $eco_dir reports]
 file mkdir $report_dir
 read_stage 9_final
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # patch
 # Each spare pin with the net it takes. The compares come from the parts_unreliable cone, which
-# computes both of them with the top bits left to a shared term (doc/specification.rst, Spare
-# cells). _27284_ (inverted on net8044) is the forward compare except where the cost's top bit is 0
+# computes both of them with the top bits left to a shared term (scripts/meco_cone.py finds no net
+# with either compare alone). _27284_ (inverted on net8044) is the forward compare except where the cost's top bit is 0
 # and the limit's is 1, _14700_ the inverted backward compare likewise, so each gets that case back
 # from the top bits (_14701_ and _14698_ are the inverted cost bits 15, net4269 is limit bit 15).
 # Module 60 lies beside that cone, the relay inverters in 59 to 54 follow the row to the checker,
@@ -35,7 +34,7 @@ set patch {
     spare_53_and2_1   {A _14727_ B meco_either_held_n X meco_agrees_within}
     _52082_           {A3 meco_agrees_within}
 }
-# The spare flop's Q net takes the register's name, so that its scan net keeps its wire.
+# The spare flop's Q net takes the register's name, by which sign-off's equivalence can find it.
 set renamed_nets {spare_54_sdfrtp_1_scan_q u_core.u_checker.parts_either_over}
 
 # checks ahead of the edit
@@ -65,7 +64,7 @@ dict for {name pins} $patch {
     }
 }
 
-# Nothing is placed, sized or removed.
+# cell places
 proc inst_places {} {
     set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -81,8 +80,6 @@ set top_layer [expr {[info exists ::env(MECO_TOP_LAYER)] ? $::env(MECO_TOP_LAYER
 set_routing_layers -signal $min_routing_layer-$top_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment met1-met2 0.2
 set_global_routing_layer_adjustment met3-met5 0.1
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 global_route -start_incremental
 
 # edit
@@ -122,7 +119,6 @@ dict for {name pins} $patch {
         puts "meco: $name/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] -> $net_name"
     }
 }
-
 foreach object $lifted { $object setDoNotTouch 1 }
 
 # The spare check takes this list of spares in use.
@@ -143,6 +139,7 @@ set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $report_dir/meco_antennas.rpt]
 
 # what changed
+set dbu [$block getDbUnitsPerMicron]
 set end_places [inst_places]
 set moved 0
 dict for {name place} $start_places {
