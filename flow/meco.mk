@@ -57,19 +57,19 @@ meco-layers: $(MECO_DIR)/gds.done
 	    test $$status -eq 0
 
 # A copy of the ECO's DEF and of its GDS with one met4 wire added must fail both comparisons.
-MECO_BAD := $(MECO_DIR)/checks/layers_bad
+MECO_LAYERS_BAD := $(MECO_DIR)/checks/layers_bad
 meco-layers-bad: $(MECO_DIR)/gds.done
-	@mkdir -p $(MECO_BAD)
-	@$(PYTHON) tests/cases/meco_met4_wire.py def $(MECO_DIR)/9_final.def $(MECO_BAD)/met4.def meco_relay_3
-	@if $(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_BAD)/met4.def --allowed $(MECO_LAYERS),li1 \
-	    > $(MECO_BAD)/compare_layers.log 2>&1; then echo "compare_layers passed a met4 wire"; exit 1; fi
-	@grep 'FAIL' $(MECO_BAD)/compare_layers.log
-	@grep -q 'FAIL layers outside .* changed: met4$$' $(MECO_BAD)/compare_layers.log
-	@$(PYTHON_EXE) tests/cases/meco_met4_wire.py gds $(MECO_DIR)/$(TOP).gds $(MECO_BAD)/met4.gds
-	@if $(PYTHON_EXE) scripts/compare_gds.py $(MECO_BASE)/$(TOP).gds $(MECO_BAD)/met4.gds --top $(TOP) \
-	    --allowed $(MECO_LAYERS) > $(MECO_BAD)/compare_gds.log 2>&1; then echo "compare_gds passed a met4 wire"; exit 1; fi
-	@grep 'FAIL' $(MECO_BAD)/compare_gds.log
-	@grep -q 'FAIL masks outside .* changed: met4$$' $(MECO_BAD)/compare_gds.log
+	@mkdir -p $(MECO_LAYERS_BAD)
+	@$(PYTHON) tests/cases/meco_met4_wire.py def $(MECO_DIR)/9_final.def $(MECO_LAYERS_BAD)/met4.def meco_relay_3
+	@if $(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_LAYERS_BAD)/met4.def --allowed $(MECO_LAYERS),li1 \
+	    > $(MECO_LAYERS_BAD)/compare_layers.log 2>&1; then echo "compare_layers passed a met4 wire"; exit 1; fi
+	@grep 'FAIL' $(MECO_LAYERS_BAD)/compare_layers.log
+	@grep -q 'FAIL layers outside .* changed: met4$$' $(MECO_LAYERS_BAD)/compare_layers.log
+	@$(PYTHON_EXE) tests/cases/meco_met4_wire.py gds $(MECO_DIR)/$(TOP).gds $(MECO_LAYERS_BAD)/met4.gds
+	@if $(PYTHON_EXE) scripts/compare_gds.py $(MECO_BASE)/$(TOP).gds $(MECO_LAYERS_BAD)/met4.gds --top $(TOP) \
+	    --allowed $(MECO_LAYERS) > $(MECO_LAYERS_BAD)/compare_gds.log 2>&1; then echo "compare_gds passed a met4 wire"; exit 1; fi
+	@grep 'FAIL' $(MECO_LAYERS_BAD)/compare_gds.log
+	@grep -q 'FAIL masks outside .* changed: met4$$' $(MECO_LAYERS_BAD)/compare_gds.log
 	@echo "both comparisons failed the added met4 wire, as expected"
 
 # The ECO's netlist against the synthesized patched RTL, register by register, with each used spare
