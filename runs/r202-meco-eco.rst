@@ -40,8 +40,9 @@ both patches equal to the compares. ``agrees[0]`` is the AND of ``_27076_`` and
 (``_52082_``), so its ``A3`` pin now takes ``_14727_`` AND NOT
 ``parts_either_over``.
 
-The compares sit at x 2,065 um and the checker's registers at x 360 to 520 um,
-both near y 1,300 um, which is the row of modules 51 to 64. Module 60 beside
+The compares sit at x 2,065 um and y 1,320 um, the checker's registers at x 360
+to 520 um and y 1,190 to 1,260 um, both beside the row of modules 51 to 64
+(y 1,305 um). Module 60 beside
 the compares makes the OR, six ``inv_2`` in modules 59 to 54 carry it along
 the row, about 220 um a step, and module 54, 155 um from a load of
 ``job_valid``, holds the register and its hold multiplexer. Module 53 masks the
@@ -75,18 +76,18 @@ agreement next to the test stage.
      - 442.5 and 443.9, 1305.6 and 1308.3
      - ``agrees[0]`` AND NOT ``parts_either_over``
 
-The spare flop's Q net took the register's name. The nets routed again are the
-16 new ones (``meco_*`` and ``u_core.u_checker.parts_either_over``), the seven
-reused ones that gained or lost a pin (``_14698_``, ``_14700_``, ``_14701_``,
-``_14727_``, ``net4269``, ``net8044``, ``net8512``) and the eight tie nets whose
-pins moved (``spare_53_low`` to ``spare_60_low``, ``spare_60_high``). The tie
+The spare flop's Q net took the register's name. The 31 nets routed again are
+the 15 new ones (14 ``meco_*`` nets and ``u_core.u_checker.parts_either_over``),
+the seven reused ones that gained or lost a pin (``_14698_``, ``_14700_``,
+``_14701_``, ``_14727_``, ``net4269``, ``net8044``, ``net8512``) and the nine tie
+nets whose pins moved (``spare_53_low`` to ``spare_60_low``, ``spare_60_high``). The tie
 nets keep their tie cells, and the spares that were not used keep their ties.
 
 Routing attempts
 ----------------
 
-Each attempt reconnected the same pins in one session of the router of about 4 s,
-destroyed the wires of the touched nets and routed them with
+Each attempt reconnected the same pins in one session of the router of about
+4 s, destroyed the wires of the touched nets and routed them with
 ``global_route -start_incremental`` and ``-end_incremental``, then
 ``detailed_route``. ``scripts/compare_layers.py`` compared each final DEF with
 ``mcdi_spare``'s, net by net and layer by layer:
@@ -148,8 +149,9 @@ Equivalence of the ECO's netlist with the synthesized patched RTL (``make
 meco-equivalence``) is proved register by register, with ``spare_54_sdfrtp_1``
 named as ``u_core.u_checker.parts_either_over$_DFFE_PP_`` in the job's copy and
 the other 97 spare flops tied low. The job ended with exit 0, a proof with no
-undecided point (excerpt in ``tools/logs/equivalence.rst``). Sign-off's own ``equiv`` check against the same netlist passed 6 of 6 items, and
-``frozen`` passed 11 of 11. Figures from ``report.json`` of both runs:
+undecided point (excerpt in ``tools/logs/equivalence.rst``). Sign-off's own
+``equiv`` check against the same netlist passed 6 of 6 items, and ``frozen``
+passed 11 of 11. Figures from ``report.json`` of both runs:
 
 =========================================  ==================  ==================
 figure (sign-off)                          mcdi_spare, r201    mcdi_meco, r202
@@ -171,8 +173,8 @@ DRC markers, router violations             0, 0                0, 0
 
 The worst hold path at ff is the same in both runs (``pix_ready`` to
 ``u_core.u_pix_out.pix_valid``), away from the changed nets, and moved from
-0.091515 to 0.091488 ns. ``nets_rerouted`` counts the 31 nets above and the spare flop's old
-Q net name. The own checks passed on the ECO's layout (``make meco-checks``):
+0.091515 to 0.091488 ns. ``nets_rerouted`` counts the 31 nets above and the
+spare flop's old Q net name. The own checks passed on the ECO's layout (``make meco-checks``):
 the spare check with the list of 15 spares in use (98 modules, 833 spares,
 farthest point 148.1 um, all 98 flops behind the tree and in a chain of their
 clock), the scan shift through all 8 chains of ``9_final.v``, core skew
@@ -200,7 +202,7 @@ the router's timer with sign-off's parasitics of this run)::
     meco: hold func/ff to u_core.u_checker.test_consistent$_DFFE_PP_/D: slack 0.331 ns from u_core.u_checker.test_consistent$_DFFE_PP_/Q
 
 The worst setup path runs from the limit's register through the forward compare,
-``spare_60_mux2_1`` (1.059 ns at 0.42 ns of slew), the six relays (2.26 ns) and
+``spare_60_mux2_1`` (1.059 ns at 0.42 ns of slew), the six relays (2.25 ns) and
 ``spare_54_mux2_1`` into the new register. The cone was mapped within timing,
 so the spare plan served this change. It did cost six modules' inverters to
 cross 1,300 um, because the compares and the register they feed lie at the two
@@ -209,8 +211,8 @@ ends of the checker's placement.
 Not checked
 -----------
 
-* The cone's figures come from the router's timer on sign-off's SPEF, not from sign-off's
-  own timer, whose reports list only the worst paths of each group.
+* The cone's figures come from the router's timer on sign-off's SPEF, not from
+  sign-off's own timer, whose reports list only the worst paths of each group.
 * The scratch-session method (held nets made special in a session from the DEF)
   was not tried, since attempt 3 met the target.
 * The bench's gate-level runs at sign-off use no delays, so the relay's delay is

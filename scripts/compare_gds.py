@@ -20,13 +20,20 @@ def layer_name(info):
 
 
 def instances(top):
-    """Instances of the top cell, as (cell, transformation, array) triples, and the layout's cells by name."""
+    """Instances of the top cell, counted by cell, transformation and array."""
     layout = top.layout()
     found = collections.Counter()
     for instance in top.each_inst():
         found[(layout.cell(instance.cell_index).name, instance.cplx_trans.to_s(), str(instance.cell_inst.a),
                str(instance.cell_inst.b), instance.cell_inst.na, instance.cell_inst.nb)] += 1
     return found
+
+
+def contents(cell):
+    """A cell's box and its number of shapes on each layer."""
+    layout = cell.layout()
+    counts = {layer_name(info): cell.shapes(layout.layer(info)).size() for info in layout.layer_infos()}
+    return cell.bbox().to_s(), sorted((name, count) for name, count in counts.items() if count)
 
 
 def flat(layout, name, transformation, index):
@@ -61,7 +68,7 @@ def main():
         faults.append("kit cells or macros differ in place")
     for name in sorted({key[0] for key in kit[0]}):
         cells = [layout.cell(name) for layout in layouts]
-        if cells[1] is None or any(cells[0].bbox() != cells[1].bbox() for _ in [0]):
+        if cells[1] is None or contents(cells[0]) != contents(cells[1]):
             faults.append(f"cell {name} differs")
     vias = [placed[0] - placed[1], placed[1] - placed[0]]
     print(f"compare_gds: via instances {sum(vias[1].values())} added, {sum(vias[0].values())} removed")
