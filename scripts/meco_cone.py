@@ -11,7 +11,6 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 CELL = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)")
 PIN_GROUP = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)")
 FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
-DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
 
 
 def net_name(text):
@@ -44,7 +43,6 @@ def read_liberty(path):
 
 def read_netlist(path):
     instances = {}
-    drivers = {}
     text = open(path).read()
     for match in INSTANCE.finditer(text):
         cell, name = match.group(1), net_name(match.group(2))
@@ -129,7 +127,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--targets", required=True, help="JSON: roots (nets), functions {name: Python expression of leaf buses}")
+    parser.add_argument("--targets", required=True,
+                        help="JSON: roots (nets) and functions, each an expression of leaf buses or a target and a patch")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="JSON of the cone, its leaves and the matches")
