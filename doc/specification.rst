@@ -518,9 +518,10 @@ spares from modules 53 to 60 for a register and its cone. The two compares
 that it needs were found inside the released cone of ``parts_unreliable`` at
 x 2,065 um, while the checker's registers lie near x 400 um, so one inverter a
 module carries the result across six modules of the same row. Such a relay
-took 0.37 to 0.49 ns a step of 220 um at ss. A change whose sources and sinks lie far apart
-should therefore look for modules along the row between them first. The spare
-check takes the list of spares in use (``SPARE_USED``) and reports them.
+took 0.37 to 0.49 ns a step of 220 um at ss. A change whose sources and sinks
+lie far apart should therefore look for modules along the row between them
+first. The spare check takes the list of spares in use (``SPARE_USED``) and
+reports them.
 
 Verification
 ------------
