@@ -14,6 +14,13 @@ changed nets. The whole sign-off ran with ``signoff run signoff/mcdi_meco.toml
 
     SIGNOFF PASS mcdi_meco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+``make signoff-meco`` then ran the whole chain again from the committed files
+(synthesis and ECO stage unchanged, GDS, layers, equivalence, sign-off without
+``--record``, own checks and cone timing) in 26 min, with exit 0. Its sign-off
+also compared the figures with those just recorded::
+
+    SIGNOFF PASS mcdi_meco: 31 passed; not applicable: rebuilt, levels, faults
+
 Cone and mapping
 ----------------
 
