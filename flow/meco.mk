@@ -105,13 +105,14 @@ meco-timing: $(MECO_DIR)/eco.done
 	@grep '^meco:' $(MECO_LOGS)/meco_timing.log
 
 # Own checks on the ECO's layout: the spare cells, the scan shift through its netlist, the clock
-# trees, with mcdi_spare's settings and views.
-meco-checks: $(MECO_DIR)/eco.done
+# trees, with mcdi_spare's settings and views; and the reset X check of the patched RTL.
+meco-checks: $(MECO_DIR)/eco.done meco-source
 	SPARE_USED=$(MECO_DIR)/spares_used.txt $(MAKE) --no-print-directory CONFIG=mcdi_spare check-spares \
 	    SPARE_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare scan-shift SCAN_NETLIST=$(MECO_DIR)/9_final.v \
 	    SCAN_LOG=$(MECO_BASE)/logs/6_place.log CHECKS=$(MECO_DIR)/checks
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare check-clocks CLOCK_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
+	@PIN_CPUS=$(PIN_CPUS) tools/xcheck.sh $(MECO_SOURCE) $(MECO_DIR)/checks/xcheck
 
 # The ECO's layout must fail the spare check without its list of spares in use, and with an idle
 # spare added to that list.

@@ -186,7 +186,8 @@ the spare check with the list of 15 spares in use (98 modules, 833 spares,
 farthest point 148.1 um, all 98 flops behind the tree and in a chain of their
 clock), the scan shift through all 8 chains of ``9_final.v``, core skew
 0.420 ns at ss and 0.192 ns at ff, clock-net transition 0.456 ns and hold
-buffers 1.001% of cell area, all as in r201. Each new check was seen to fail:
+buffers 1.001% of cell area, all as in r201, and the reset X check of the
+patched RTL. Each new check was seen to fail:
 
 * ``make meco-equivalence-bad``: the copy with ``A0`` and ``A1`` of
   ``spare_54_mux2_1`` swapped ended with exit 1, not equivalent;
