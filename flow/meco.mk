@@ -1,0 +1,144 @@
+# Revision mcdi_meco: the patched RTL synthesized, then mapped onto mcdi_spare's spare cells as a
+# metal-only ECO of its final layout, with GDS, the changed layers, equivalence, sign-off and own checks
+
+MECO_BASE := build/mcdi_spare
+MECO_ENV = BUILD_DIR=$(MECO_BASE) FLOW_CONFIG=mcdi_spare SDC_FUNC=constraints/mcdi_spare_func.sdc \
+    SDC_SHIFT=constraints/mcdi_spare_shift.sdc ECO_DIR=$(MECO_DIR)
+# Guides of the changed nets stay on met1 to met3, so that via3 and above are kept.
+MECO_TOP_LAYER ?= met3
+MECO_LAYERS := mcon,met1,via,met2,via2,met3
+MECO_LOGS = $(MECO_DIR)/logs
+MECO_LEFS = $(filter-out $(SRAM_LEFS),$(LAYOUT_LEFS)) $(SRAMS:%=$(MECO_BASE)/antenna_views/%.lef)
+MECO_SIGNOFF_CONFIG := signoff/mcdi_meco.toml
+.PHONY: meco-synth meco-cone meco meco-gds meco-layers meco-equivalence meco-equivalence-bad meco-timing \
+    meco-layers-bad meco-checks meco-spares-bad signoff-meco
+
+$(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/gds.done $(MECO_DIR)/gds.inputs \
+    $(MECO_DIR)/equivalence.done $(MECO_DIR)/equivalence.inputs: private LOGS = $(MECO_LOGS)
+
+# Synthesis of the patched copy with mcdi_spare's script, settings and SDC, so that register names match.
+meco-synth: meco-source
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare B=$(MECO_DIR) DESIGN_JSON=$(MECO_DIR)/design_meco.json synth
+
+# Nets of the released cone that carry the compares and the agreement, found by random simulation.
+meco-cone: $(MECO_BASE)/finish.done
+	@mkdir -p $(MECO_LOGS)
+	$(PYTHON) scripts/meco_cone.py --netlist $(MECO_BASE)/9_final.v --liberty $(firstword $(SYNTH_LIBS)) \
+	    --targets flow/meco_targets.json --out $(MECO_DIR)/cone.json | tee $(MECO_LOGS)/meco_cone.log
+
+# the ECO stage
+$(MECO_DIR)/eco.inputs: FORCE $(MECO_BASE)/finish.done
+	$(call record_inputs,$@,flow/meco.tcl flow/load.tcl flow/settings.tcl flow/settings_mcdi_spare.tcl \
+	    $(MECO_BASE)/9_final.odb,$(MECO_TOP_LAYER) $(THREADS))
+$(MECO_DIR)/eco.done: $(MECO_DIR)/eco.inputs
+	$(call run_stage,meco,env $(MECO_ENV) MECO_TOP_LAYER=$(MECO_TOP_LAYER) $(ROUTER_RUN) flow/meco.tcl)
+	@grep -E '^meco: summary' $(MECO_LOGS)/meco.log
+meco: $(MECO_DIR)/eco.done
+
+# GDS of the ECO
+$(MECO_DIR)/gds.inputs: FORCE $(MECO_DIR)/eco.done
+	$(call record_inputs,$@,scripts/merge_gds.py $(KLAYOUT_TECH) $(MECO_LEFS) $(CELL_GDS) $(SRAM_GDS) $(MECO_DIR)/9_final.def)
+$(MECO_DIR)/gds.done: $(MECO_DIR)/gds.inputs
+	$(call run_stage,meco_gds,$(PYTHON_EXE) scripts/merge_gds.py --def $(MECO_DIR)/9_final.def --top $(TOP) \
+	    --tech $(KLAYOUT_TECH) $(MECO_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) $(SRAM_GDS:%=--gds %) \
+	    --out $(MECO_DIR)/$(TOP).gds)
+	@grep -E '^merge_gds:' $(MECO_LOGS)/meco_gds.log
+meco-gds: $(MECO_DIR)/gds.done
+
+# Layers changed against mcdi_spare's final layout: DEF shapes by net, then the GDS mask by mask.
+# In the DEF, each new mcon via brings its li1 pad, which lies on a cell's li1 pin, so the li1 mask
+# is held in the GDS comparison alone.
+meco-layers: $(MECO_DIR)/gds.done
+	@$(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_DIR)/9_final.def --allowed $(MECO_LAYERS),li1 \
+	    > $(MECO_LOGS)/compare_layers.log 2>&1; status=$$?; grep -v ' net ' $(MECO_LOGS)/compare_layers.log; \
+	    test $$status -eq 0 || exit 1
+	@$(PYTHON_EXE) scripts/compare_gds.py $(MECO_BASE)/$(TOP).gds $(MECO_DIR)/$(TOP).gds --top $(TOP) \
+	    --allowed $(MECO_LAYERS) > $(MECO_LOGS)/compare_gds.log 2>&1; status=$$?; cat $(MECO_LOGS)/compare_gds.log; \
+	    test $$status -eq 0
+
+# A copy of the ECO's DEF and of its GDS with one met4 wire added must fail both comparisons.
+MECO_LAYERS_BAD := $(MECO_DIR)/checks/layers_bad
+meco-layers-bad: $(MECO_DIR)/gds.done
+	@mkdir -p $(MECO_LAYERS_BAD)
+	@$(PYTHON) tests/cases/meco_met4_wire.py def $(MECO_DIR)/9_final.def $(MECO_LAYERS_BAD)/met4.def meco_relay_3
+	@if $(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_LAYERS_BAD)/met4.def --allowed $(MECO_LAYERS),li1 \
+	    > $(MECO_LAYERS_BAD)/compare_layers.log 2>&1; then echo "compare_layers passed a met4 wire"; exit 1; fi
+	@grep 'FAIL' $(MECO_LAYERS_BAD)/compare_layers.log
+	@grep -q 'FAIL layers outside .* changed: met4$$' $(MECO_LAYERS_BAD)/compare_layers.log
+	@$(PYTHON_EXE) tests/cases/meco_met4_wire.py gds $(MECO_DIR)/$(TOP).gds $(MECO_LAYERS_BAD)/met4.gds
+	@if $(PYTHON_EXE) scripts/compare_gds.py $(MECO_BASE)/$(TOP).gds $(MECO_LAYERS_BAD)/met4.gds --top $(TOP) \
+	    --allowed $(MECO_LAYERS) > $(MECO_LAYERS_BAD)/compare_gds.log 2>&1; then echo "compare_gds passed a met4 wire"; exit 1; fi
+	@grep 'FAIL' $(MECO_LAYERS_BAD)/compare_gds.log
+	@grep -q 'FAIL masks outside .* changed: met4$$' $(MECO_LAYERS_BAD)/compare_gds.log
+	@echo "both comparisons failed the added met4 wire, as expected"
+
+# The ECO's netlist against the synthesized patched RTL, register by register, with each used spare
+# flop standing for its register; only an exit 0 of the job passes.
+include tools/meco.mk
+MECO_REGISTERS := spare_54_sdfrtp_1=u_core.u_checker.parts_either_over$$_DFFE_PP_
+MECO_EQUIV_LIBS = $(firstword $(SYNTH_LIBS)) $(SRAMS:%=$(MECO_BASE)/views/%_ss.lib)
+$(MECO_DIR)/equivalence.inputs: FORCE $(MECO_DIR)/eco.done
+	$(call record_inputs,$@,$(EQUIV_MECO_INPUTS) $(MECO_EQUIV_LIBS) $(MECO_DIR)/1_synth/$(TOP).v $(MECO_DIR)/9_final.v,$(MECO_REGISTERS))
+$(MECO_DIR)/equivalence.done: $(MECO_DIR)/equivalence.inputs
+	$(call run_stage,meco_equivalence,$(EQUIV_MECO_JOB) $(MECO_DIR)/1_synth/$(TOP).v $(MECO_DIR)/9_final.v \
+	    $(EQUIV_MECO_WORK) $(TOP) "$(MECO_EQUIV_LIBS)" '$(MECO_REGISTERS)')
+	@tail -n 2 $(MECO_LOGS)/meco_equivalence.log
+meco-equivalence: $(MECO_DIR)/equivalence.done
+
+# A copy of the ECO's netlist with the register's hold inputs swapped must fail the same job.
+meco-equivalence-bad: $(MECO_DIR)/eco.done
+	@mkdir -p $(MECO_LOGS)
+	@if MECO_CANDIDATE_EDIT=tests/cases/meco_hold_swapped.sed $(EQUIV_MECO_JOB) $(MECO_DIR)/1_synth/$(TOP).v \
+	    $(MECO_DIR)/9_final.v $(EQUIV_MECO_WORK) $(TOP) "$(MECO_EQUIV_LIBS)" '$(MECO_REGISTERS)' \
+	    > $(MECO_LOGS)/meco_equivalence_bad.log 2>&1; then \
+	    cat $(MECO_LOGS)/meco_equivalence_bad.log; echo "equivalence passed a netlist with the hold inputs swapped"; exit 1; fi
+	@tail -n 2 $(MECO_LOGS)/meco_equivalence_bad.log
+	@grep -q 'not equivalent$$' $(MECO_LOGS)/meco_equivalence_bad.log || \
+	    { echo "equivalence failed the changed netlist, but without finding the difference"; exit 1; }
+	@echo "equivalence failed the netlist with the hold inputs swapped, as expected"
+
+# paths through the changed cone, on the parasitics of the sign-off run
+MECO_SPEF_DIR ?= build/signoff/mcdi_meco/parasitics
+meco-timing: $(MECO_DIR)/eco.done
+	@test -s $(MECO_SPEF_DIR)/ss_100C_1v60.spef || { echo "meco-timing: no parasitics of sign-off in $(MECO_SPEF_DIR)"; exit 1; }
+	$(call run_step,meco_timing,env $(MECO_ENV) MECO_SPEF_DIR=$(MECO_SPEF_DIR) $(ROUTER_RUN) flow/meco_timing.tcl)
+	@grep '^meco:' $(MECO_LOGS)/meco_timing.log
+
+# Own checks on the ECO's layout: the spare cells, the scan shift through its netlist, the clock
+# trees, with mcdi_spare's settings and views; and the reset X check of the patched RTL.
+meco-checks: $(MECO_DIR)/eco.done meco-source
+	SPARE_USED=$(MECO_DIR)/spares_used.txt $(MAKE) --no-print-directory CONFIG=mcdi_spare check-spares \
+	    SPARE_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare scan-shift SCAN_NETLIST=$(MECO_DIR)/9_final.v \
+	    SCAN_LOG=$(MECO_BASE)/logs/6_place.log CHECKS=$(MECO_DIR)/checks
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare check-clocks CLOCK_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
+	@PIN_CPUS=$(PIN_CPUS) tools/xcheck.sh $(MECO_SOURCE) $(MECO_DIR)/checks/xcheck
+
+# The ECO's layout must fail the spare check without its list of spares in use, and with an idle
+# spare added to that list.
+meco-spares-bad: $(MECO_DIR)/eco.done
+	@mkdir -p $(MECO_LOGS)
+	@if CHECK_DEF=$(MECO_DIR)/9_final.def $(MECO_ENV) $(ROUTER_RUN) scripts/check_spares.tcl \
+	    > $(MECO_LOGS)/check_spares_unlisted.log 2>&1; then echo "check_spares passed spares in use without a list"; exit 1; fi
+	@grep -q 'FAIL spare_54_sdfrtp_1/Q drives more than the scan chain' $(MECO_LOGS)/check_spares_unlisted.log || \
+	    { echo "check_spares failed the unlisted spares, but not on the used flop"; exit 1; }
+	@{ cat $(MECO_DIR)/spares_used.txt; echo spare_0_inv_2; } > $(MECO_DIR)/spares_used_idle.txt
+	@if CHECK_DEF=$(MECO_DIR)/9_final.def SPARE_USED=$(MECO_DIR)/spares_used_idle.txt $(MECO_ENV) $(ROUTER_RUN) \
+	    scripts/check_spares.tcl > $(MECO_LOGS)/check_spares_idle.log 2>&1; then \
+	    echo "check_spares passed an idle spare listed as used"; exit 1; fi
+	@grep -q 'FAIL spare_0_inv_2 is listed as used but is still tied and unloaded' $(MECO_LOGS)/check_spares_idle.log || \
+	    { echo "check_spares failed the list with an idle spare, but not on that spare"; exit 1; }
+	@echo "check_spares failed both faulty cases, as expected ($$(grep -c FAIL $(MECO_LOGS)/check_spares_unlisted.log) and $$(grep -c FAIL $(MECO_LOGS)/check_spares_idle.log) misses)"
+
+# the whole revision: ECO, GDS, changed layers, equivalence, sign-off, own checks and cone timing
+# --record adds the revision's rows (name mcdi_meco) to runs/signoff.csv. The own checks run
+# whatever the verdict, and the target fails after them if sign-off did.
+MECO_SIGNOFF_FLAGS ?=
+signoff-meco: meco-synth $(MECO_DIR)/gds.done $(MECO_DIR)/equivalence.done meco-layers
+	@mkdir -p $(MECO_LOGS)
+	@$(PINNED) signoff run $(MECO_SIGNOFF_CONFIG) -D build_dir=$(MECO_DIR) -D start_dir=$(MECO_BASE) \
+	    $(MECO_SIGNOFF_FLAGS) > $(MECO_LOGS)/signoff.log 2>&1; \
+	    echo $$? > $(MECO_LOGS)/signoff.status; tail -1 $(MECO_LOGS)/signoff.log
+	$(MAKE) --no-print-directory meco-checks meco-spares-bad
+	$(MAKE) --no-print-directory meco-timing
+	@test "$$(cat $(MECO_LOGS)/signoff.status)" = 0
