@@ -14,9 +14,9 @@ its own checks. It took 82 minutes and ended with exit status 0.
     SIGNOFF PASS mcdi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     eco: summary: 1 rounds, 348 added, 106 resized, 38 moved, 0 removed, 0 router violations,
          0 antenna nets, 0 failing hold ends, 0 nets over the transition limit
-    eqcheck eco: equivalent
     SIGNOFF PASS mcdi_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
+The ECO's equivalence proof against the frozen design ended with exit 0 (equivalent).
 The base's layout and figures are r107's exactly (same DEF; setup 1.014 ns,
 hold 0.103 ns), so r107's record of paths holds for it. The lock check was not
 applicable in the clone; ``signoff lock`` passed in the working checkout.
