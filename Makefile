@@ -194,7 +194,7 @@ include scripts/checks.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,
 # and the reset and scan checks, each of which is also seen to fail on its bad input.
-.PHONY: ci ci-function ci-checks ci-grade ci-spare bench-four-state
+.PHONY: ci ci-function ci-checks ci-grade ci-spare ci-meco bench-four-state
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function:
 	@mkdir -p $(LOGS)
@@ -220,7 +220,13 @@ ci-spare:
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad scan-shift \
 	    equivalence early
 
-ci: ci-function ci-flow ci-checks ci-grade ci-spare
+# The labelling change: sign-off's design and bench checks on the patched copy, every run of its
+# bench, and its new run against the released RTL, which must fail.
+ci-meco: meco-source
+	$(MAKE) --no-print-directory CONFIG=mcdi_meco CI_FUNCTION_CHECKS=lock,design,bench ci-function
+	$(MAKE) --no-print-directory meco-bench meco-bench-bad
+
+ci: ci-function ci-flow ci-checks ci-grade ci-spare ci-meco
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk
