@@ -14,7 +14,7 @@ MECO_SIGNOFF_CONFIG := signoff/mcdi_meco.toml
     meco-layers-bad meco-checks meco-spares-bad signoff-meco
 
 $(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/gds.done $(MECO_DIR)/gds.inputs \
-    $(MECO_DIR)/equivalence.done $(MECO_DIR)/equivalence.inputs: private LOGS = $(MECO_LOGS)
+    $(MECO_DIR)/equivalence.done $(MECO_DIR)/equivalence.inputs meco-timing: private LOGS = $(MECO_LOGS)
 
 # Synthesis of the patched copy with mcdi_spare's script, settings and SDC, so that register names match.
 meco-synth: meco-source
