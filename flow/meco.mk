@@ -13,8 +13,9 @@ MECO_SIGNOFF_CONFIG := signoff/mcdi_meco.toml
 .PHONY: meco-synth meco-cone meco meco-gds meco-layers meco-equivalence meco-equivalence-bad meco-timing \
     meco-layers-bad meco-checks meco-spares-bad signoff-meco
 
-$(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/gds.done $(MECO_DIR)/gds.inputs \
-    $(MECO_DIR)/equivalence.done $(MECO_DIR)/equivalence.inputs meco-timing: private LOGS = $(MECO_LOGS)
+# The stage markers carry a meco_ prefix, because meco-synth runs the base rules in this same folder.
+$(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_gds.inputs \
+    $(MECO_DIR)/meco_equivalence.done $(MECO_DIR)/meco_equivalence.inputs meco-timing: private LOGS = $(MECO_LOGS)
 
 # Synthesis of the patched copy with mcdi_spare's script, settings and SDC, so that register names match.
 meco-synth: meco-source
@@ -36,19 +37,19 @@ $(MECO_DIR)/eco.done: $(MECO_DIR)/eco.inputs
 meco: $(MECO_DIR)/eco.done
 
 # GDS of the ECO
-$(MECO_DIR)/gds.inputs: FORCE $(MECO_DIR)/eco.done
+$(MECO_DIR)/meco_gds.inputs: FORCE $(MECO_DIR)/eco.done
 	$(call record_inputs,$@,scripts/merge_gds.py $(KLAYOUT_TECH) $(MECO_LEFS) $(CELL_GDS) $(SRAM_GDS) $(MECO_DIR)/9_final.def)
-$(MECO_DIR)/gds.done: $(MECO_DIR)/gds.inputs
+$(MECO_DIR)/meco_gds.done: $(MECO_DIR)/meco_gds.inputs
 	$(call run_stage,meco_gds,$(PYTHON_EXE) scripts/merge_gds.py --def $(MECO_DIR)/9_final.def --top $(TOP) \
 	    --tech $(KLAYOUT_TECH) $(MECO_LEFS:%=--lef %) $(CELL_GDS:%=--gds %) $(SRAM_GDS:%=--gds %) \
 	    --out $(MECO_DIR)/$(TOP).gds)
 	@grep -E '^merge_gds:' $(MECO_LOGS)/meco_gds.log
-meco-gds: $(MECO_DIR)/gds.done
+meco-gds: $(MECO_DIR)/meco_gds.done
 
 # Layers changed against mcdi_spare's final layout: DEF shapes by net, then the GDS mask by mask.
 # In the DEF, each new mcon via brings its li1 pad, which lies on a cell's li1 pin, so the li1 mask
 # is held in the GDS comparison alone.
-meco-layers: $(MECO_DIR)/gds.done
+meco-layers: $(MECO_DIR)/meco_gds.done
 	@$(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_DIR)/9_final.def --allowed $(MECO_LAYERS),li1 \
 	    > $(MECO_LOGS)/compare_layers.log 2>&1; status=$$?; grep -v ' net ' $(MECO_LOGS)/compare_layers.log; \
 	    test $$status -eq 0 || exit 1
@@ -58,7 +59,7 @@ meco-layers: $(MECO_DIR)/gds.done
 
 # A copy of the ECO's DEF and of its GDS with one met4 wire added must fail both comparisons.
 MECO_LAYERS_BAD := $(MECO_DIR)/checks/layers_bad
-meco-layers-bad: $(MECO_DIR)/gds.done
+meco-layers-bad: $(MECO_DIR)/meco_gds.done
 	@mkdir -p $(MECO_LAYERS_BAD)
 	@$(PYTHON) tests/cases/meco_met4_wire.py def $(MECO_DIR)/9_final.def $(MECO_LAYERS_BAD)/met4.def meco_relay_3
 	@if $(PYTHON) scripts/compare_layers.py $(MECO_BASE)/9_final.def $(MECO_LAYERS_BAD)/met4.def --allowed $(MECO_LAYERS),li1 \
@@ -77,13 +78,13 @@ meco-layers-bad: $(MECO_DIR)/gds.done
 include tools/meco.mk
 MECO_REGISTERS := spare_54_sdfrtp_1=u_core.u_checker.parts_either_over$$_DFFE_PP_
 MECO_EQUIV_LIBS = $(firstword $(SYNTH_LIBS)) $(SRAMS:%=$(MECO_BASE)/views/%_ss.lib)
-$(MECO_DIR)/equivalence.inputs: FORCE $(MECO_DIR)/eco.done
+$(MECO_DIR)/meco_equivalence.inputs: FORCE $(MECO_DIR)/eco.done
 	$(call record_inputs,$@,$(EQUIV_MECO_INPUTS) $(MECO_EQUIV_LIBS) $(MECO_DIR)/1_synth/$(TOP).v $(MECO_DIR)/9_final.v,$(MECO_REGISTERS))
-$(MECO_DIR)/equivalence.done: $(MECO_DIR)/equivalence.inputs
+$(MECO_DIR)/meco_equivalence.done: $(MECO_DIR)/meco_equivalence.inputs
 	$(call run_stage,meco_equivalence,$(EQUIV_MECO_JOB) $(MECO_DIR)/1_synth/$(TOP).v $(MECO_DIR)/9_final.v \
 	    $(EQUIV_MECO_WORK) $(TOP) "$(MECO_EQUIV_LIBS)" '$(MECO_REGISTERS)')
 	@tail -n 2 $(MECO_LOGS)/meco_equivalence.log
-meco-equivalence: $(MECO_DIR)/equivalence.done
+meco-equivalence: $(MECO_DIR)/meco_equivalence.done
 
 # A copy of the ECO's netlist with the register's hold inputs swapped must fail the same job.
 meco-equivalence-bad: $(MECO_DIR)/eco.done
@@ -134,7 +135,7 @@ meco-spares-bad: $(MECO_DIR)/eco.done
 # --record adds the revision's rows (name mcdi_meco) to runs/signoff.csv. The own checks run
 # whatever the verdict, and the target fails after them if sign-off did.
 MECO_SIGNOFF_FLAGS ?=
-signoff-meco: meco-synth $(MECO_DIR)/gds.done $(MECO_DIR)/equivalence.done meco-layers
+signoff-meco: meco-synth $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_equivalence.done meco-layers
 	@mkdir -p $(MECO_LOGS)
 	@$(PINNED) signoff run $(MECO_SIGNOFF_CONFIG) -D build_dir=$(MECO_DIR) -D start_dir=$(MECO_BASE) \
 	    $(MECO_SIGNOFF_FLAGS) > $(MECO_LOGS)/signoff.log 2>&1; \
