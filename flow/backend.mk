@@ -50,6 +50,23 @@ layout-picture: $(B)/finish.done
 	LAYOUT_DEF=$(B)/9_final.def PICTURE=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -no_init scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
+# Layout picture with marks (scripts/marked_picture.tcl, then .py): environment, DEF, marks, picture
+define marked_picture
+	@mkdir -p $(dir $(4)) $(LOGS)
+	@$(1) LAYOUT_DEF=$(2) $(3) PICTURE_WORK=$(LOGS)/$(basename $(notdir $(4))) PICTURE_WIDTH=800 \
+	    QT_QPA_PLATFORM=offscreen $(PINNED) openroad -exit -no_splash -no_init scripts/marked_picture.tcl \
+	    > $(LOGS)/$(basename $(notdir $(4))).log 2>&1 || { tail -5 $(LOGS)/$(basename $(notdir $(4))).log; exit 1; }
+	@grep '^marked_picture:' $(LOGS)/$(basename $(notdir $(4))).log
+	@$(PYTHON_EXE) scripts/marked_picture.py --work $(LOGS)/$(basename $(notdir $(4))) --out $(4)
+endef
+
+# mcdi_spare's final layout with each spare module marked
+.PHONY: spare-picture spare-picture-config
+spare-picture:
+	@$(MAKE) --no-print-directory CONFIG=mcdi_spare spare-picture-config
+spare-picture-config: $(B)/finish.done
+	$(call marked_picture,,$(B)/9_final.def,MARK_INSTS='spare_*',doc/spare_layout.png)
+
 # The whole sign-off run of one configuration reads its build folder through the variable build_dir.
 # The own checks then run on its final layout, whatever the sign-off's verdict: clock skew and
 # transition, hold share, the reset X check, the scan shift through the final netlist and, for the
