@@ -11,11 +11,11 @@ MECO_LOGS = $(MECO_DIR)/logs
 MECO_LEFS = $(filter-out $(SRAM_LEFS),$(LAYOUT_LEFS)) $(SRAMS:%=$(MECO_BASE)/antenna_views/%.lef)
 MECO_SIGNOFF_CONFIG := signoff/mcdi_meco.toml
 .PHONY: meco-synth meco-cone meco meco-gds meco-layers meco-equivalence meco-equivalence-bad meco-timing \
-    meco-layers-bad meco-checks meco-spares-bad signoff-meco
+    meco-layers-bad meco-checks meco-spares-bad signoff-meco meco-picture views-meco views-meco-lef views-meco-lef-bad
 
 # The stage markers carry a meco_ prefix, because meco-synth runs the base rules in this same folder.
 $(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_gds.inputs \
-    $(MECO_DIR)/meco_equivalence.done $(MECO_DIR)/meco_equivalence.inputs meco-timing: private LOGS = $(MECO_LOGS)
+    $(MECO_DIR)/meco_equivalence.done $(MECO_DIR)/meco_equivalence.inputs meco-timing meco-picture: private LOGS = $(MECO_LOGS)
 
 # Synthesis of the patched copy with mcdi_spare's script, settings and SDC, so that register names match.
 meco-synth: meco-source
@@ -143,3 +143,34 @@ signoff-meco: meco-synth $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_equivalence.
 	$(MAKE) --no-print-directory meco-checks meco-spares-bad
 	$(MAKE) --no-print-directory meco-timing
 	@test "$$(cat $(MECO_LOGS)/signoff.status)" = 0
+
+# the ECO's layout with the nets that it rerouted marked
+meco-picture: $(MECO_DIR)/eco.done
+	@grep '^meco: rerouted ' $(MECO_LOGS)/meco.log | cut -d' ' -f3 > $(MECO_DIR)/rerouted_nets.txt
+	@test -s $(MECO_DIR)/rerouted_nets.txt || { echo "meco-picture: no rerouted net in $(MECO_LOGS)/meco.log"; exit 1; }
+	$(call marked_picture,$(MECO_ENV),$(MECO_DIR)/9_final.def,MARK_NETS=$(MECO_DIR)/rerouted_nets.txt,doc/meco_layout.png)
+
+# Hand-off views of the ECO's layout, with mcdi_spare's settings, SDC and macro views. A metal-only
+# change keeps the outline, the pins and the blocked layers, so the abstract must equal mcdi_spare's.
+views-meco: $(MECO_DIR)/meco_gds.done
+	@$(MAKE) --no-print-directory CONFIG=mcdi_spare handoff REVISION=$(MECO_DIR)
+	@$(MAKE) --no-print-directory CONFIG=mcdi_spare readback-signoff REVISION=$(MECO_DIR) \
+	    SIGNOFF_REPORT=build/signoff/mcdi_meco/report.json
+	@$(MAKE) --no-print-directory views-meco-lef
+	@for view in $(notdir $(HANDOFF_VIEWS)); do \
+	    if cmp -s $(MECO_BASE)/handoff/$$view $(MECO_DIR)/handoff/$$view; then echo "views-meco: $$view as mcdi_spare's"; \
+	    else echo "views-meco: $$view differs from mcdi_spare's"; fi; done | tee $(MECO_DIR)/handoff/compare.txt
+
+MECO_LEF ?= $(MECO_DIR)/handoff/$(TOP).lef
+views-meco-lef:
+	@test -s $(MECO_BASE)/handoff/$(TOP).lef || { echo "views-meco: no abstract of mcdi_spare, run make views CONFIG=mcdi_spare"; exit 1; }
+	@cmp $(MECO_BASE)/handoff/$(TOP).lef $(MECO_LEF) || { echo "views-meco: abstract differs from mcdi_spare's"; exit 1; }
+	@echo "views-meco: abstract equal to mcdi_spare's"
+
+# A copy of the abstract with one pin renamed must fail that comparison.
+views-meco-lef-bad:
+	@mkdir -p $(MECO_DIR)/handoff/bad
+	@sed -f tests/cases/handoff_lef_pin.sed $(MECO_DIR)/handoff/$(TOP).lef > $(MECO_DIR)/handoff/bad/$(TOP).lef
+	@if $(MAKE) --no-print-directory views-meco-lef MECO_LEF=$(MECO_DIR)/handoff/bad/$(TOP).lef; then \
+	    echo "views-meco passed an abstract with a pin renamed"; exit 1; fi
+	@echo "views-meco failed the abstract with a pin renamed, as expected"

@@ -4,16 +4,18 @@ B_ECO ?= build/$(TOP)_eco
 STA_RUN = $(PINNED) sta -no_splash -exit
 OPENROAD_RUN = $(PINNED) openroad -exit -no_splash -no_init -threads $(THREADS)
 
-.PHONY: views views-eco handoff handoff-bad
+.PHONY: views views-eco handoff handoff-bad readback-signoff
 
 views: $(B)/gds.done
 	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory readback-signoff
 
 # The stepping's layout comes from the ECO stage, and keeps the SRAM views of the base.
 ECO_LAYOUT ?= $(B_ECO)/gds.done
 views-eco: $(B)/views.done $(ECO_LAYOUT)
 	@$(MAKE) --no-print-directory handoff REVISION=$(B_ECO) \
 	    FUNC_SDC=constraints/mcdi_eco_func.sdc SHIFT_SDC=constraints/mcdi_eco_shift.sdc
+	@$(MAKE) --no-print-directory readback-signoff REVISION=$(B_ECO) SIGNOFF_REPORT=build/signoff/$(TOP)_eco/report.json
 
 # the views of one revision: its build folder and the SDC of each mode
 REVISION ?= $(B)
@@ -132,6 +134,15 @@ $(HANDOFF)/readback.txt: $(CHECK_DIR)/ports.log $(CHECK_DIR)/ports_pwr.log $(HAN
 	@grep -h '^check_views: model' $(HANDOFF_MODELS) >> $@.new
 	@mv $@.new $@
 
+# The read-back's worst slack of every mode and corner against sign-off's report of the same layout
+SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
+READBACK_TOLERANCE ?= 0.005
+READBACK_TOLERANCE_OTHER ?= 0.020
+readback-signoff: $(HANDOFF)/readback.txt
+	@test -s $(SIGNOFF_REPORT) || { echo "readback-signoff: no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
+	@$(PYTHON) scripts/compare_readback.py $< $(SIGNOFF_REPORT) --tolerance $(READBACK_TOLERANCE) \
+	    --other-corners $(READBACK_TOLERANCE_OTHER) | tee $(HANDOFF)/readback_signoff.txt
+
 # Faulty copies of the views must each fail the read-back with the faults that their .expect file
 # names. bad_case: case, view, environment of the check with the copy in it
 define bad_case
@@ -157,3 +168,8 @@ handoff-bad: $(HANDOFF)/readback.txt
 	    CHECK_SPEF=$(HANDOFF)/bad/$(TOP)_ff.spef $(STA_RUN))
 	$(call bad_case,model_slow_as_fast,$(TOP)_ss.lib,$(call model_check,ff) \
 	    CHECK_MODEL=$(HANDOFF)/bad/$(TOP)_ss.lib $(STA_RUN))
+	@sed '1s/setup WNS [-+][0-9.]*/setup WNS +9.999/' $(HANDOFF)/readback.txt > $(HANDOFF)/bad/readback.txt
+	@if $(PYTHON) scripts/compare_readback.py $(HANDOFF)/bad/readback.txt $(SIGNOFF_REPORT) \
+	    > $(HANDOFF)/bad/readback_signoff.log 2>&1; then echo "compare_readback passed a changed slack"; exit 1; fi
+	@grep -m 1 'FAIL' $(HANDOFF)/bad/readback_signoff.log
+	@echo "handoff case readback_signoff: failed as expected"
