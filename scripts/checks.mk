@@ -2,7 +2,7 @@
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad bench-cases check-spares \
-        check-spares-bad
+        check-spares-bad spare-capture spare-capture-bad
 
 CHECKS := $(B)/checks
 
@@ -51,6 +51,27 @@ scan-shift-bad: $(SCAN_STAGE)
 	    grep -q 'SCAN FAIL chain $(SCAN_CUT_CHAIN):' $(CHECKS)/scan_shift_bad/result.txt || \
 	    { echo "scan shift did not name chain $(SCAN_CUT_CHAIN) alone"; exit 1; }
 	@echo "scan shift failed chain $(SCAN_CUT_CHAIN) of the cut netlist, as expected"
+
+# spare flops through shift, capture and a test-mode reset, on the final netlist
+CAPTURE_NETLIST ?= $(B)/9_final.v
+
+spare-capture:
+	@test -s $(CAPTURE_NETLIST) || { echo "spare_capture: FAIL no netlist $(CAPTURE_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@PIN_CPUS=$(PIN_CPUS) THREADS=$(THREADS) tools/spare_capture.sh $(CAPTURE_NETLIST) $(CHECKS)/spare_capture
+
+# A copy of the netlist has one spare flop's D on its high tie and another's reset on its low tie.
+spare-capture-bad:
+	@test -s $(CAPTURE_NETLIST) || { echo "spare_capture: FAIL no netlist $(CAPTURE_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)/spare_capture_bad
+	@sed -f tests/cases/spare_capture_bad.sed $(CAPTURE_NETLIST) > $(CHECKS)/spare_capture_bad/bad.v
+	@if PIN_CPUS=$(PIN_CPUS) THREADS=$(THREADS) tools/spare_capture.sh $(CHECKS)/spare_capture_bad/bad.v \
+	    $(CHECKS)/spare_capture_bad > $(CHECKS)/spare_capture_bad/result.txt; then \
+	    cat $(CHECKS)/spare_capture_bad/result.txt; echo "spare capture passed the faulty netlist"; exit 1; fi
+	@grep -E 'spare_(13: Q 0 after shifting ones|30: idle, captured 1)' $(CHECKS)/spare_capture_bad/result.txt
+	@test "$$(grep -cE 'spare_(13: Q 0 after shifting ones|30: idle, captured 1)' $(CHECKS)/spare_capture_bad/result.txt)" -eq 2 || \
+	    { echo "spare capture failed, but not on both faulty flops"; exit 1; }
+	@echo "spare capture failed both faulty flops, as expected"
 
 # clock trees
 CLOCK_DEF ?= $(B)/7_cts.def
