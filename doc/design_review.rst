@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added four
 cases (S1 to S4). The 100 MHz speed grade was reviewed the same way against
-the requirements, the specification and its change (V1 to V6). Each row gives the failing case, its severity, what changed
+the requirements, the specification and its change (V1 to V6). The spare plan and the metal-only ECO of
+``mcdi_meco`` were reviewed the same way against the specification's section Spare cells and the
+released layouts (E1 onwards). Each row gives the failing case, its severity, what changed
 and the test or run that covers it. Run names are those of ``tb/runs.txt``.
 
 .. list-table::
@@ -185,3 +187,167 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - minor
      - ``doc/integration.rst``, section Speed grade mcdi_100.
      - run r112
+   * - E1
+     - A spare flop has D on its module's low tie, RESET_B on the high tie,
+       SCE on scan_en, and sits in a chain of its own clock. Only the shift
+       through it had been checked. In a capture edge it takes 0 from its D
+       tie, and a reset in test mode, where the resets act directly, leaves it
+       as it was. Its Q loads only the next SCD, at times through hold buffers,
+       so in functional mode it stays at 0 and nothing reads it.
+     - none
+     - None needed. Neither tie reaches the chain while scan_en is high, and
+       the captured 0 is a constant like any other capture. The check
+       ``make spare-capture`` now shows it on a final netlist.
+     - ``make spare-capture`` on both final netlists (``mcdi_spare``: 98 idle
+       flops; ``mcdi_meco``: 97 idle, ``spare_54_sdfrtp_1`` capturing its D);
+       ``make spare-capture-bad`` fails a copy with one D on the high tie
+       (``spare_30``) and one reset on the low tie (``spare_13``); scan shift
+       through all 8 chains of the ECO's netlist
+   * - E2
+     - ``parts_either_over`` of ``mcdi_meco`` has no reset, and the ECO puts it
+       on ``spare_54_sdfrtp_1``, whose RESET_B stays on ``spare_54_high``. In a
+       four-state run of the reset X check's bench on the patched RTL it is
+       unknown after core_rst_n until the first job_valid (3,353.5 ns), which
+       loads 1 (costs 0x1825 and 0x15E2 against C = 0x0800). test_consistent
+       is known at the first test_valid and pix_source is never unknown. The
+       ECO's netlist, run the same way, holds Q unknown with RESET_B at 1 until
+       the same edge and then loads 1.
+     - none
+     - None needed. Like ``parts_unreliable``, the register is read only under
+       parts_valid, which is reset and follows job_valid by a cycle, so it is
+       always written before it is read. A reset pin held high is the RTL's
+       absence of reset.
+     - reset X check of the patched copy (``tools/xcheck.sh``, PASS);
+       equivalence of the ECO's netlist, with ``spare_54_sdfrtp_1`` standing
+       for the register; sign-off gate-level runs from random and all-ones
+       starts. The probes of the register were a one-off run and are not kept.
+   * - E3
+     - The OR of the two compares crosses about 1,300 um through six ``inv_2``
+       (modules 59 to 54, about 220 um a step). On sign-off's parasitics of
+       ``mcdi_meco`` at ss the steps take 0.367 to 0.492 ns (0.138 ns for the
+       last one, inside module 54), 2.254 ns in all, with transitions of 0.339
+       to 0.432 ns at the relay inputs. The ``mux2_1`` of module 60 that drives
+       the first leg takes 1.059 ns and gives 0.591 ns. Setup into
+       ``spare_54_sdfrtp_1`` is +2.147 ns at ss, hold through the relay at ff
+       +1.305 ns, and the worst hold through the new nets is the register's
+       own hold loop, +0.444 ns. The worst antenna ratio of a relay net is
+       665 of 2,778 on met3 (``meco_relay_3``, 24% of the limit).
+     - none
+     - None needed. Every figure keeps a margin: the 1.0 ns transition limit,
+       2.1 ns of setup, and a quarter of the antenna limit.
+     - ``flow/meco_timing.tcl`` run again on sign-off's SPEF
+       (``signoff/mcdi_meco/parasitics``); transitions of every pin of the
+       changed nets read from the same session; ``check_antennas -verbose`` on
+       the ECO's final DEF
+   * - E4
+     - The ECO gives released nets new loads and routes each of them again
+       whole, on guides of met1 to met3, and the router put the long legs on
+       met1. ``_14700_`` (the inverted backward compare) grew from 11 to
+       113 um of wire, 95 um of it met1, and its transition at ss from 0.206
+       to 0.795 ns at ``spare_60_nor2_1/A``. Setup into
+       ``parts_unreliable`` at ss fell from +4.128 to +3.822 ns, and into
+       ``test_consistent`` from +8.082 to +7.019 ns. ``net8512`` (job_valid to
+       twelve enable pins and now ``spare_54_mux2_1/S``) grew from 95 to
+       241 um of met1, and its met1 antenna ratio from 81 to 326 of 400 (20%
+       to 81%). ``meco-timing`` times only the paths into the new register and
+       ``test_consistent``, and nothing reads its electrical report, so these
+       figures appeared in no run record.
+     - minor
+     - Proposed: ``meco-timing`` lists the transition, load and antenna ratio
+       of every net that the ECO touched against ``mcdi_spare``'s, and fails
+       on a limit. A long branch off a released net should start at a spare
+       buffer beside its driver, and long legs should be kept off met1.
+     - sign-off's SPEF of both revisions in one timing session each;
+       ``check_antennas -verbose`` and the DEF's wire by layer on both final
+       DEFs
+   * - E5
+     - Every spare input sits on its module's tie net, from one ``conb_1`` a
+       module, and the outputs of idle spares are open. The ECO took pins off
+       nine tie nets and gave ``spare_60_high`` a working load
+       (``spare_60_mux2_1/A1``). The largest tie load is 16 pins
+       (``spare_0_low``), against the 1.92 pF that the slow Liberty allows on
+       ``LO``, and every tie net spans at most 39 um (half perimeter), but
+       for module 64's two (119 and 108 um, see E6). In both final DEFs no input pin is
+       left unconnected and no net lacks a driver. Sign-off's LVS extracts the
+       GDS from li1 up and compares the net of every pin with the database,
+       which gives an open output a net of its own. For ``mcdi_spare`` it
+       compared 432,392 instances, 50,675 nets and 523 ports with 0 opens and
+       0 shorts, so no tie net merges with a supply through the tie cell.
+     - none
+     - None needed.
+     - sign-off's ``lvs`` and ``antenna`` of ``mcdi_spare`` and
+       ``mcdi_meco``; pins, drivers and spans of every net read from both
+       final DEFs in the router
+   * - E6
+     - The spare flops are left free for the tree builder, so repair may size
+       and move them. In ``mcdi_spare``'s final layout 27 of the 98 are
+       ``sdfrtp_2`` or ``sdfrtp_4``, and ``spare_64_sdfrtp_1`` stands 108.9 um
+       from its module's tie (the next farthest 24.6 um), so ``spare_64_low``
+       runs 129.5 um to reach its D. The plan says that each module is packed
+       around its centre, and the spare check accepts a sized flop but does not
+       measure how far it went.
+     - minor
+     - Proposed: the plan says that a spare flop can stand apart from its
+       module, and the spare check of a new layout reports each flop's
+       distance from its tie against a limit (30 um would pass all but
+       module 64). ``mcdi_spare`` stays as released, so a change that takes
+       module 64's flop must allow for 109 um of wire.
+     - the final DEF of ``mcdi_spare``, placements of every spare flop and tie
+   * - E7
+     - Modules 53 to 60 gave 15 spares to ``mcdi_meco``: the ``inv_2`` of all
+       eight, the ``a21oi_1``, ``nand2_1``, ``nor2_1`` and ``mux2_1`` of 60,
+       the ``mux2_1`` and flop of 54 and the ``and2_1`` of 53. Within 150 um of
+       a checker register there remain 11 modules (25, 26, 39, 40, 52, 53,
+       54, 60, 61, 92, 97) with 84 idle spares, among them 8 ``inv_2``, 6
+       ``buf_2``, 10 each of ``nand2_1`` and ``nor2_1``, 6 ``xor2_1``, 5
+       ``xnor2_1``, 4 ``mux2_1`` and 10 flops. Modules 39, 40, 52 and 53 lie
+       14 to 70 um from the test and label stages, and 60, 61 and 92 beside
+       the checker's 64 cost registers (x 2,004 to 2,136 um, which the plan's
+       First use places with the rest near x 400 um). A second relay along the
+       row at y 1,305 um has no inverter left in modules 54 to 59, but can
+       take ``buf_2`` (54, 56, 58) or a ``nand2_1`` or ``nor2_1`` with joined
+       inputs. The list of spares in use exists only in the ECO's build folder,
+       and the spare check still counts 98 inverters, spent ones included. A
+       second change on ``mcdi_meco`` that listed only its own spares would
+       fail the spare check on the first change's, as the ECO's final DEF does
+       without a list (38 misses).
+     - minor
+     - Proposed: each revision commits its list of spares in use, the next
+       revision's list adds to it, and the plan says so. The idle spares of
+       each module near a unit's registers are reported from the layout's
+       connectivity by ``scripts/spare_budget.tcl``.
+     - ``scripts/spare_budget.tcl`` on ``mcdi_meco``'s final DEF (15 spares in
+       use, all in modules 53 to 60); the spare check on the same DEF with the
+       list of 15 spares in use (all targets met) and without it (38 misses)
+   * - E8
+     - ``flow/meco.tcl`` names seven released nets and one gate of
+       ``mcdi_spare``'s netlist (``_14698_``, ``_14700_``, ``_14701_``,
+       ``_14727_``, ``net4269``, ``net8044``, ``net8512``, ``_52082_``) and
+       checks only that they exist. If ``mcdi_spare`` were ever rebuilt with a
+       change, a net of the same name could carry another signal and the ECO
+       would wire it without a word. Only the equivalence step and sign-off's
+       equiv would then fail, after routing. ``make meco-cone`` finds these
+       nets by simulation, but the ECO stage does not read its result. On the
+       released database the ECO repeats exactly: run again with 3 threads on
+       a copy of ``mcdi_spare``'s final database, it gave a final DEF and
+       netlist equal byte for byte to those of a build with 8 threads, and the
+       same list of spares in use.
+     - minor
+     - Proposed: the ECO stage stops unless ``cone.json`` of the same netlist
+       finds each named net equal to its function, or unless the netlist's
+       hash is the one the names were taken from.
+     - ECO stage run again from ``mcdi_spare``'s final database (same summary
+       line, same SHA-256 of ``9_final.def`` and ``9_final.v``);
+       ``make meco-equivalence`` and its bad case
+   * - E9
+     - ``make meco-timing`` prints slacks and writes
+       ``meco_electrical.rpt``, and its rule passes whatever the slack, and
+       nothing reads the report. The records quote it as the timing of the
+       cone, but a negative slack there would not stop ``make signoff-meco``.
+     - minor
+     - Proposed: the step fails on a negative slack or a listed violation,
+       with a bad case that tightens the period, or the records call it a
+       report. Sign-off's slack and electrical checks cover the same paths
+       and nets in the meantime.
+     - reading of ``flow/meco_timing.tcl`` and ``flow/meco.mk``; the step run
+       on sign-off's SPEF (E3)
