@@ -1,4 +1,4 @@
-# Checks beside the flow: reset X check of the RTL, scan shift on the stitched netlist, clock trees.
+# Checks beside the flow: reset X check of the RTL, scan shift and spare-flop capture on the stitched netlist, clock trees.
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad bench-cases check-spares \
