@@ -270,9 +270,12 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        for module 64's two (119 and 108 um, see E6). In both final DEFs no input pin is
        left unconnected and no net lacks a driver. Sign-off's LVS extracts the
        GDS from li1 up and compares the net of every pin with the database,
-       which gives an open output a net of its own. For ``mcdi_spare`` it
+       which gives an open output a net of its own. For each revision it
        compared 432,392 instances, 50,675 nets and 523 ports with 0 opens and
-       0 shorts, so no tie net merges with a supply through the tie cell.
+       0 shorts, so no tie net merges with a supply through the tie cell. The
+       count is the same in both because the 14 new nets of the ECO join
+       outputs that were open. Sign-off's antenna check found no net over a
+       rule in either.
      - none
      - None needed.
      - sign-off's ``lvs`` and ``antenna`` of ``mcdi_spare`` and
