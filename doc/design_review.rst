@@ -219,8 +219,9 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        absence of reset.
      - reset X check of the patched copy (``tools/xcheck.sh``, PASS);
        equivalence of the ECO's netlist, with ``spare_54_sdfrtp_1`` standing
-       for the register; sign-off gate-level runs from random and all-ones
-       starts. The probes of the register were a one-off run and are not kept.
+       for the register (run r203); sign-off's gate-level runs of
+       ``mcdi_meco`` from random and all-ones starts. The probes of the
+       register were a one-off run and are not kept.
    * - E3
      - The OR of the two compares crosses about 1,300 um through six ``inv_2``
        (modules 59 to 54, about 220 um a step). On sign-off's parasitics of
@@ -267,8 +268,9 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        (``spare_60_mux2_1/A1``). The largest tie load is 16 pins
        (``spare_0_low``), against the 1.92 pF that the slow Liberty allows on
        ``LO``, and every tie net spans at most 39 um (half perimeter), but
-       for module 64's two (119 and 108 um, see E6). In both final DEFs no input pin is
-       left unconnected and no net lacks a driver. Sign-off's LVS extracts the
+       for module 64's two (119 and 108 um, see E6). In both final DEFs no
+       input pin is left unconnected and no net lacks a driver. Sign-off's LVS
+       extracts the
        GDS from li1 up and compares the net of every pin with the database,
        which gives an open output a net of its own. For each revision it
        compared 432,392 instances, 50,675 nets and 523 ports with 0 opens and
@@ -341,7 +343,7 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        hash is the one the names were taken from.
      - ECO stage run again from ``mcdi_spare``'s final database (same summary
        line, same SHA-256 of ``9_final.def`` and ``9_final.v``);
-       ``make meco-equivalence`` and its bad case
+       ``make meco-equivalence`` and its bad case (run r203)
    * - E9
      - ``make meco-timing`` prints slacks and writes
        ``meco_electrical.rpt``, and its rule passes whatever the slack, and
