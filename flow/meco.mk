@@ -11,11 +11,11 @@ MECO_LOGS = $(MECO_DIR)/logs
 MECO_LEFS = $(filter-out $(SRAM_LEFS),$(LAYOUT_LEFS)) $(SRAMS:%=$(MECO_BASE)/antenna_views/%.lef)
 MECO_SIGNOFF_CONFIG := signoff/mcdi_meco.toml
 .PHONY: meco-synth meco-cone meco meco-gds meco-layers meco-equivalence meco-equivalence-bad meco-timing \
-    meco-layers-bad meco-checks meco-spares-bad signoff-meco meco-picture views-meco views-meco-lef views-meco-lef-bad
+    meco-layers-bad meco-checks meco-spares-bad signoff-meco meco-picture meco-timing-bad views-meco views-meco-lef views-meco-lef-bad
 
 # The stage markers carry a meco_ prefix, because meco-synth runs the base rules in this same folder.
 $(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_gds.inputs \
-    $(MECO_DIR)/meco_equivalence.done $(MECO_DIR)/meco_equivalence.inputs meco-timing meco-picture: private LOGS = $(MECO_LOGS)
+    $(MECO_DIR)/meco_equivalence.done $(MECO_DIR)/meco_equivalence.inputs meco-timing meco-timing-bad meco-picture: private LOGS = $(MECO_LOGS)
 
 # Synthesis of the patched copy with mcdi_spare's script, settings and SDC, so that register names match.
 meco-synth: meco-source
@@ -105,14 +105,26 @@ meco-timing: $(MECO_DIR)/eco.done
 	$(call run_step,meco_timing,env $(MECO_ENV) MECO_SPEF_DIR=$(MECO_SPEF_DIR) $(ROUTER_RUN) flow/meco_timing.tcl)
 	@grep '^meco:' $(MECO_LOGS)/meco_timing.log
 
+# With 3 ns asked of every path through the cone, the same step must fail on the setup path.
+meco-timing-bad: $(MECO_DIR)/eco.done
+	@test -s $(MECO_SPEF_DIR)/ss_100C_1v60.spef || { echo "meco-timing: no parasitics of sign-off in $(MECO_SPEF_DIR)"; exit 1; }
+	@if env $(MECO_ENV) MECO_SPEF_DIR=$(MECO_SPEF_DIR) MECO_MIN_SLACK=3.0 $(ROUTER_RUN) flow/meco_timing.tcl \
+	    > $(MECO_LOGS)/meco_timing_bad.log 2>&1; then echo "meco-timing passed a 3 ns bound"; exit 1; fi
+	@grep -m 2 'meco: FAIL' $(MECO_LOGS)/meco_timing_bad.log
+	@grep -q 'meco: FAIL max func/ss through the new nets: slack .*, below 3.000 ns' $(MECO_LOGS)/meco_timing_bad.log || \
+	    { echo "meco-timing failed, but not on the setup path through the cone"; exit 1; }
+	@echo "meco-timing failed the 3 ns bound, as expected"
+
 # Own checks on the ECO's layout: the spare cells, the scan shift through its netlist, the clock
-# trees, with mcdi_spare's settings and views; and the reset X check of the patched RTL.
+# trees and the spare flops' shift and capture, with mcdi_spare's settings and views; and the reset
+# X check of the patched RTL.
 meco-checks: $(MECO_DIR)/eco.done meco-source
 	SPARE_USED=$(MECO_DIR)/spares_used.txt $(MAKE) --no-print-directory CONFIG=mcdi_spare check-spares \
 	    SPARE_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare scan-shift SCAN_NETLIST=$(MECO_DIR)/9_final.v \
 	    SCAN_LOG=$(MECO_BASE)/logs/6_place.log CHECKS=$(MECO_DIR)/checks
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare check-clocks CLOCK_DEF=$(MECO_DIR)/9_final.def LOGS=$(MECO_LOGS)
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare spare-capture CAPTURE_NETLIST=$(MECO_DIR)/9_final.v CHECKS=$(MECO_DIR)/checks
 	@PIN_CPUS=$(PIN_CPUS) tools/xcheck.sh $(MECO_SOURCE) $(MECO_DIR)/checks/xcheck
 
 # The ECO's layout must fail the spare check without its list of spares in use, and with an idle
@@ -141,7 +153,7 @@ signoff-meco: meco-synth $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_equivalence.
 	    $(MECO_SIGNOFF_FLAGS) > $(MECO_LOGS)/signoff.log 2>&1; \
 	    echo $$? > $(MECO_LOGS)/signoff.status; tail -1 $(MECO_LOGS)/signoff.log
 	$(MAKE) --no-print-directory meco-checks meco-spares-bad
-	$(MAKE) --no-print-directory meco-timing
+	$(MAKE) --no-print-directory meco-timing meco-timing-bad
 	@test "$$(cat $(MECO_LOGS)/signoff.status)" = 0
 
 # the ECO's layout with the nets that it rerouted marked
