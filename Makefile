@@ -215,10 +215,12 @@ ci-grade:
 
 # The spare revision shares the RTL too: its flow through placement, the placed-design check, the
 # spare check, which must also fail its bad layout, the scan shift through chains that now hold the
-# spare flops, equivalence and the early sign-off run.
+# spare flops, equivalence and the early sign-off run, then the spare flops' shift and capture on
+# the placed netlist, which must also fail its faulty copy.
 ci-spare:
 	$(MAKE) --no-print-directory CONFIG=mcdi_spare place check-placed check-spares check-spares-bad scan-shift \
 	    equivalence early
+	$(MAKE) --no-print-directory CONFIG=mcdi_spare spare-capture spare-capture-bad CAPTURE_NETLIST=build/mcdi_spare/6_place.v
 
 # The labelling change: sign-off's design and bench checks on the patched copy, every run of its
 # bench, and its new run against the released RTL, which must fail.

@@ -70,7 +70,7 @@ spare-picture-config: $(B)/finish.done
 # The whole sign-off run of one configuration reads its build folder through the variable build_dir.
 # The own checks then run on its final layout, whatever the sign-off's verdict: clock skew and
 # transition, hold share, the reset X check, the scan shift through the final netlist and, for the
-# spare revision, the spare cells. The rule fails if the sign-off run or any own check failed.
+# spare revision, the spare cells and the spare flops' shift and capture. The rule fails if the sign-off run or any own check failed.
 signoff-config: $(B)/gds.done
 	@$(PINNED) signoff run $(SIGNOFF_CONFIG) -D build_dir=$(B) --record > $(LOGS)/signoff.log 2>&1; \
 	    echo $$? > $(LOGS)/signoff.status; tail -1 $(LOGS)/signoff.log
@@ -78,6 +78,7 @@ signoff-config: $(B)/gds.done
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/9_final.v
 	$(MAKE) --no-print-directory xcheck
 	$(if $(filter mcdi_spare,$(CONFIG)),$(MAKE) --no-print-directory check-spares SPARE_DEF=$(B)/9_final.def)
+	$(if $(filter mcdi_spare,$(CONFIG)),$(MAKE) --no-print-directory spare-capture)
 	@status=$$(cat $(LOGS)/signoff.status); test "$$status" = 0 || \
 	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
