@@ -254,10 +254,11 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        ``test_consistent``, and nothing reads its electrical report, so these
        figures appeared in no run record.
      - minor
-     - Proposed: ``meco-timing`` lists the transition, load and antenna ratio
-       of every net that the ECO touched against ``mcdi_spare``'s, and fails
-       on a limit. A long branch off a released net should start at a spare
-       buffer beside its driver, and long legs should be kept off met1.
+     - ``meco-timing`` now fails on any transition or capacitance miss (see
+       E9), and sign-off's antenna check holds the ratio. The layout stays as
+       released. For the next change, a long branch off a released net should
+       start at a spare buffer beside its driver, and long legs should be kept
+       off met1.
      - sign-off's SPEF of both revisions in one timing session each;
        ``check_antennas -verbose`` and the DEF's wire by layer on both final
        DEFs
@@ -317,10 +318,13 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        fail the spare check on the first change's, as the ECO's final DEF does
        without a list (38 misses).
      - minor
-     - Proposed: each revision commits its list of spares in use, the next
-       revision's list adds to it, and the plan says so. The idle spares of
-       each module near a unit's registers are reported from the layout's
-       connectivity by ``scripts/spare_budget.tcl``.
+     - The ECO's list of spares in use is committed as
+       ``eco/meco_spares_used.txt``, the ECO stage fails if its own list
+       differs (``make meco-spares-list``), and the plan says that a later
+       change adds to it. The idle spares of each module near a unit's
+       registers are reported from the layout's connectivity by
+       ``scripts/spare_budget.tcl``. The plan's First use now places the cost
+       registers.
      - ``scripts/spare_budget.tcl`` on ``mcdi_meco``'s final DEF (15 spares in
        use, all in modules 53 to 60); the spare check on the same DEF with the
        list of 15 spares in use (all targets met) and without it (38 misses)
@@ -338,9 +342,9 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        netlist equal byte for byte to those of a build with 8 threads, and the
        same list of spares in use.
      - minor
-     - Proposed: the ECO stage stops unless ``cone.json`` of the same netlist
-       finds each named net equal to its function, or unless the netlist's
-       hash is the one the names were taken from.
+     - The ECO stage starts only from the netlist whose SHA-256 is in
+       ``eco/meco_base_netlist.sha256`` (``make meco-base-check``), and
+       ``make meco-base-check-bad`` requires the placed netlist to fail it.
      - ECO stage run again from ``mcdi_spare``'s final database (same summary
        line, same SHA-256 of ``9_final.def`` and ``9_final.v``);
        ``make meco-equivalence`` and its bad case (run r203)
@@ -350,9 +354,9 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        nothing reads the report. The records quote it as the timing of the
        cone, but a negative slack there would not stop ``make signoff-meco``.
      - minor
-     - Proposed: the step fails on a negative slack or a listed violation,
-       with a bad case that tightens the period, or the records call it a
-       report. Sign-off's slack and electrical checks cover the same paths
-       and nets in the meantime.
+     - The step now fails when a path through the cone is missing or below
+       0 ns, or on any transition or capacitance miss. ``make
+       meco-timing-bad`` asks 3 ns of every path and must fail on the setup
+       path into the new register (2.147 ns).
      - reading of ``flow/meco_timing.tcl`` and ``flow/meco.mk``; the step run
        on sign-off's SPEF (E3)

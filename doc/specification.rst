@@ -516,12 +516,22 @@ input, so the block keeps full scan and needs no edit of the clock tree.
 **First use.** Revision ``mcdi_meco`` (``runs/r202-meco-eco.rst``) took 15
 spares from modules 53 to 60 for a register and its cone. The two compares
 that it needs were found inside the released cone of ``parts_unreliable`` at
-x 2,065 um, while the checker's registers lie near x 400 um, so one inverter a
-module carries the result across six modules of the same row. Such a relay
-took 0.37 to 0.49 ns a step of 220 um at ss. A change whose sources and sinks
-lie far apart should therefore look for modules along the row between them
-first. The spare check takes the list of spares in use (``SPARE_USED``) and
-reports them.
+x 2,065 um, beside the checker's 64 cost registers (x 2,004 to 2,136 um), while
+its test and label registers lie near x 400 um, so one inverter a module
+carries the result across six modules of the same row. Such a relay took 0.37
+to 0.49 ns a step of 220 um at ss. A change whose sources and sinks lie far
+apart should therefore look for modules along the row between them first.
+Modules 54 to 59 have no inverter left, so a second relay along that row must
+use their ``buf_2`` or a NAND or NOR gate with its inputs joined.
+
+The spares in use are listed in ``eco/meco_spares_used.txt``, and the ECO
+stage fails if its own list differs. The spare check takes such a list
+(``SPARE_USED``), reports the spares on it and fails on any other spare that is
+no longer tied, so a later change adds its spares to the same list.
+``scripts/spare_budget.tcl`` reports the idle spares of each module near a
+unit's registers. The ECO names nets of ``mcdi_spare``'s final netlist, so it
+starts only from the netlist whose SHA-256 is in
+``eco/meco_base_netlist.sha256``.
 
 Verification
 ------------

@@ -11,7 +11,8 @@ MECO_LOGS = $(MECO_DIR)/logs
 MECO_LEFS = $(filter-out $(SRAM_LEFS),$(LAYOUT_LEFS)) $(SRAMS:%=$(MECO_BASE)/antenna_views/%.lef)
 MECO_SIGNOFF_CONFIG := signoff/mcdi_meco.toml
 .PHONY: meco-synth meco-cone meco meco-gds meco-layers meco-equivalence meco-equivalence-bad meco-timing \
-    meco-layers-bad meco-checks meco-spares-bad signoff-meco meco-picture meco-timing-bad views-meco views-meco-lef views-meco-lef-bad
+    meco-layers-bad meco-checks meco-spares-bad signoff-meco meco-picture meco-timing-bad views-meco views-meco-lef views-meco-lef-bad \
+    meco-base-check meco-spares-list meco-base-check-bad
 
 # The stage markers carry a meco_ prefix, because meco-synth runs the base rules in this same folder.
 $(MECO_DIR)/eco.done $(MECO_DIR)/eco.inputs $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_gds.inputs \
@@ -32,9 +33,37 @@ $(MECO_DIR)/eco.inputs: FORCE $(MECO_BASE)/finish.done
 	$(call record_inputs,$@,flow/meco.tcl flow/load.tcl flow/settings.tcl flow/settings_mcdi_spare.tcl \
 	    $(MECO_BASE)/9_final.odb,$(MECO_TOP_LAYER) $(THREADS))
 $(MECO_DIR)/eco.done: $(MECO_DIR)/eco.inputs
+	@$(MAKE) --no-print-directory meco-base-check
 	$(call run_stage,meco,env $(MECO_ENV) MECO_TOP_LAYER=$(MECO_TOP_LAYER) $(ROUTER_RUN) flow/meco.tcl)
 	@grep -E '^meco: summary' $(MECO_LOGS)/meco.log
+	@$(MAKE) --no-print-directory meco-spares-list
 meco: $(MECO_DIR)/eco.done
+
+# The ECO names nets and gates of one netlist, so it starts only from the netlist whose SHA-256
+# eco/meco_base_netlist.sha256 holds.
+MECO_BASE_NETLIST ?= $(MECO_BASE)/9_final.v
+meco-base-check:
+	@test -s $(MECO_BASE_NETLIST) || { echo "meco: FAIL no netlist $(MECO_BASE_NETLIST)"; exit 1; }
+	@test "$$(sha256sum < $(MECO_BASE_NETLIST) | cut -d' ' -f1)" = "$$(cat eco/meco_base_netlist.sha256)" || \
+	    { echo "meco: FAIL $(MECO_BASE_NETLIST) is not the netlist that flow/meco.tcl names nets of"; exit 1; }
+	@echo "meco: $(MECO_BASE_NETLIST) is the netlist that flow/meco.tcl names nets of"
+
+# The spares in use are committed in eco/meco_spares_used.txt, a copy of the ECO's own list
+# ($(MECO_DIR)/spares_used.txt, written by flow/meco.tcl). A later change adds its spares to it.
+MECO_SPARES_LIST ?= eco/meco_spares_used.txt
+meco-spares-list:
+	@cmp -s $(MECO_DIR)/spares_used.txt $(MECO_SPARES_LIST) || { diff $(MECO_DIR)/spares_used.txt $(MECO_SPARES_LIST); \
+	    echo "meco: FAIL the ECO's spares in use differ from $(MECO_SPARES_LIST)"; exit 1; }
+	@echo "meco: $$(wc -l < $(MECO_SPARES_LIST)) spares in use, as $(MECO_SPARES_LIST) lists"
+
+# The placed netlist in place of the final one, and a list without one spare, must fail both checks.
+meco-base-check-bad: $(MECO_DIR)/eco.done
+	@if $(MAKE) --no-print-directory meco-base-check MECO_BASE_NETLIST=$(MECO_BASE)/6_place.v; then \
+	    echo "meco-base-check passed another netlist"; exit 1; fi
+	@sed 1d eco/meco_spares_used.txt > $(MECO_DIR)/spares_used_short.txt
+	@if $(MAKE) --no-print-directory meco-spares-list MECO_SPARES_LIST=$(MECO_DIR)/spares_used_short.txt; then \
+	    echo "meco-spares-list passed a list without $$(head -1 eco/meco_spares_used.txt)"; exit 1; fi
+	@echo "both checks failed their bad inputs, as expected"
 
 # GDS of the ECO
 $(MECO_DIR)/meco_gds.inputs: FORCE $(MECO_DIR)/eco.done
@@ -152,7 +181,7 @@ signoff-meco: meco-synth $(MECO_DIR)/meco_gds.done $(MECO_DIR)/meco_equivalence.
 	@$(PINNED) signoff run $(MECO_SIGNOFF_CONFIG) -D build_dir=$(MECO_DIR) -D start_dir=$(MECO_BASE) \
 	    $(MECO_SIGNOFF_FLAGS) > $(MECO_LOGS)/signoff.log 2>&1; \
 	    echo $$? > $(MECO_LOGS)/signoff.status; tail -1 $(MECO_LOGS)/signoff.log
-	$(MAKE) --no-print-directory meco-checks meco-spares-bad
+	$(MAKE) --no-print-directory meco-checks meco-spares-bad meco-base-check meco-spares-list meco-base-check-bad
 	$(MAKE) --no-print-directory meco-timing meco-timing-bad
 	@test "$$(cat $(MECO_LOGS)/signoff.status)" = 0
 

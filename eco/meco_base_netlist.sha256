@@ -1,0 +1,1 @@
+cd4c14fc5afce4d88481910895f7a18246cc5577ddc2eea53e22616ad98592e0
