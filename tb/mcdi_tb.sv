@@ -1204,26 +1204,57 @@ module mcdi_tb;
     endcase
   endfunction
 
-  // label by the rules with the left neighbour replaced (-1 for none)
-  function automatic int label_with_left(mcdi_field_model m, int row, int column, int left);
-    int block, agree_forward, agree_backward;
-    int neighbours[$];
-    block = row * m.width + column;
+  // label by the rules, with the neighbours' winners given
+  function automatic int label_from(mcdi_field_model m, int block, logic [15:0] neighbour_forward[$],
+                                    logic [15:0] neighbour_backward[$]);
+    int agree_forward, agree_backward;
     if ((m.cost_forward[block] < m.cost_backward[block] ? m.cost_forward[block] : m.cost_backward[block]) >
         m.cost_threshold)
       return LABEL_UNRELIABLE;
     if (distance(m.forward[block], m.backward[block]) <= m.agree_threshold) return LABEL_CONSISTENT;
-    if (left >= 0) neighbours.push_back(left);
-    if (column < m.width - 1) neighbours.push_back(block + 1);
-    if (row > 0) neighbours.push_back(block - m.width);
     agree_forward = 0;
     agree_backward = 0;
-    foreach (neighbours[i]) begin
-      if (distance(m.forward[block], m.forward[neighbours[i]]) <= m.agree_threshold) agree_forward++;
-      if (distance(m.backward[block], m.backward[neighbours[i]]) <= m.agree_threshold) agree_backward++;
+    foreach (neighbour_forward[i]) begin
+      if (distance(m.forward[block], neighbour_forward[i]) <= m.agree_threshold) agree_forward++;
+      if (distance(m.backward[block], neighbour_backward[i]) <= m.agree_threshold) agree_backward++;
     end
     if (agree_backward != agree_forward) return agree_backward > agree_forward ? LABEL_COVERED : LABEL_UNCOVERED;
     return m.cost_backward[block] <= m.cost_forward[block] ? LABEL_COVERED : LABEL_UNCOVERED;
+  endfunction
+
+  // label by the rules with the left neighbour replaced (-1 for none)
+  function automatic int label_with_left(mcdi_field_model m, int row, int column, int left);
+    int block;
+    int neighbours[$];
+    logic [15:0] forward[$];
+    logic [15:0] backward[$];
+    block = row * m.width + column;
+    if (left >= 0) neighbours.push_back(left);
+    if (column < m.width - 1) neighbours.push_back(block + 1);
+    if (row > 0) neighbours.push_back(block - m.width);
+    foreach (neighbours[i]) begin
+      forward.push_back(m.forward[neighbours[i]]);
+      backward.push_back(m.backward[neighbours[i]]);
+    end
+    return label_from(m, block, forward, backward);
+  endfunction
+
+  // label of a first-row block if the winners given counted as its upper neighbour
+  function automatic int label_with_upper(mcdi_field_model m, int column, logic [15:0] upper_forward,
+                                          logic [15:0] upper_backward);
+    logic [15:0] forward[$];
+    logic [15:0] backward[$];
+    if (column > 0) begin
+      forward.push_back(m.forward[column - 1]);
+      backward.push_back(m.backward[column - 1]);
+    end
+    if (column < m.width - 1) begin
+      forward.push_back(m.forward[column + 1]);
+      backward.push_back(m.backward[column + 1]);
+    end
+    forward.push_back(upper_forward);
+    backward.push_back(upper_backward);
+    return label_from(m, column, forward, backward);
   endfunction
 
   // Mixed scene, redrawn until some label hangs on the left neighbour: a block past the
@@ -1252,6 +1283,36 @@ module mcdi_tb;
       end
     end
     fail("stimulus: no scene with a label that hangs on the left neighbour");
+  endfunction
+
+  // Mixed scene after a field of at least its width and two rows, redrawn until a first-row label
+  // would change if the winners stored for the row above (the last odd row of the field before,
+  // in the vector memories) counted as its upper neighbour.
+  function automatic void upper_sensitive_job(mcdi_job job, mcdi_job previous);
+    int last_odd, stored, false_upper;
+    if (previous.model.height < 2 || previous.model.width < job.model.width || !previous.complete)
+      fail("stimulus: the field before a first-row scene must be complete, as wide and two rows high");
+    last_odd = previous.model.height / 2 * 2 - 1;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      mosaic_job(job, 3, 20, previous);
+      job.model.agree_threshold = random_range(0, 3);
+      job.model.cost_threshold = 16'hFFFF;
+      job.model.first_field = 0;
+      job.model.run();
+      false_upper = 0;
+      for (int b = 0; b < job.model.width; b++) begin
+        stored = last_odd * previous.model.width + b;
+        if (label_with_upper(job.model, b, previous.model.forward[stored], previous.model.backward[stored]) !=
+            job.model.label[b])
+          false_upper++;
+      end
+      if (false_upper > 0) begin
+        $display("field %0d: %0d first-row labels hang on a false upper neighbour (attempt %0d)", job.id,
+                 false_upper, attempt + 1);
+        return;
+      end
+    end
+    fail("stimulus: no scene with a first-row label that a false upper neighbour changes");
   endfunction
 
   function automatic logic [31:0] field_word(mcdi_job job);
@@ -1469,6 +1530,11 @@ module mcdi_tb;
       run_field(job);
       previous = job;
     end
+
+    // a first-row label that the winners stored for the row above would change
+    job = new_job(6, 4, 0);
+    upper_sensitive_job(job, previous);
+    run_field(job);
 
     settle();
     report_stimulus();
