@@ -1,21 +1,25 @@
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,7 @@
+@@ -70,7 +70,7 @@
+       "+test=reset_edge +seed=4",
+       "+test=start +seed=5",
+       "+test=stalls +seed=6",
+-      "+test=stalls +seed=7",
++      "+test=stalls +seed=7 +meco_rule",
        "+test=resets +seed=8",
        "+test=ahb +seed=9",
        "+test=fields +seed=10",
--      "+test=resets +seed=11"
-+      "+test=meco_rule +seed=12"
-     ]
-   },
-   "spec": "doc/interface.rst",
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -10,3 +10,4 @@
+@@ -5,7 +5,7 @@
+ +test=reset_edge +seed=4
+ +test=start +seed=5
+ +test=stalls +seed=6
+-+test=stalls +seed=7
+++test=stalls +seed=7 +meco_rule
+ +test=resets +seed=8
  +test=ahb +seed=9
  +test=fields +seed=10
- +test=resets +seed=11
-++test=meco_rule +seed=12
 --- a/tb/mcdi_stim_pkg.sv
 +++ b/tb/mcdi_stim_pkg.sv
 @@ -185,6 +185,52 @@
@@ -94,7 +98,7 @@
    endfunction
 --- a/tb/mcdi_tb.sv
 +++ b/tb/mcdi_tb.sv
-@@ -1212,7 +1212,9 @@
+@@ -1211,7 +1211,9 @@
      if ((m.cost_forward[block] < m.cost_backward[block] ? m.cost_forward[block] : m.cost_backward[block]) >
          m.cost_threshold)
        return LABEL_UNRELIABLE;
@@ -102,11 +106,11 @@
 +    if (distance(m.forward[block], m.backward[block]) <= m.agree_threshold &&
 +        m.cost_forward[block] <= m.cost_threshold && m.cost_backward[block] <= m.cost_threshold)
 +      return LABEL_CONSISTENT;
-     if (left >= 0) neighbours.push_back(left);
-     if (column < m.width - 1) neighbours.push_back(block + 1);
-     if (row > 0) neighbours.push_back(block - m.width);
-@@ -1254,6 +1256,64 @@
-     fail("stimulus: no scene with a label that hangs on the left neighbour");
+     agree_forward = 0;
+     agree_backward = 0;
+     foreach (neighbour_forward[i]) begin
+@@ -1315,6 +1317,64 @@
+     fail("stimulus: no scene with a first-row label that a false upper neighbour changes");
    endfunction
  
 +  // agreeing winners, one cost above the limit
@@ -170,16 +174,18 @@
    function automatic logic [31:0] field_word(mcdi_job job);
      return {15'd0, job.model.parity, 1'b0, 7'(job.model.height), 1'b0, 7'(job.model.width)};
    endfunction
-@@ -1950,6 +2010,42 @@
+@@ -2016,6 +2076,44 @@
      settle();
    endtask
  
-+  // Revision mcdi_meco: agreeing winners with one cost above the limit are not consistent.
++  // Revision mcdi_meco: agreeing winners with one cost above the limit are not consistent. The
++  // scenes follow a released test (+meco_rule), because sign-off takes no more than twelve runs.
 +  task automatic test_meco_rule();
 +    mcdi_job job;
 +    int sizes[4][2] = '{'{8, 4}, '{6, 5}, '{7, 4}, '{8, 3}};
 +    int planes[4] = '{-1, -1, PLANE_PREV, PLANE_NEXT};
 +    int split, offset, covered, uncovered, block;
++    $display("meco_rule scenes after test %s", test_name);
 +    poll_on = 1;
 +    fetch_gap_percent = 5;
 +    pix_stall_percent = 5;
@@ -190,7 +196,7 @@
 +    uncovered = 0;
 +    foreach (sizes[i]) begin
 +      job = new_job(sizes[i][0], sizes[i][1], i % 2);
-+      meco_job(job, i == 0, planes[i]);
++      meco_job(job, first_field_flag, planes[i]);
 +      run_field(job);
 +      for (block = 0; block < job.model.blocks(); block++)
 +        if (one_cost_over(job.model, block)) begin
@@ -213,11 +219,11 @@
    // random data that never requests a field
    function automatic logic [31:0] no_start(logic [11:0] address, logic [31:0] data);
      return address == REG_CTRL ? data & 32'hFFFF_FFFE : data;
-@@ -2207,6 +2303,7 @@
-       "stalls": test_stalls();
-       "resets": test_resets();
+@@ -2275,6 +2373,7 @@
        "ahb": test_ahb();
-+      "meco_rule": test_meco_rule();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++    if ($test$plusargs("meco_rule")) test_meco_rule();
      wait_fab(10);
+     finish_run();
+   end

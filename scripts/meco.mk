@@ -1,12 +1,13 @@
 # Revision mcdi_meco: a copy of the sources with the patches of eco/, its testbench, and the
-# bench's new run against the released RTL, which must fail.
+# bench's new scenes against the released RTL, which must fail.
 
 .PHONY: meco-source meco-bench meco-bench-bad meco-four-state
 
 MECO_DIR := build/mcdi_meco
 MECO_SOURCE := $(MECO_DIR)/source
 MECO_PATCHES := eco/meco_rtl.patch eco/meco_model.patch eco/meco_bench.patch
-MECO_RUN := test=meco_rule
+# the released run that the patched bench extends with the new scenes
+MECO_RUN := meco_rule
 
 # copy_patched: folder, patches
 define copy_patched
@@ -18,8 +19,9 @@ endef
 
 # The copy is made again on every call, so it always follows the released sources. Its design
 # file names the copy's files from the project root, as sign-off reads them. Sign-off takes twelve
-# runs at most, so that file lists tb/runs.txt without resets,seed=11, whose line, branch and
-# toggle points the other runs all reach.
+# runs at most and the released bench has twelve, so the new scenes run after test=stalls seed 7
+# (+meco_rule), and the design file lists every released run. copy_design.py fails unless it
+# equals the copy's tb/runs.txt and carries each released run once.
 meco-source:
 	@$(call copy_patched,$(MECO_SOURCE),$(MECO_PATCHES))
 	@$(PYTHON) scripts/copy_design.py $(MECO_SOURCE) $(MECO_DIR)/design_meco.json
@@ -31,7 +33,7 @@ meco-bench: meco-source
 	    taskset -c $(PIN_CPUS) $(MECO_SOURCE)/tb/run_verilator.sh > $(MECO_DIR)/bench.txt 2>&1; \
 	    status=$$?; cat $(MECO_DIR)/bench.txt; \
 	    test $$status -eq 0 || exit 1; \
-	    grep -q '^PASS $(MECO_RUN),' $(MECO_DIR)/bench.txt || { echo "no run of $(MECO_RUN) passed"; exit 1; }
+	    grep -q '^PASS [^ ]*,$(MECO_RUN) ' $(MECO_DIR)/bench.txt || { echo "no run with $(MECO_RUN) passed"; exit 1; }
 
 # The copy's runs again in the four-state simulator, which also checks the RTL's assertions. The
 # runner finds its sources from its own folder, so it goes into the copy.
@@ -40,8 +42,9 @@ meco-four-state: meco-source
 	@BENCH_BUILD=$(abspath $(MECO_DIR))/four_state BENCH_THREADS=$(THREADS) \
 	    taskset -c $(PIN_CPUS) $(MECO_SOURCE)/tools/run_sim.sh
 
-# The released RTL with the patched model and bench must fail the new run on a pixel source:
-# the old rule sends a blend (0) where the new one votes for previous or next.
+# The released RTL with the patched model and bench must fail the run with the new scenes, on a
+# pixel source and only after the released test's part has passed: the old rule sends a blend (0)
+# where the new one votes for previous or next.
 MECO_BAD := $(MECO_DIR)/released_rtl
 MECO_BAD_PATCHES ?= eco/meco_model.patch eco/meco_bench.patch
 MECO_BAD_MESSAGE := pixel pair .* source [12], got [0-9a-f]+ source 0
@@ -49,11 +52,13 @@ meco-bench-bad:
 	@$(call copy_patched,$(MECO_BAD)/source,$(MECO_BAD_PATCHES))
 	@if BENCH_BUILD=$(abspath $(MECO_BAD))/verilator BENCH_THREADS=$(THREADS) \
 	    taskset -c $(PIN_CPUS) $(MECO_BAD)/source/tb/run_verilator.sh $(MECO_RUN) > $(MECO_BAD)/result.txt 2>&1; then \
-	    cat $(MECO_BAD)/result.txt; echo "the released RTL passed $(MECO_RUN)"; exit 1; fi
+	    cat $(MECO_BAD)/result.txt; echo "the released RTL passed the run with $(MECO_RUN)"; exit 1; fi
 	@! grep -q '^build failed' $(MECO_BAD)/result.txt || { cat $(MECO_BAD)/result.txt; echo "the bench did not build"; exit 1; }
-	@test "$$(grep -c '^FAIL $(MECO_RUN),' $(MECO_BAD)/result.txt)" -eq 1 || \
-	    { cat $(MECO_BAD)/result.txt; echo "no failed run of $(MECO_RUN)"; exit 1; }
-	@log=$$(ls $(MECO_BAD)/verilator/$(MECO_RUN)*.log); \
+	@test "$$(grep -c '^FAIL [^ ]*,$(MECO_RUN) ' $(MECO_BAD)/result.txt)" -eq 1 || \
+	    { cat $(MECO_BAD)/result.txt; echo "no failed run with $(MECO_RUN)"; exit 1; }
+	@log=$$(ls $(MECO_BAD)/verilator/*,$(MECO_RUN).log); \
+	    test "$$(awk '/^$(MECO_RUN) scenes/ { scenes = 1 } /BENCH FAIL/ { print scenes ? "scenes" : "before"; exit }' $$log)" = scenes || \
+	    { grep -m 3 'BENCH FAIL' $$log; echo "the run failed before the $(MECO_RUN) scenes"; exit 1; }; \
 	    grep -m 1 -E 'BENCH FAIL at .*$(MECO_BAD_MESSAGE)' $$log || \
-	    { grep -m 3 'BENCH FAIL' $$log; echo "$(MECO_RUN) failed, but not on a pixel source"; exit 1; }
-	@echo "the released RTL failed $(MECO_RUN), as expected"
+	    { grep -m 3 'BENCH FAIL' $$log; echo "the $(MECO_RUN) scenes failed, but not on a pixel source"; exit 1; }
+	@echo "the released RTL failed the $(MECO_RUN) scenes, as expected"
