@@ -15,6 +15,14 @@ cd "$root"
 if [ -f design.json ]; then
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
   mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+
+  # Sign-off runs the design file's list, so tb/runs.txt must hold the same runs in the same order.
+  if ! diff <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') \
+      <(grep -v -e '^\s*$' -e '^#' tb/runs.txt); then
+    echo "tb/runs.txt and the runs of design.json differ"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
 else
   rtl=(rtl/*.sv)
   bench=(model/mcdi_model.sv tb/mcdi_stim_pkg.sv tb/mcdi_tb.sv)
