@@ -207,10 +207,12 @@ bench-four-state:
 
 ci-checks: bench-four-state bench-cases xcheck xcheck-bad scan-shift scan-shift-bad worst-paths-bad
 
-# The speed grade shares the RTL, so its bench at 100 MHz, its flow through placement with the
-# placed-design check, its equivalence and its early sign-off run are what it adds.
+# The speed grade shares the RTL, so its bench at 100 MHz, also in the four-state simulator for
+# the RTL's assertions, its flow through placement with the placed-design check, its equivalence
+# and its early sign-off run are what it adds.
 ci-grade:
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 CI_FUNCTION_CHECKS=design,bench ci-function
+	BENCH_PERIOD_NS=10.0 $(MAKE) --no-print-directory CONFIG=mcdi_100 bench-four-state
 	$(MAKE) --no-print-directory CONFIG=mcdi_100 place check-placed equivalence early
 
 # The spare revision shares the RTL too: its flow through placement, the placed-design check, the
