@@ -532,7 +532,16 @@ specification alone. It compares every pixel pair and vector word with the
 model, checks AHB-Lite, the pass-through and the resets cycle by cycle where the
 specification fixes them, and prints the throughput of a sustained workload.
 The runs and what each covers are listed in ``tb/runs.txt`` and
-``doc/design_review.rst``.
+``doc/design_review.rst``. Sign-off reads the same runs from ``design.json``,
+and the Verilator runner (``tb/run_verilator.sh``) stops before it builds if
+the two lists differ.
+
+Sign-off takes twelve runs at most, and the released bench has twelve. A later
+revision that needs new scenes therefore adds them to the end of a released
+run through a plusarg of its own, so that every released run is still run
+whole. Revision ``mcdi_meco`` runs its labelling scenes after ``test=stalls``
+seed 7 (``+meco_rule``), and ``scripts/copy_design.py`` fails its design file
+unless it lists every released run exactly once.
 
 Testbench timing
 ~~~~~~~~~~~~~~~~
@@ -580,9 +589,10 @@ The testbench also checks the rule itself. A reset or test_mode edge in the time
 step of a check fails the run with a ``bench:`` message, in whichever order the
 simulator takes the two, and so does a time step that holds both domains'
 checks. Each run prints how many stimulus edges were moved. The faulty copies in
-``tests/cases/bench_cases.txt`` show that these checks and the reset checks
-work. ``make bench-cases`` applies each patch to a copy of the sources, runs the
-listed runs and requires each run to fail with its message.
+``tests/cases/bench_cases.txt`` show that these checks, the reset checks and
+the first-row label scene of ``test=fields`` work. ``make bench-cases``
+applies each patch to a copy of the sources, runs the listed runs and requires
+each run to fail with its message.
 
 RTL freeze
 ----------
