@@ -10,6 +10,14 @@ period=${BENCH_PERIOD_NS:-13.333}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cd "$root"
 
+# Sign-off runs the design file's list, so tb/runs.txt must hold the same runs in the same order.
+if [ -f design.json ] && ! diff <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') \
+    <(grep -v -e '^\s*$' -e '^#' tb/runs.txt); then
+  echo "tb/runs.txt and the runs of design.json differ"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 # file list, from design.json when there is one
 mkdir -p "$build"
 list="$build/files.f"
