@@ -73,7 +73,9 @@ Other bench changes
 
 * ``tb/run_verilator.sh`` stops before building when ``tb/runs.txt`` and the
   runs of ``design.json`` differ, because sign-off runs the one and the make
-  targets the other. It failed a copy without seed 11 in ``tb/runs.txt``.
+  targets the other. It failed a copy without seed 11 in ``tb/runs.txt``. The
+  four-state runner (``tools/run_sim.sh``) has the same check, and failed the
+  same copy.
 * CI runs the speed grade's bench in the four-state simulator at 10.0 ns as
   well, which checks the RTL's assertions at 100 MHz. It passed 12 of 12 in
   8.5 s on 4 threads (``BENCH_PERIOD_NS=10.0 make CONFIG=mcdi_100
@@ -231,8 +233,13 @@ built the placed netlist that the scan shift reads:
      - passed in 49 s: sign-off's lock, design and bench on the patched copy,
        12 of 12 runs of ``make meco-bench``, ``make meco-bench-bad`` failing as
        required
-   * - ``BENCH_PERIOD_NS=10.0 make CONFIG=mcdi_100 bench-four-state``
-     - 12 of 12 in 8.5 s
+   * - ``make ci-grade``
+     - passed in 2 min 59 s: sign-off's design and bench at 10.0 ns, the new
+       four-state bench at 10.0 ns (12 of 12), the speed grade's flow through
+       placement, the placed-design check, equivalence and the early sign-off
+   * - ``make bench-four-state``, ``make meco-four-state``
+     - 12 of 12 each, in 10 and 11 s; the copy's run printed the same 64
+       blocks as Verilator
    * - hand-made survivor copies, 12 runs at 13.333 and 10.0 ns each
      - the seven older survivors pass every run; the first-row copy fails
        ``fields`` seeds 1 and 10 at both periods
@@ -250,9 +257,7 @@ Not checked
 * Six of the seven survivors have no tool proof. Survivor 29 is argued to move
   pixel pairs by a cycle, so a proof of equal outputs would not hold for it,
   but we did not show that move with a tool.
-* The whole of ``make ci`` (``.ci/run``) was not run. The new line of
-  ``ci-grade`` ran as its own make call, not inside ``make ci-grade``.
-* The four-state runner (``tools/run_sim.sh``) does not compare
-  ``tb/runs.txt`` with ``design.json``, as the Verilator runner now does.
+* The whole of ``make ci`` (``.ci/run``) was not run, only the parts in the
+  table above.
 * The miters of survivor 91 stay in the build folder and are not part of the
   repository.
