@@ -6,7 +6,7 @@
 MECO_DIR := build/mcdi_meco
 MECO_SOURCE := $(MECO_DIR)/source
 MECO_PATCHES := eco/meco_rtl.patch eco/meco_model.patch eco/meco_bench.patch
-# the released run that the patched bench extends with the new scenes
+# plusarg of the patched bench that runs the new scenes after a released test
 MECO_RUN := meco_rule
 
 # copy_patched: folder, patches
