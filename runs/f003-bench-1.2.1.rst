@@ -64,6 +64,9 @@ passed::
     BENCH FAIL at 686991.781 ns: pixel pair 0 (x 0, y 0): expected 7777 source 1, got 7777 source 0; field 10 block (0, 0) label 1 ...
     the released RTL failed the meco_rule scenes, as expected
 
+With a patched bench that does not print the line that opens the new scenes,
+the same target failed with ``the run failed before the meco_rule scenes``.
+
 Note that ``design_meco.json`` is an input of ``mcdi_meco``'s synthesis record,
 so ``make meco`` will synthesize the patched RTL again. The RTL is unchanged,
 but we did not rebuild the revision.
