@@ -228,12 +228,14 @@ built the placed netlist that the scan shift reads:
    * - command
      - result
    * - ``make ci-checks``
-     - passed in 7 min 16 s: four-state bench 12 of 12 at 13.333 ns,
+     - passed in 7 min 16 s, and in 5 min 53 s at ``611a81b``: four-state
+       bench 12 of 12 at 13.333 ns,
        ``8 faulty copies, 0 not caught as expected``, reset X check and its
        bad copy, scan shift through 8 chains and the cut chain 3, the worst-path
        reader's bad report
    * - ``make ci-meco``
-     - passed in 49 s: sign-off's lock, design and bench on the patched copy,
+     - passed in 49 s, and in 2 min 47 s at ``611a81b``: sign-off's lock,
+       design and bench on the patched copy,
        12 of 12 runs of ``make meco-bench``, ``make meco-bench-bad`` failing as
        required
    * - ``make ci-grade``
