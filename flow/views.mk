@@ -15,7 +15,8 @@ ECO_LAYOUT ?= $(B_ECO)/gds.done
 views-eco: $(B)/views.done $(ECO_LAYOUT)
 	@$(MAKE) --no-print-directory handoff REVISION=$(B_ECO) \
 	    FUNC_SDC=constraints/mcdi_eco_func.sdc SHIFT_SDC=constraints/mcdi_eco_shift.sdc
-	@$(MAKE) --no-print-directory readback-signoff REVISION=$(B_ECO) SIGNOFF_REPORT=build/signoff/$(TOP)_eco/report.json
+	@$(MAKE) --no-print-directory readback-signoff REVISION=$(B_ECO) SIGNOFF_REPORT=build/signoff/$(TOP)_eco/report.json \
+	    FUNC_SDC=constraints/mcdi_eco_func.sdc SHIFT_SDC=constraints/mcdi_eco_shift.sdc
 
 # the views of one revision: its build folder and the SDC of each mode
 REVISION ?= $(B)
@@ -138,9 +139,12 @@ $(HANDOFF)/readback.txt: $(CHECK_DIR)/ports.log $(CHECK_DIR)/ports_pwr.log $(HAN
 SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
 READBACK_TOLERANCE ?= 0.005
 READBACK_TOLERANCE_OTHER ?= 0.020
-readback-signoff: $(HANDOFF)/readback.txt
+# It reads the read-back without remaking it, since a call without the revision's SDC would remake
+# every view with the base's.
+readback-signoff:
+	@test -s $(HANDOFF)/readback.txt || { echo "readback-signoff: no read-back $(HANDOFF)/readback.txt"; exit 1; }
 	@test -s $(SIGNOFF_REPORT) || { echo "readback-signoff: no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
-	@$(PYTHON) scripts/compare_readback.py $< $(SIGNOFF_REPORT) --tolerance $(READBACK_TOLERANCE) \
+	@$(PYTHON) scripts/compare_readback.py $(HANDOFF)/readback.txt $(SIGNOFF_REPORT) --tolerance $(READBACK_TOLERANCE) \
 	    --other-corners $(READBACK_TOLERANCE_OTHER) | tee $(HANDOFF)/readback_signoff.txt
 
 # Faulty copies of the views must each fail the read-back with the faults that their .expect file
