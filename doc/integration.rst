@@ -6,18 +6,17 @@ SoC, a flat hard block in sky130hd with eight SRAM macros and about 35,000
 cells. It runs on a 75 MHz core clock and on a 66 MHz fabric clock for
 AHB-Lite and a 144-bit pass-through bus.
 
-The block comes in two revisions. The base is the first stepping. Both
-revisions were signed off in run r108. The stepping is an ECO of the base with a hold
-uncertainty of 60 ps at both corners and a 1.0 ns transition limit on data
-nets. Its logic, macros, pins, power grid and clock tree are those of the base,
-cells are only added or resized, and at most 3% of the standard cells move.
-Figures on this page are the base's unless a column names the stepping. The
-speed grade ``mcdi_100`` (core_clk at 100 MHz, same RTL and socket) has a
-section of its own near the end, as has the block with spare cells,
-``mcdi_spare`` (run r201). The first three were signed off together in run
-r113 (release 1.1.1), whose layouts and figures are those of r112, in which the
-base's layout was release 1.0's and the base and the stepping repeated r108's
-figures.
+The block comes in five revisions, all signed off together at one commit in
+run r204 (release 1.2.1). The base is the first stepping. The stepping is an
+ECO of the base with a hold uncertainty of 60 ps at both corners and a 1.0 ns
+transition limit on data nets. Its logic, macros, pins, power grid and clock
+tree are those of the base, cells are only added or resized, and at most 3% of
+the standard cells move. Figures on this page are the base's unless a column
+names another revision. The speed grade ``mcdi_100`` (core_clk at 100 MHz, same
+RTL and socket), the block with spare cells ``mcdi_spare`` and the labelling
+change made on it in the metal layers alone, ``mcdi_meco``, have sections of
+their own near the end, and the last section compares all five. The base's
+layout is release 1.0's (run r108), and runs r112, r113 and r204 repeated it.
 
 Outline and pins
 ----------------
@@ -268,6 +267,19 @@ netlist, GDS, Liberty, SPEF, SDC       base                    rebuilt
 The chip keeps its floorplan and supply connections for the stepping, and
 replaces the netlist, GDS, Liberty, SPEF and SDC together.
 
+``make views CONFIG=mcdi_100``, ``make views CONFIG=mcdi_spare`` and ``make
+views-meco`` build the other three revisions' hand-off in the same way, and run
+r204 made and read back all five. Each
+views target then compares the read-back's worst setup and hold slack of every
+mode and corner with sign-off's report of the same layout
+(``scripts/compare_readback.py``). The stand-alone SDC names one reference pin
+for each port budget, where sign-off picks one per corner, so a path from a
+port can read a few picoseconds apart at tt and ff. In ``mcdi_spare`` and
+``mcdi_meco`` the worst late path of the functional mode at tt and ff is the
+recovery of ``fab_rst_n`` into the core's copy of the fabric reset, which reads
+15 ps (tt) and 11 ps (ff) more slack in the read-back than in sign-off. The
+comparison allows 5 ps at ss and 20 ps at tt and ff.
+
 Speed grade mcdi_100
 --------------------
 
@@ -340,5 +352,94 @@ static IR drop per rail (estimate)       0.33%                0.33%, 5.9 mV (r20
 
 The spare flops are in the scan chains, so the chains are longer, and patterns
 must be made from this revision's final netlist. A later metal-only change
-keeps the chains, the clock tree and the pins as they are. The revision has no
-hand-off views yet.
+keeps the chains, the clock tree and the pins as they are. ``make views
+CONFIG=mcdi_spare`` makes its hand-off views as for the base.
+
+.. image:: spare_layout.png
+   :width: 600
+   :alt: mcdi_spare's final layout with its 98 spare modules marked in yellow
+
+The picture (``make spare-picture``, ``scripts/marked_picture.tcl``) marks each
+spare module in yellow, grown to at least six pixels so that it shows at this
+scale.
+
+Labelling change mcdi_meco
+--------------------------
+
+``mcdi_meco`` is ``mcdi_spare`` with a changed labelling rule, made as a
+change of the metal layers alone. Rule 2 of the labels (``doc/interface.rst``,
+section Labels) now calls a block consistent only when its forward and
+backward winners agree and both costs are at most ``C``. A block that agrees
+but has one cost above ``C`` goes to the neighbour vote of rule 3. Ports,
+registers seen by software, latency and the block's cycles are unchanged, so
+the chip's software and its tests of the other units need no change. The new
+label can differ from the released one on any block whose costs straddle ``C``,
+so a chip-level test that compares output pixels against the released block's
+must take its expected frames from the changed model.
+
+The change reuses 15 spare cells of modules 53 to 60 and one pin of an existing
+gate, and routes 31 nets again with every other wire held
+(``runs/r202-meco-eco.rst``). No cell is added, removed, moved or resized.
+
+=======================================  ==========================================
+item                                     mcdi_meco against mcdi_spare
+=======================================  ==========================================
+masks changed                            mcon, met1, via, met2, via2, met3
+masks kept                               every base layer, li1, via3, met4, via4, met5
+outline, pins, supply pins, abstract     unchanged (the LEF is the same file)
+scan chains, clock tree                  unchanged; the reused spare flop stays in
+                                         its chain
+netlist, SPEF, Liberty                   new (the changed nets and cells)
+stand-alone SDC                          ``mcdi_spare``'s
+=======================================  ==========================================
+
+For the chip, the release of ``mcdi_meco`` replaces the block's GDS, netlists,
+SPEF and Liberty views. Its LEF, pin places, supply connections and SDC stay
+those of ``mcdi_spare``, so the chip's floorplan, power grid and block-level
+routing are kept, and only the chip's own masks mcon to met3 over the block
+change with it. Scan patterns must be made again from this revision's netlist,
+because the reused flop now captures ``parts_either_over``. Timing at the
+chip level must be run again with the new views, although no table value of
+the Liberty views moved by more than 9.6 ps at ss, 4.9 ps at tt and 2.5 ps at
+ff (run r204).
+
+.. image:: meco_layout.png
+   :width: 600
+   :alt: mcdi_meco's final layout with the 31 nets that the change routed again marked in yellow
+
+The picture (``make meco-picture``) marks in yellow the 31 nets that the
+change routed again. Most of them run along the row of spare modules at
+y 1,305 um, from the compares near x 2,065 um to the checker near x 450 um.
+
+Revisions compared
+------------------
+
+The five revisions share the ports, the pin places and order, the outline, the
+macro rows and the supply pins, so each fits the same socket. They differ in
+these items. Every figure is from run r204, which signed off all five at one
+commit.
+
+=====================  ============  ============  ============  ==============  ==============
+item                   mcdi          mcdi_eco      mcdi_100      mcdi_spare      mcdi_meco
+=====================  ============  ============  ============  ==============  ==============
+core_clk               13.333 ns     13.333 ns     10.0 ns       13.333 ns       13.333 ns
+hold uncertainty       0.04 ns       0.06 ns       0.06 ns       0.06 ns         0.06 ns
+data-net transition    1.5 ns        1.0 ns        1.0 ns        1.0 ns          1.0 ns
+labelling rule 2       released      released      released      released        both costs
+                                                                                 at most C
+spare cells            none          none          none          833 in 98       818 idle,
+                                                                 modules         15 in use
+masks, against         first set     every layer,  own layout    own layout      mcon to met3,
+                                     ECO on mcdi                                 on mcdi_spare
+cells at synthesis     34,645        34,645        36,495        34,645          34,627
+cell area              519,269 um2   520,973 um2   555,589 um2   545,498 um2     545,498 um2
+power, tt, workload    123.6 mW      123.6 mW      160.5 mW      125.9 mW        125.9 mW
+worst setup, ss        +1.014 ns     +1.012 ns     +0.309 ns     +0.333 ns       +0.333 ns
+worst hold, ff         +0.103 ns     +0.103 ns     +0.071 ns     +0.092 ns       +0.091 ns
+=====================  ============  ============  ============  ==============  ==============
+
+Cells at synthesis are sign-off's count of the synthesized netlist, so the
+stepping's 348 added and 106 resized cells show only in its area, and
+``mcdi_meco``'s count is that of the patched RTL, while its layout keeps
+``mcdi_spare``'s cells. Power is an estimate, because the SRAMs' views are
+typical only.

@@ -24,3 +24,4 @@ r113-release-1.1.1,mcdi RTL with its ECO and mcdi_100,sign-off (whole; three rev
 r201-spare-signoff,mcdi RTL with spare cells (mcdi_spare),sign-off (whole),0.255,0.00,3.541,0.00,0.103,0.099,0,34653,49.3,SIGNOFF PASS mcdi_spare with 29 checks after port nets were held during hold repair (first run failed electrical on vec_data[19]); 98 modules 833 spares 1.74% farthest point 148.1 um; +24525 um2 and +2.29 mW against mcdi_eco of r112
 r202-meco-eco,mcdi_meco (patched RTL as a metal-only ECO on mcdi_spare),sign-off (whole),0.368,0.00,3.602,0.00,n/a,n/a,0,34627,49.8,SIGNOFF PASS mcdi_meco with 30 checks; 15 spares of modules 53 to 60 and one pin reconnected and 31 nets routed again on met1 to met3 (attempt 3 of 3); masks changed mcon met1 via met2 via2 met3; equivalence proved (exit 0); cone setup +2.147 ns at ss and hold +0.444 ns at ff
 r203-release-1.2,mcdi_spare and mcdi_meco,sign-off (whole; two revisions),0.255,0.00,3.541,0.00,n/a,n/a,0,34653,49.3,make signoff-config CONFIG=mcdi_spare and make signoff-meco of 17e7d30 beside the locked folder: SIGNOFF PASS mcdi_spare (29 checks) and mcdi_meco (30); layouts byte-equal to r201 and r202; meco-timing log path fixed at 35bc581
+r204-release-1.2.1,all five revisions (mcdi mcdi_eco mcdi_100 mcdi_spare mcdi_meco),sign-off (whole; five revisions) and views,1.103,0.00,3.736,0.00,0.111,0.099,0,34653,49.3,make signoff of f0e8446 beside the locked folder in 8470 s: SIGNOFF PASS mcdi (29 checks) mcdi_eco (30) mcdi_100 (29) mcdi_spare (29) mcdi_meco (30); layouts equal to builds of 34a6b63 and 17e7d30; views of all five read back within 3.7 ps of sign-off (15.3 ps at tt for the fab_rst_n recovery of mcdi_spare and mcdi_meco)
