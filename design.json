@@ -1,9 +1,11 @@
 {
   "top": "mcdi",
   "files": [
+    "rtl/mcdi_power_pkg.sv",
     "rtl/mcdi_sync.sv",
     "rtl/mcdi_reset_sync.sv",
     "rtl/mcdi_clock_gate.sv",
+    "rtl/mcdi_sram_port_clocks.sv",
     "rtl/mcdi_sram_512x32.sv",
     "rtl/mcdi_sram_256x32.sv",
     "rtl/mcdi_full_adder.sv",

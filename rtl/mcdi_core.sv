@@ -270,99 +270,115 @@ module mcdi_core #(
 
   // memories
   mcdi_sram_512x32 u_win_prev_even (
-    .clk    (clk),
-    .csb0   (fill_prev_csb),
-    .web0   (1'b0),
-    .wmask0 (4'b1111),
-    .addr0  (fill_window_addr),
-    .din0   (fill_even_din),
-    .csb1   (!(search_win_read || interp_win_read)),
-    .addr1  (search_win_read ? search_prev_even_addr : interp_prev_even_addr),
-    .dout1  (prev_even_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_prev_csb),
+    .web0    (1'b0),
+    .wmask0  (4'b1111),
+    .addr0   (fill_window_addr),
+    .din0    (fill_even_din),
+    .csb1    (!(search_win_read || interp_win_read)),
+    .addr1   (search_win_read ? search_prev_even_addr : interp_prev_even_addr),
+    .dout1   (prev_even_dout)
   );
 
   mcdi_sram_512x32 u_win_prev_odd (
-    .clk    (clk),
-    .csb0   (fill_prev_csb),
-    .web0   (1'b0),
-    .wmask0 (4'b1111),
-    .addr0  (fill_window_addr),
-    .din0   (fill_odd_din),
-    .csb1   (!(search_win_read || interp_win_read)),
-    .addr1  (search_win_read ? search_prev_odd_addr : interp_prev_odd_addr),
-    .dout1  (prev_odd_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_prev_csb),
+    .web0    (1'b0),
+    .wmask0  (4'b1111),
+    .addr0   (fill_window_addr),
+    .din0    (fill_odd_din),
+    .csb1    (!(search_win_read || interp_win_read)),
+    .addr1   (search_win_read ? search_prev_odd_addr : interp_prev_odd_addr),
+    .dout1   (prev_odd_dout)
   );
 
   mcdi_sram_512x32 u_win_next_even (
-    .clk    (clk),
-    .csb0   (fill_next_csb),
-    .web0   (1'b0),
-    .wmask0 (4'b1111),
-    .addr0  (fill_window_addr),
-    .din0   (fill_even_din),
-    .csb1   (!(search_win_read || interp_win_read)),
-    .addr1  (search_win_read ? search_next_even_addr : interp_next_even_addr),
-    .dout1  (next_even_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_next_csb),
+    .web0    (1'b0),
+    .wmask0  (4'b1111),
+    .addr0   (fill_window_addr),
+    .din0    (fill_even_din),
+    .csb1    (!(search_win_read || interp_win_read)),
+    .addr1   (search_win_read ? search_next_even_addr : interp_next_even_addr),
+    .dout1   (next_even_dout)
   );
 
   mcdi_sram_512x32 u_win_next_odd (
-    .clk    (clk),
-    .csb0   (fill_next_csb),
-    .web0   (1'b0),
-    .wmask0 (4'b1111),
-    .addr0  (fill_window_addr),
-    .din0   (fill_odd_din),
-    .csb1   (!(search_win_read || interp_win_read)),
-    .addr1  (search_win_read ? search_next_odd_addr : interp_next_odd_addr),
-    .dout1  (next_odd_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_next_csb),
+    .web0    (1'b0),
+    .wmask0  (4'b1111),
+    .addr0   (fill_window_addr),
+    .din0    (fill_odd_din),
+    .csb1    (!(search_win_read || interp_win_read)),
+    .addr1   (search_win_read ? search_next_odd_addr : interp_next_odd_addr),
+    .dout1   (next_odd_dout)
   );
 
   mcdi_sram_512x32 u_field_cur (
-    .clk    (clk),
-    .csb0   (fill_cur_csb),
-    .web0   (1'b0),
-    .wmask0 (4'b1111),
-    .addr0  (fill_field_addr),
-    .din0   (fill_field_din),
-    .csb1   (!(search_cur_read || interp_cur_read)),
-    .addr1  (search_cur_read ? search_cur_addr : interp_cur_addr),
-    .dout1  (cur_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_cur_csb),
+    .web0    (1'b0),
+    .wmask0  (4'b1111),
+    .addr0   (fill_field_addr),
+    .din0    (fill_field_din),
+    .csb1    (!(search_cur_read || interp_cur_read)),
+    .addr1   (search_cur_read ? search_cur_addr : interp_cur_addr),
+    .dout1   (cur_dout)
   );
 
   mcdi_sram_512x32 u_field_old (
-    .clk    (clk),
-    .csb0   (fill_old_csb),
-    .web0   (1'b0),
-    .wmask0 (4'b1111),
-    .addr0  (fill_field_addr),
-    .din0   (fill_field_din),
-    .csb1   (!interp_old_read),
-    .addr1  (interp_old_addr),
-    .dout1  (old_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_old_csb),
+    .web0    (1'b0),
+    .wmask0  (4'b1111),
+    .addr0   (fill_field_addr),
+    .din0    (fill_field_din),
+    .csb1    (!interp_old_read),
+    .addr1   (interp_old_addr),
+    .dout1   (old_dout)
   );
 
   mcdi_sram_256x32 u_vec_fwd (
-    .clk    (clk),
-    .csb0   (fill_vec_csb),
-    .web0   (1'b0),
-    .wmask0 (fill_vec_wmask),
-    .addr0  (fill_vec_addr),
-    .din0   (fill_vec_fwd_din),
-    .csb1   (!vec_read),
-    .addr1  (vec_fwd_addr),
-    .dout1  (vec_fwd_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_vec_csb),
+    .web0    (1'b0),
+    .wmask0  (fill_vec_wmask),
+    .addr0   (fill_vec_addr),
+    .din0    (fill_vec_fwd_din),
+    .csb1    (!vec_read),
+    .addr1   (vec_fwd_addr),
+    .dout1   (vec_fwd_dout)
   );
 
   mcdi_sram_256x32 u_vec_bwd (
-    .clk    (clk),
-    .csb0   (fill_vec_csb),
-    .web0   (1'b0),
-    .wmask0 (fill_vec_wmask),
-    .addr0  (fill_vec_addr),
-    .din0   (fill_vec_bwd_din),
-    .csb1   (!vec_read),
-    .addr1  (vec_bwd_addr),
-    .dout1  (vec_bwd_dout)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .csb0    (fill_vec_csb),
+    .web0    (1'b0),
+    .wmask0  (fill_vec_wmask),
+    .addr0   (fill_vec_addr),
+    .din0    (fill_vec_bwd_din),
+    .csb1    (!vec_read),
+    .addr1   (vec_bwd_addr),
+    .dout1   (vec_bwd_dout)
   );
 
   // candidate generator

@@ -1,0 +1,4 @@
+// mcdi_lp: the SRAM ports and the interpolator's buffer banks run on gated clocks
+package mcdi_power_pkg;
+  localparam bit CLOCK_GATES = 1'b1;
+endpackage
