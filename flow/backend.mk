@@ -77,8 +77,8 @@ signoff-config: $(B)/gds.done
 	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(B)/9_final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/9_final.v
 	$(MAKE) --no-print-directory xcheck
-	$(if $(filter mcdi_spare,$(CONFIG)),$(MAKE) --no-print-directory check-spares SPARE_DEF=$(B)/9_final.def)
-	$(if $(filter mcdi_spare,$(CONFIG)),$(MAKE) --no-print-directory spare-capture)
+	$(if $(filter mcdi_spare mcdi_lp,$(CONFIG)),$(MAKE) --no-print-directory check-spares SPARE_DEF=$(B)/9_final.def)
+	$(if $(filter mcdi_spare mcdi_lp,$(CONFIG)),$(MAKE) --no-print-directory spare-capture)
 	@status=$$(cat $(LOGS)/signoff.status); test "$$status" = 0 || \
 	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
@@ -91,6 +91,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_100
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_spare
 	$(MAKE) --no-print-directory signoff-meco MECO_SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_lp
 
 # picture of the global-route congestion of the final placement, at the route stage's reserves
 congestion-picture: $(B)/finish.done
