@@ -533,6 +533,69 @@ unit's registers. The ECO names nets of ``mcdi_spare``'s final netlist, so it
 starts only from the netlist whose SHA-256 is in
 ``eco/meco_base_netlist.sha256``.
 
+Power-recovered revision
+------------------------
+
+``mcdi_lp`` is ``mcdi_spare`` at lower power: the same function, socket,
+limits and spare plan, with the SRAM ports and some register banks on gated
+clocks. It is a full-layer revision with a layout of its own, and its goal is
+at most 105.0 mW at tt on the workload, where ``mcdi_spare`` draws 125.9 mW
+(run r204). The labelling change of ``mcdi_meco`` is not in it.
+
+The RTL is shared. ``rtl/mcdi_power_pkg.sv`` sets ``CLOCK_GATES`` to 0 for
+every released revision, and ``rtl/lp/mcdi_power_pkg.sv`` sets it to 1.
+``design_lp.json`` differs from ``design.json`` only in that file, and the
+gated code stands in generate branches under ``CLOCK_GATES``, so the released
+netlists stay byte-equal to those of r204.
+
+**SRAM port clocks.** The Liberty of the macros charges every rising edge of a
+clock pin, whether the port is selected or not (27.6 pJ on a 512x32 pin, 19.2
+pJ on a 256x32 pin), and all 16 pins ran every core cycle. Each port now has
+its own clock gate in ``mcdi_sram_port_clocks``. Its enable is the port's
+select in this cycle or in the cycle before:
+
+.. code-block:: systemverilog
+
+   enable0 = !csb0 || selected0;   // selected0 <= !csb0, set in reset
+
+The extra cycle matters. The macro latches CSB, WEB and the address only on a
+rising edge of its port clock. If the clock stopped right after a write, the
+port would stay latched as writing, and a read of that word on the other port
+would see a collision and return unknown data. The interpolator does exactly
+that on field n-2 at the last block of every field, and a bottom field does it
+on field n. One more edge with CSB high latches the port as idle. The
+``selected`` registers are set in reset, so that a reset asserted in the middle
+of a burst still gives every port edges with CSB high (the filler and readers
+deselect in reset), and the first cycle after reset starts from idle ports.
+
+The enable reaches the gate's latch in the cycle in which the port is
+selected, as CSB reaches the macro. The write selects decode the filler's
+registered beat (and the winner's write strobe for the vector memories), and
+the read selects are registered requests through one OR gate, so the path is a
+full cycle less the gate's setup. The gated clock has the gate's insertion delay
+plus the driver that the flow puts in front of every SRAM clock pin. The tree
+builder balances these 16 branches against the registers within the 0.6 ns
+skew limit, so the half-cycle read path keeps its released budget. The macro
+still drives its output unknown after every rising edge of its port clock and
+holds it while the clock stops, and the logic reads dout only in the cycle
+after a read, as before. In scan shift, scan_en opens every gate. In capture a
+port's clock follows its enable, and no macro is in a chain.
+
+**Banks.** Register banks that load under an enable and were still on the free
+tree get a gate of their own through ``mcdi_clock_gate`` (the kit's
+``sdlclkp_4``, opened by scan_en). The gate's enable is the bank's existing
+load condition, a function of registers alone, and the bank then loads on
+every edge of its gated clock, so its feedback multiplexers go too. The
+pass-through stages, the configuration shadow and the region buffers were gated
+already.
+
+**What stays.** The tree keeps its 0.2 ns slew aim, because sign-off holds
+clock pins to 150 ps at tt and the tree gave 134.6 ps at that aim (run r104).
+A tree built to the 0.6 ns limit would fail there, so the tree is no lever.
+The spare flops stay on the free tree, since the spare-flop capture check needs
+their edges and they draw about 0.34 mW. LANES stays 4, every unit and macro
+keeps its size, and the workload takes 109 core cycles a block.
+
 Verification
 ------------
 
