@@ -67,6 +67,13 @@ spare-picture:
 spare-picture-config: $(B)/finish.done
 	$(call marked_picture,,$(B)/9_final.def,MARK_INSTS='spare_*',doc/spare_layout.png)
 
+# mcdi_lp's final layout with the clock gate of each SRAM port marked
+.PHONY: lp-picture lp-picture-config
+lp-picture:
+	@$(MAKE) --no-print-directory CONFIG=mcdi_lp lp-picture-config
+lp-picture-config: $(B)/finish.done
+	$(call marked_picture,,$(B)/9_final.def,MARK_INSTS='*.u_clocks.g_gated.u_gate*' MARK_EACH=1,doc/lp_layout.png)
+
 # The whole sign-off run of one configuration reads its build folder through the variable build_dir.
 # The own checks then run on its final layout, whatever the sign-off's verdict: clock skew and
 # transition, hold share, the reset X check, the scan shift through the final netlist and, for the

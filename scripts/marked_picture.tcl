@@ -1,5 +1,5 @@
 # Layout picture with marks: openroad -exit scripts/marked_picture.tcl, with LAYOUT_DEF, PICTURE_WORK,
-# PICTURE_WIDTH and MARK_INSTS (a name pattern) or MARK_NETS (a file of net names) set.
+# PICTURE_WIDTH and MARK_INSTS (a name pattern) or MARK_NETS (a file of net names) set, MARK_EACH optional.
 # Without a window nothing can be highlighted, so three images of one area are saved: the layout,
 # the marked objects alone and the empty die. scripts/marked_picture.py paints the difference.
 
@@ -51,10 +51,12 @@ save_image -area $area -width $width [file join $work layout.png]
 
 # marks alone
 # Small cells are not drawn at this scale, so each group of marked cells (the name up to its second
-# underscore, such as spare_12) becomes one box of special wire on met4.
+# underscore, such as spare_12, or each cell alone with MARK_EACH set) becomes one box of special
+# wire on met4.
 set groups [dict create]
 foreach inst $marked_insts {
     set group [join [lrange [split [$inst getName] _] 0 1] _]
+    if {[info exists ::env(MARK_EACH)]} { set group [$inst getName] }
     set box [$inst getBBox]
     set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {[dict exists $groups $group]} {
