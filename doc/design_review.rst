@@ -6,7 +6,9 @@ working concrete cases through it. A second reading of the plan added four
 cases (S1 to S4). The 100 MHz speed grade was reviewed the same way against
 the requirements, the specification and its change (V1 to V6). The spare plan and the metal-only ECO of
 ``mcdi_meco`` were reviewed the same way against the specification's section Spare cells and the
-released layouts (E1 onwards). Each row gives the failing case, its severity, what changed
+released layouts (E1 onwards). The power-recovered revision ``mcdi_lp`` was reviewed against the
+requirements and its plan (L1 to L4), and its specification again before its final layout (L5
+onwards). Each row gives the failing case, its severity, what changed
 and the test or run that covers it. Run names are those of ``tb/runs.txt``.
 
 .. list-table::
@@ -360,3 +362,46 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        path into the new register (2.147 ns).
      - reading of ``flow/meco_timing.tcl`` and ``flow/meco.mk``; the step run
        on sign-off's SPEF (E3)
+   * - L1
+     - A gated SRAM port stays latched as selected. In ``test=fields``, second
+       job (bottom field), the last write to field n in row r goes to the word
+       that block (r, 5) reads in cycle 7 of its preparation. With the write
+       port's clock stopped after that write, the port stays latched as
+       writing, the read sees a collision and returns unknown data, and the
+       bottom line's pixels 4 to 7 and the interpolated pair are wrong. Field
+       n-2 does the same at the last block of every field, the workload
+       included.
+     - serious
+     - Each port's gate enable is its select in this cycle or the one before,
+       so one more edge latches the port as idle. The registered term is set
+       in reset.
+     - ``make sram-gate`` (a word written, the write clock stopped, the word
+       read on the other port; also after a reset in mid-burst) and
+       ``make sram-gate-bad``, which must fail on the enable without the extra
+       cycle; runs ``test=fields`` and ``test=workload`` on ``mcdi_lp``'s RTL
+       and netlists in its sign-off
+   * - L2
+     - The clock tree as a lever. A tree built to the 0.6 ns clock transition
+       with fewer buffers gives about 0.4 ns clock-pin slew at tt, while
+       sign-off allows 150 ps (134.6 ps at the 0.2 ns aim in r104).
+     - serious
+     - The tree keeps its 0.2 ns aim and counts for nothing in the power
+       budget.
+     - sign-off's clocks check on ``mcdi_lp``
+   * - L3
+     - Spare flops behind a closed gate. In the spare-flop capture check a
+       spare whose gate enable is tied low gets no capture edge and keeps its
+       shifted value, so the check fails, for at most 0.34 mW saved.
+     - minor
+     - Spare flops stay on the free tree.
+     - ``make check-spares`` (each spare flop's clock root) and
+       ``make spare-capture`` on ``mcdi_lp``'s final netlist
+   * - L4
+     - Overstated savings. Each window write beat writes both macros of its
+       pair (16 cycles of 109, not a few percent), and the pass-through stages,
+       configuration shadow and region buffers are gated already.
+     - minor
+     - Activity restated from the RTL and then from the workload's measured
+       activity. Bank gating names only banks that were still free.
+     - power by group and unit before and after, from sign-off's
+       ``power/instances.tsv`` (runs p001 and the ``mcdi_lp`` sign-off)
