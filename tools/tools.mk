@@ -21,3 +21,6 @@ EQUIV_INPUTS = tools/eqcheck/run.sh tools/eqcheck/synthesis.yaml tools/eqcheck/l
 # equivalence of the stepping's ECO: its final netlist against the frozen one (tools/eqcheck/eco.sh)
 EQUIV_ECO_JOB = THREADS=$(THREADS) PIN_CPUS=$(PIN_CPUS) tools/eqcheck/eco.sh
 EQUIV_ECO_INPUTS = tools/eqcheck/eco.sh tools/eqcheck/eco.yaml tools/eqcheck/strip_ports.py
+
+# gated SRAM port clocks against the macro models: tools/sram_gate.sh SOURCE_ROOT WORK_DIR, in poppy
+SRAM_GATE_JOB = PIN_CPUS=$(PIN_CPUS) tools/sram_gate.sh
