@@ -1,20 +1,21 @@
 #!/usr/bin/env bash
-# Four-state reset check of the RTL in poppy: tools/xcheck.sh [SOURCE_ROOT] [WORK_DIR]
+# Four-state reset check of the RTL in poppy: tools/xcheck.sh [SOURCE_ROOT] [WORK_DIR], on $DESIGN_JSON (design.json)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 source_root=$(cd "${1:-$root}" && pwd)
 work=${2:-${XCHECK_BUILD:-$root/build/mcdi/xcheck}}
 seed=${XCHECK_SEED:-1}
+design=${DESIGN_JSON:-design.json}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 pin_cpus=${PIN_CPUS:-0-7}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
-# file list: kit cells as libraries, SRAM models, the design from its design.json, the testbench
+# file list: kit cells as libraries, SRAM models, the design from its design file, the testbench
 if ! mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-    "$source_root/design.json"); then
-  echo "xcheck: FAIL no file list in $source_root/design.json"
+    "$source_root/$design"); then
+  echo "xcheck: FAIL no file list in $source_root/$design"
   exit 1
 fi
 {
