@@ -13,7 +13,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # mode, sign-off configuration and build folder.
 TOP := mcdi
 CONFIG ?= mcdi
-DESIGN_JSON ?= $(if $(filter mcdi_100,$(CONFIG)),design_100.json,design.json)
+export DESIGN_JSON = $(if $(filter mcdi_100,$(CONFIG)),design_100.json,$(if $(filter mcdi_lp,$(CONFIG)),design_lp.json,design.json))
 B ?= build/$(CONFIG)
 LOGS := $(B)/logs
 export BUILD_DIR := $(B)

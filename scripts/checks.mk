@@ -1,8 +1,9 @@
-# Checks beside the flow: reset X check of the RTL, scan shift and spare-flop capture on the stitched netlist, clock trees.
+# Checks beside the flow: reset X check of the RTL, gated SRAM port clocks, scan shift and spare-flop capture on the
+# stitched netlist, clock trees.
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad bench-cases check-spares \
-        check-spares-bad spare-capture spare-capture-bad
+        check-spares-bad spare-capture spare-capture-bad sram-gate sram-gate-bad checks-lp
 
 CHECKS := $(B)/checks
 
@@ -14,7 +15,7 @@ xcheck:
 # A copy of the RTL loses the reset of one control register.
 xcheck-bad:
 	@rm -rf $(CHECKS)/xcheck_bad && mkdir -p $(CHECKS)/xcheck_bad/source
-	@cp -r design.json rtl sim $(CHECKS)/xcheck_bad/source/
+	@cp -r $(DESIGN_JSON) rtl sim $(CHECKS)/xcheck_bad/source/
 	@patch -s -d $(CHECKS)/xcheck_bad/source -p1 < tests/cases/xcheck_no_reset.patch
 	@if PIN_CPUS=$(PIN_CPUS) tools/xcheck.sh $(CHECKS)/xcheck_bad/source $(CHECKS)/xcheck_bad \
 	    > $(CHECKS)/xcheck_bad/result.txt; then \
@@ -22,6 +23,38 @@ xcheck-bad:
 	@grep -E 'unknown|FAIL' $(CHECKS)/xcheck_bad/result.txt | head -n 4
 	@grep -q 'vec_valid unknown' $(CHECKS)/xcheck_bad/result.txt || { echo "xcheck failed, but not on vec_valid"; exit 1; }
 	@echo "xcheck failed the RTL copy without a reset, as expected"
+
+# gated SRAM port clocks, which exist in mcdi_lp alone, so its design file is the default
+SRAM_GATE_DESIGN ?= design_lp.json
+SRAM_GATE_BAD_PATCHES := no_extra_edge reset_clear
+
+sram-gate:
+	@mkdir -p $(CHECKS)
+	@DESIGN_JSON=$(SRAM_GATE_DESIGN) $(SRAM_GATE_JOB) . $(CHECKS)/sram_gate
+
+# Two faulty copies of the RTL: one gates each port with its select alone, so a port's clock stops
+# latched as writing and a later read of that word is unknown. The other clears the late term in
+# reset, so only the read after a reset in a write burst may fail.
+sram-gate-bad:
+	@for case in $(SRAM_GATE_BAD_PATCHES); do \
+	    work=$(CHECKS)/sram_gate_$$case; \
+	    rm -rf $$work && mkdir -p $$work/source && cp -r $(SRAM_GATE_DESIGN) rtl sim $$work/source/ && \
+	    patch -s -d $$work/source -p1 < tests/cases/sram_gate_$$case.patch || exit 1; \
+	    if DESIGN_JSON=$(SRAM_GATE_DESIGN) $(SRAM_GATE_JOB) $$work/source $$work > $$work/result.txt; then \
+	        cat $$work/result.txt; echo "sram_gate passed the copy with $$case"; exit 1; fi; \
+	    grep 'unknown data' $$work/result.txt | head -n 4; \
+	done
+	@grep -q 'read after the write port stopped: 512x32 read of word 5 returned unknown data' \
+	    $(CHECKS)/sram_gate_no_extra_edge/result.txt || { echo "sram_gate failed the select-only gate, but not on the unknown read"; exit 1; }
+	@grep -q 'read after a reset in a write burst: 512x32 read of word 43 returned unknown data' \
+	    $(CHECKS)/sram_gate_reset_clear/result.txt || { echo "sram_gate failed the cleared late term, but not on the read after reset"; exit 1; }
+	@test -z "$$(grep 'SRAM GATE FAIL .* ns' $(CHECKS)/sram_gate_reset_clear/result.txt | grep -v 'read after a reset in a write burst')" || \
+	    { echo "sram_gate failed the cleared late term outside the reset case"; exit 1; }
+	@echo "sram_gate failed both faulty copies on the unknown read, as expected"
+
+# mcdi_lp's RTL: the testbench in the four-state simulator, the reset X check and the SRAM gates, each bad case too
+checks-lp:
+	$(MAKE) --no-print-directory CONFIG=mcdi_lp bench-four-state xcheck xcheck-bad sram-gate sram-gate-bad
 
 # Each faulty copy of tests/cases/bench_cases.txt must fail its runs with its message.
 BENCH_CASE_JOBS ?= 4
