@@ -9,11 +9,11 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Configurations of the one level mcdi: the released block (mcdi), the 100 MHz speed grade
-# (mcdi_100), the block with spare cells (mcdi_spare) and its power-recovered revision (mcdi_lp). Each has its design file, SDC files by
-# mode, sign-off configuration and build folder.
+# (mcdi_100), the block with spare cells (mcdi_spare) and its power-recovered revision (mcdi_lp).
+# Each has its design file, SDC files by mode, sign-off configuration and build folder.
 TOP := mcdi
 CONFIG ?= mcdi
-DESIGN_JSON ?= $(if $(filter mcdi_100,$(CONFIG)),design_100.json,$(if $(filter mcdi_lp,$(CONFIG)),design_lp.json,design.json))
+export DESIGN_JSON = $(if $(filter mcdi_100,$(CONFIG)),design_100.json,$(if $(filter mcdi_lp,$(CONFIG)),design_lp.json,design.json))
 B ?= build/$(CONFIG)
 LOGS := $(B)/logs
 export BUILD_DIR := $(B)
