@@ -239,3 +239,6 @@ include flow/views.mk
 # revision mcdi_meco: the patched sources of eco/ and their testbench
 include scripts/meco.mk
 include flow/meco.mk
+
+# power by group, unit, SRAM port and clock gate of a sign-off run
+include scripts/power.mk
