@@ -533,6 +533,134 @@ unit's registers. The ECO names nets of ``mcdi_spare``'s final netlist, so it
 starts only from the netlist whose SHA-256 is in
 ``eco/meco_base_netlist.sha256``.
 
+Power
+-----
+
+Sign-off measures power on the testbench's workload run (``test=workload``,
+one field of 180 blocks). The simulator runs it on the final netlist and
+counts each pin's toggles and time high over the whole run, reset and tail
+included. OpenSTA then computes every instance's power in mode ``func`` at the
+tt corner (025C, 1.80 V) with the tt parasitics, taking all activity, clocks
+included, from that simulation. The SRAM Liberty views are typical-only, and
+sign-off adds a fixed 4.0 mW to each of the eight macros on top of them.
+``make power-table`` breaks a sign-off run down by group, unit, SRAM port and
+clock gate (``scripts/power_breakdown.py``).
+
+On the layout of run r204, ``mcdi_spare`` draws 125.9 mW (run p001):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+     - holds
+   * - clock
+     - 14.5
+     - clock tree buffers and inverters, clock gates
+   * - sequential
+     - 22.4
+     - flops
+   * - combinational
+     - 26.2
+     - all other standard cells
+   * - macro, Liberty
+     - 30.8
+     - 30.6 of it clock-pin energy (13.81 pJ a port and edge for a 2 kB macro, 9.59 pJ for a 1 kB macro, selected or not)
+   * - macro, fixed
+     - 32.0
+     - 4.0 mW a macro
+   * - total
+     - 125.9
+     - internal 62.2, switching 31.6, leakage 0.1
+
+By unit, a cell that synthesis or the timing repair named goes to the unit of
+the nearest flop that its output reaches, and flow cells keep rows of their
+own (run p001 gives the rule):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - mW
+     - of it flops and clock gates
+   * - SRAMs (Liberty 30.8, fixed 32.0)
+     - 62.8
+     - \-
+   * - region buffer
+     - 16.1
+     - 4.5
+   * - clock tree
+     - 14.4
+     - \-
+   * - search lanes (four)
+     - 13.3
+     - 5.5
+   * - interpolator
+     - 7.3
+     - 6.0
+   * - candidate generator
+     - 2.2
+     - 1.7
+   * - window filler
+     - 2.1
+     - 0.7
+   * - port buffers
+     - 1.7
+     - \-
+   * - pass-through
+     - 1.6
+     - 0.5
+   * - consistency checker
+     - 1.5
+     - 1.5
+   * - search control
+     - 0.9
+     - 0.5
+   * - winner, AHB-Lite slave, spare cells
+     - 1.2
+     - 1.0
+   * - outputs, crossing, core registers, hold buffers, SRAM pin drivers
+     - 0.7
+     - 0.6
+
+Of the 9,675 flops, 3,806 sit behind the 44 clock gates (the region buffers,
+the pass-through stages, the shadow and configuration copies). The other
+5,869 take 28.7 mW of clock power, their leaf buffers included.
+
+Every SRAM port is clocked in all 109 cycles of a block. The table gives the
+cycles a block in which csb is low, and the bursts (runs of such cycles), as
+measured in run p001. Port 0 only writes. A port's clock pin costs 2.071 mW
+(2 kB macro) or 1.438 mW (1 kB macro) whatever the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - port 0 selected cycles
+     - port 0 bursts
+     - port 1 selected cycles
+     - port 1 bursts
+   * - u_win_prev_even, u_win_prev_odd, u_win_next_even, u_win_next_odd (each)
+     - 16.0 (14.7%)
+     - 1.0
+     - 80.1 (73.5%)
+     - 5.05
+   * - u_field_cur
+     - 10.0 (9.2%)
+     - 1.0
+     - 28.0 (25.7%)
+     - 2.0
+   * - u_field_old
+     - 10.0 (9.2%)
+     - 1.0
+     - 10.0 (9.2%)
+     - 1.0
+   * - u_vec_fwd, u_vec_bwd (each)
+     - 2.5 (2.3%)
+     - 2.0
+     - 2.0 (1.8%)
+     - 1.0
+
 Verification
 ------------
 
