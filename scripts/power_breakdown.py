@@ -494,7 +494,8 @@ def measure(folder, fixed_mw, slew_override):
     activity = read_activity(folder / "activity" / "activity.tcl")
     instances, directions = read_netlist(folder / "layout" / "final.v")
     paths = liberty_paths(folder)
-    macro_paths = {path for path in paths if Path(path).parent == folder / "power"}
+    # Sign-off lists the standard cells first and the macro views after them.
+    macro_paths = set(paths[1:])
     slew = slew_override if slew_override is not None else figures.get("clock_slew_ps", 100.0) / 1e3
     liberty, voltage = read_liberty(paths, macro_paths, slew)
 
@@ -567,7 +568,8 @@ def measure(folder, fixed_mw, slew_override):
             inputs = [(key, instance_pin) for key, instance_pin in pins.items()
                       if (match := SRAM_INPUTS.match(key)) and match[2] == number and not key.startswith("csb")]
             input_toggles = sum(net_rate(net)[0] for _, net in inputs) / cycles_per_second
-            ports.append({"sram": name, "port": number, "cell": cell, "clock_cycles": toggles / 2 / cycles_per_second,
+            ports.append({"sram": name, "port": number, "cell": cell, "clock_toggles": toggles,
+                          "clock_cycles": toggles / 2 / cycles_per_second,
                           "selected": selected, "bursts": bursts, "energy_pj": energy, "clock_w": clock_w,
                           "gated_share": gated, "saving_w": clock_w * (1 - gated),
                           "writes": None if write is None else 1 - write[1], "input_toggles": input_toggles,
@@ -798,17 +800,18 @@ def print_run(runs):
     def port_rows(r):
         rows = []
         for p in r["ports"]:
-            rows.append([f"{p['sram'].split('.')[1]} port {p['port']}", f"{p['clock_cycles'] * p['block']:.1f}",
+            rows.append([f"{p['sram'].split('.')[1]} port {p['port']}", f"{p['clock_toggles'] / 1e6:.2f}",
+                         f"{p['clock_cycles'] * p['block']:.1f}",
                          f"{p['selected'] * p['block']:.1f}", f"{100 * p['selected']:.1f}", f"{p['bursts'] * p['block']:.2f}",
                          "" if p["writes"] is None else f"{100 * p['writes']:.0f}",
                          f"{p['input_toggles'] * p['block']:.0f}", f"{p['energy_pj']:.2f}", mw(p["clock_w"]),
                          f"{100 * p['gated_share']:.1f}", mw(p["saving_w"])])
-        rows.append(["all ports", "", "", "", "", "", "", "", mw(sum(p["clock_w"] for p in r["ports"])), "",
+        rows.append(["all ports", "", "", "", "", "", "", "", "", mw(sum(p["clock_w"] for p in r["ports"])), "",
                      mw(sum(p["saving_w"] for p in r["ports"]))])
         return rows
     block = int(run["block"])
     both(runs, f"SRAM ports (cycles and toggles a {block}-cycle block)",
-         ["port", "clock cycles", "selected cycles", "selected %", "bursts", "write %", "input toggles",
+         ["port", "clock toggles a us", "clock cycles", "selected cycles", "selected %", "bursts", "write %", "input toggles",
           "pJ a clock edge", "clock pin mW", "clock cycles left when gated %", "gating saves mW"], port_rows)
 
     def bank_rows(r):
