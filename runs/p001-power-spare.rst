@@ -128,7 +128,8 @@ SRAM ports
 
 The bench measures 109 cycles a block, so the table gives cycles a 109-cycle
 block: the port's cycles with csb low, and its bursts (csb falling edges).
-Every port's clock runs all 109 cycles. Port 0 of every macro only writes
+Every port's clock pin toggles 149.99 times a microsecond, so it runs in all
+109 cycles. Port 0 of every macro only writes
 (web0 is tied low).
 
 ======================  ===============  ======  =======  ============  ==============================  ===============
