@@ -10,6 +10,7 @@
 module mcdi_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [6:0]  width,
   input  logic [6:0]  height,
@@ -89,9 +90,32 @@ module mcdi_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (label_valid) begin
-      queue[queue_write] <= {label, label_fwd, label_bwd};
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_queue_gates
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic        enable;
+      logic        gated_clk;
+      logic [33:0] store;
+
+      assign enable = label_valid && (queue_write == 2'(entry));
+
+      mcdi_clock_gate u_gate (
+        .clk     (clk),
+        .en      (enable),
+        .scan_en (scan_en),
+        .gclk    (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        store <= {label, label_fwd, label_bwd};
+      end
+
+      assign queue[entry] = store;
+    end
+  end else begin : g_queue_free
+    always_ff @(posedge clk) begin
+      if (label_valid) begin
+        queue[queue_write] <= {label, label_fwd, label_bwd};
+      end
     end
   end
 
@@ -268,8 +292,17 @@ module mcdi_interp (
   end
 
   // block settings
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
+  logic settings_clk;
+
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_settings_gate
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (queue_pop),
+      .scan_en (scan_en),
+      .gclk    (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk) begin
       block_label <= pop_label;
       prev_group_offset <= 6'(prev_shift >>> 2);
       next_group_offset <= 6'(next_dx >>> 2);
@@ -277,6 +310,18 @@ module mcdi_interp (
       next_phase <= next_dx[1:0];
       prev_line_base <= 4'(8'sd6 - prev_dy);
       next_line_base <= 4'(8'sd6 + next_dy);
+    end
+  end else begin : g_settings_free
+    always_ff @(posedge clk) begin
+      if (queue_pop) begin
+        block_label <= pop_label;
+        prev_group_offset <= 6'(prev_shift >>> 2);
+        next_group_offset <= 6'(next_dx >>> 2);
+        prev_phase <= prev_shift[1:0];
+        next_phase <= next_dx[1:0];
+        prev_line_base <= 4'(8'sd6 - prev_dy);
+        next_line_base <= 4'(8'sd6 + next_dy);
+      end
     end
   end
 
@@ -297,11 +342,19 @@ module mcdi_interp (
   assign remaining_x = width - 7'd1 - block_col;
 
   // ring position of the block
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_ring_gated
+    always_ff @(posedge settings_clk) begin
       last_slot <= row_base[4:0] + 5'(width - 7'd1);
       left_room <= (block_col > 7'd31) ? 5'd31 : block_col[4:0];
       right_room <= (remaining_x > 7'd31) ? 5'd31 : remaining_x[4:0];
+    end
+  end else begin : g_ring_free
+    always_ff @(posedge clk) begin
+      if (queue_pop) begin
+        last_slot <= row_base[4:0] + 5'(width - 7'd1);
+        left_room <= (block_col > 7'd31) ? 5'd31 : block_col[4:0];
+        right_room <= (remaining_x > 7'd31) ? 5'd31 : remaining_x[4:0];
+      end
     end
   end
 
@@ -372,28 +425,66 @@ module mcdi_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (win_issue) begin
+  // The window addresses run on their own gated clock. The field reads keep
+  // their enables, as too few flops share them to pay for a gate.
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_win_issue_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (win_issue),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       prev_even_addr <= prev_even_issue;
       prev_odd_addr <= prev_odd_issue;
       next_even_addr <= next_even_issue;
       next_odd_addr <= next_odd_issue;
       win_index_d0 <= win_count[2:0];
     end
-    if (cur_issue) begin
-      cur_addr <= {cur_line_issue, cur_slot, cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
-      cur_index_d0 <= cur_count;
+
+    always_ff @(posedge clk) begin
+      if (cur_issue) begin
+        cur_addr <= {cur_line_issue, cur_slot, cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
+        cur_index_d0 <= cur_count;
+      end
+      if (old_issue) begin
+        old_addr <= {old_count[3:1], block_slot, old_count[0]};
+        old_index_d0 <= old_count;
+      end
+      win_index_d1 <= win_index_d0;
+      win_index_d2 <= win_index_d1;
+      cur_index_d1 <= cur_index_d0;
+      cur_index_d2 <= cur_index_d1;
+      old_index_d1 <= old_index_d0;
+      old_index_d2 <= old_index_d1;
     end
-    if (old_issue) begin
-      old_addr <= {old_count[3:1], block_slot, old_count[0]};
-      old_index_d0 <= old_count;
+  end else begin : g_win_issue_free
+    always_ff @(posedge clk) begin
+      if (win_issue) begin
+        prev_even_addr <= prev_even_issue;
+        prev_odd_addr <= prev_odd_issue;
+        next_even_addr <= next_even_issue;
+        next_odd_addr <= next_odd_issue;
+        win_index_d0 <= win_count[2:0];
+      end
+      if (cur_issue) begin
+        cur_addr <= {cur_line_issue, cur_slot, cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
+        cur_index_d0 <= cur_count;
+      end
+      if (old_issue) begin
+        old_addr <= {old_count[3:1], block_slot, old_count[0]};
+        old_index_d0 <= old_count;
+      end
+      win_index_d1 <= win_index_d0;
+      win_index_d2 <= win_index_d1;
+      cur_index_d1 <= cur_index_d0;
+      cur_index_d2 <= cur_index_d1;
+      old_index_d1 <= old_index_d0;
+      old_index_d2 <= old_index_d1;
     end
-    win_index_d1 <= win_index_d0;
-    win_index_d2 <= win_index_d1;
-    cur_index_d1 <= cur_index_d0;
-    cur_index_d2 <= cur_index_d1;
-    old_index_d1 <= old_index_d0;
-    old_index_d2 <= old_index_d1;
   end
 
   // field n-2 read data, taken at the first edge after it appears
@@ -416,29 +507,149 @@ module mcdi_interp (
   logic [79:0] cur_lines [5];
   logic [63:0] old_lines [5];
 
-  always_ff @(posedge clk) begin
-    if (win_tag_d2) begin
-      if (!win_index_d2[0]) begin
-        prev_rows[win_index_d2[2:1]][63:0] <= prev_swap ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
-        next_rows[win_index_d2[2:1]][63:0] <= next_swap ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
-      end else begin
-        prev_rows[win_index_d2[2:1]][95:64] <= prev_swap ? prev_odd_data : prev_even_data;
-        next_rows[win_index_d2[2:1]][95:64] <= next_swap ? next_odd_data : next_even_data;
+  // Every slice that one return writes has a clock gate of its own in mcdi_lp,
+  // enabled by that write's tag and index.
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_buffer_gates
+    logic [63:0] prev_pair;
+    logic [63:0] next_pair;
+    logic [31:0] prev_third;
+    logic [31:0] next_third;
+
+    assign prev_pair = prev_swap ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
+    assign next_pair = next_swap ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
+    assign prev_third = prev_swap ? prev_odd_data : prev_even_data;
+    assign next_third = next_swap ? next_odd_data : next_even_data;
+
+    // window rows: two words, then the third
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      logic        pair_enable;
+      logic        third_enable;
+      logic        pair_clk;
+      logic        third_clk;
+      logic [63:0] prev_low;
+      logic [63:0] next_low;
+      logic [31:0] prev_high;
+      logic [31:0] next_high;
+
+      assign pair_enable = win_tag_d2 && !win_index_d2[0] && (win_index_d2[2:1] == 2'(row));
+      assign third_enable = win_tag_d2 && win_index_d2[0] && (win_index_d2[2:1] == 2'(row));
+
+      mcdi_clock_gate u_pair_gate (
+        .clk     (clk),
+        .en      (pair_enable),
+        .scan_en (scan_en),
+        .gclk    (pair_clk)
+      );
+
+      mcdi_clock_gate u_third_gate (
+        .clk     (clk),
+        .en      (third_enable),
+        .scan_en (scan_en),
+        .gclk    (third_clk)
+      );
+
+      always_ff @(posedge pair_clk) begin
+        prev_low <= prev_pair;
+        next_low <= next_pair;
+      end
+
+      always_ff @(posedge third_clk) begin
+        prev_high <= prev_third;
+        next_high <= next_third;
+      end
+
+      assign prev_rows[row] = {prev_high, prev_low};
+      assign next_rows[row] = {next_high, next_low};
+    end
+
+    // field n lines: the group's two words, then one pixel of each neighbour
+    for (genvar line = 0; line < 5; line++) begin : g_cur_line
+      logic [3:0]  part_clk;
+      logic [31:0] first_word;
+      logic [31:0] second_word;
+      logic [7:0]  left_pixel;
+      logic [7:0]  right_pixel;
+
+      for (genvar part = 0; part < 4; part++) begin : g_part
+        logic enable;
+
+        assign enable = cur_tag_d2 && (cur_index_d2[1:0] == 2'(part)) && (cur_index_d2[4:2] == 3'(line));
+
+        mcdi_clock_gate u_gate (
+          .clk     (clk),
+          .en      (enable),
+          .scan_en (scan_en),
+          .gclk    (part_clk[part])
+        );
+      end
+
+      always_ff @(posedge part_clk[0]) begin
+        first_word <= cur_data;
+      end
+
+      always_ff @(posedge part_clk[1]) begin
+        second_word <= cur_data;
+      end
+
+      always_ff @(posedge part_clk[2]) begin
+        left_pixel <= cur_data[31:24];
+      end
+
+      always_ff @(posedge part_clk[3]) begin
+        right_pixel <= cur_data[7:0];
+      end
+
+      assign cur_lines[line] = {right_pixel, second_word, first_word, left_pixel};
+    end
+
+    // field n-2 lines, one word at a time
+    for (genvar line = 0; line < 5; line++) begin : g_old_line
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic        enable;
+        logic        gated_clk;
+        logic [31:0] store;
+
+        assign enable = old_tag_d2 && (old_index_d2[0] == half[0]) && (old_index_d2[3:1] == 3'(line));
+
+        mcdi_clock_gate u_gate (
+          .clk     (clk),
+          .en      (enable),
+          .scan_en (scan_en),
+          .gclk    (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          store <= old_data;
+        end
+
+        assign old_lines[line][32*half +: 32] = store;
       end
     end
-    if (cur_tag_d2) begin
-      case (cur_index_d2[1:0])
-        2'd0: cur_lines[cur_index_d2[4:2]][39:8] <= cur_data;
-        2'd1: cur_lines[cur_index_d2[4:2]][71:40] <= cur_data;
-        2'd2: cur_lines[cur_index_d2[4:2]][7:0] <= cur_data[31:24];
-        default: cur_lines[cur_index_d2[4:2]][79:72] <= cur_data[7:0];
-      endcase
-    end
-    if (old_tag_d2) begin
-      if (!old_index_d2[0]) begin
-        old_lines[old_index_d2[3:1]][31:0] <= old_data;
-      end else begin
-        old_lines[old_index_d2[3:1]][63:32] <= old_data;
+  end else begin : g_buffer_free
+    always_ff @(posedge clk) begin
+      if (win_tag_d2) begin
+        if (!win_index_d2[0]) begin
+          prev_rows[win_index_d2[2:1]][63:0] <= prev_swap ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
+          next_rows[win_index_d2[2:1]][63:0] <= next_swap ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
+        end else begin
+          prev_rows[win_index_d2[2:1]][95:64] <= prev_swap ? prev_odd_data : prev_even_data;
+          next_rows[win_index_d2[2:1]][95:64] <= next_swap ? next_odd_data : next_even_data;
+        end
+      end
+      if (cur_tag_d2) begin
+        case (cur_index_d2[1:0])
+          2'd0: cur_lines[cur_index_d2[4:2]][39:8] <= cur_data;
+          2'd1: cur_lines[cur_index_d2[4:2]][71:40] <= cur_data;
+          2'd2: cur_lines[cur_index_d2[4:2]][7:0] <= cur_data[31:24];
+          default: cur_lines[cur_index_d2[4:2]][79:72] <= cur_data[7:0];
+        endcase
+      end
+      if (old_tag_d2) begin
+        if (!old_index_d2[0]) begin
+          old_lines[old_index_d2[3:1]][31:0] <= old_data;
+        end else begin
+          old_lines[old_index_d2[3:1]][63:32] <= old_data;
+        end
       end
     end
   end
@@ -491,8 +702,17 @@ module mcdi_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && (state == SEND)) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_stage_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (advance && (state == SEND)),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       stage_cur <= line_cur[8*({1'b0, pixel_col} + 4'd1) +: 8];
       stage_u0 <= line_a[8*({1'b0, pixel_col} + 4'd1) +: 8];
       stage_w0 <= line_e[8*({1'b0, pixel_col} + 4'd1) +: 8];
@@ -505,6 +725,23 @@ module mcdi_interp (
       stage_prev <= prev_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, prev_phase}) +: 8];
       stage_next <= next_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, next_phase}) +: 8];
       stage_label <= block_label;
+    end
+  end else begin : g_stage_free
+    always_ff @(posedge clk) begin
+      if (advance && (state == SEND)) begin
+        stage_cur <= line_cur[8*({1'b0, pixel_col} + 4'd1) +: 8];
+        stage_u0 <= line_a[8*({1'b0, pixel_col} + 4'd1) +: 8];
+        stage_w0 <= line_e[8*({1'b0, pixel_col} + 4'd1) +: 8];
+        stage_um <= line_a[8*pixel_col +: 8];
+        stage_wm <= line_e[8*({1'b0, pixel_col} + 4'd2) +: 8];
+        stage_up <= line_a[8*({1'b0, pixel_col} + 4'd2) +: 8];
+        stage_wp <= line_e[8*pixel_col +: 8];
+        stage_old_a <= old_lines[{1'b0, pixel_row}][8*pixel_col +: 8];
+        stage_old_e <= old_lines[{1'b0, pixel_row} + 3'd1][8*pixel_col +: 8];
+        stage_prev <= prev_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, prev_phase}) +: 8];
+        stage_next <= next_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, next_phase}) +: 8];
+        stage_label <= block_label;
+      end
     end
   end
 
@@ -542,8 +779,17 @@ module mcdi_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && stage_valid) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_measure_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (advance && stage_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       measure_cur <= stage_cur;
       measure_label <= stage_label;
       measure_still <= (absolute_difference(stage_u0, stage_old_a) <= still) &&
@@ -557,6 +803,24 @@ module mcdi_interp (
       mean_0 <= rounded_mean(stage_u0, stage_w0);
       mean_m <= rounded_mean(stage_um, stage_wm);
       mean_p <= rounded_mean(stage_up, stage_wp);
+    end
+  end else begin : g_measure_free
+    always_ff @(posedge clk) begin
+      if (advance && stage_valid) begin
+        measure_cur <= stage_cur;
+        measure_label <= stage_label;
+        measure_still <= (absolute_difference(stage_u0, stage_old_a) <= still) &&
+                         (absolute_difference(stage_w0, stage_old_e) <= still);
+        measure_prev <= stage_prev;
+        measure_next <= stage_next;
+        measure_blend <= rounded_mean(stage_prev, stage_next);
+        diff_0 <= absolute_difference(stage_u0, stage_w0);
+        diff_m <= absolute_difference(stage_um, stage_wm);
+        diff_p <= absolute_difference(stage_up, stage_wp);
+        mean_0 <= rounded_mean(stage_u0, stage_w0);
+        mean_m <= rounded_mean(stage_um, stage_wm);
+        mean_p <= rounded_mean(stage_up, stage_wp);
+      end
     end
   end
 
