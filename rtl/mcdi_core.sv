@@ -528,6 +528,7 @@ module mcdi_core #(
       .limit_x          (slot_limit_x),
       .limit_y          (slot_limit_y),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .accumulate_first_early (accumulate_first_early),
       .cost_load        (cost_load),
       .cost_fwd         (lane_cost_fwd[lane]),

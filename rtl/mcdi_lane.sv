@@ -9,6 +9,7 @@
 module mcdi_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [63:0] prev_row,
   input  logic [63:0] next_row,
   input  logic [63:0] cur_row,
@@ -92,12 +93,30 @@ module mcdi_lane (
   logic [6:0] block_limit_x;
   logic [6:0] block_limit_y;
 
-  always_ff @(posedge clk) begin
-    if (slot_capture) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_slot_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (slot_capture),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       vector <= slot_vector;
       in_schedule <= slot_valid;
       block_limit_x <= limit_x;
       block_limit_y <= limit_y;
+    end
+  end else begin : g_slot_free
+    always_ff @(posedge clk) begin
+      if (slot_capture) begin
+        vector <= slot_vector;
+        in_schedule <= slot_valid;
+        block_limit_x <= limit_x;
+        block_limit_y <= limit_y;
+      end
     end
   end
 
@@ -122,13 +141,32 @@ module mcdi_lane (
   assign magnitude_y = dy[7] ? -dy : dy;
   assign valid = in_schedule && (magnitude_x <= {1'b0, block_limit_x}) && (magnitude_y <= {1'b0, block_limit_y});
 
-  always_ff @(posedge clk) begin
-    if (cost_load) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_cost_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (cost_load),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       cost_fwd <= valid ? {3'b000, sad_fwd} + {3'b000, sad_cross} : 16'hFFFF;
       cost_bwd <= valid ? {3'b000, sad_bwd} + {3'b000, sad_cross} : 16'hFFFF;
       vector_clamped <= {clamped_dy, clamped_dx};
       prev_offset <= -8'sd2 - clamped_dx;
       next_offset <= clamped_dx - 8'sd2;
+    end
+  end else begin : g_cost_free
+    always_ff @(posedge clk) begin
+      if (cost_load) begin
+        cost_fwd <= valid ? {3'b000, sad_fwd} + {3'b000, sad_cross} : 16'hFFFF;
+        cost_bwd <= valid ? {3'b000, sad_bwd} + {3'b000, sad_cross} : 16'hFFFF;
+        vector_clamped <= {clamped_dy, clamped_dx};
+        prev_offset <= -8'sd2 - clamped_dx;
+        next_offset <= clamped_dx - 8'sd2;
+      end
     end
   end
 
