@@ -441,6 +441,7 @@ module mcdi_core #(
   ) u_search_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (cfg_start),
     .region_filled     (region_filled),
     .region_filled_buf (region_filled_buf),

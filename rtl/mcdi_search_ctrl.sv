@@ -11,6 +11,7 @@ module mcdi_search_ctrl #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
 
   // regions
@@ -130,8 +131,17 @@ module mcdi_search_ctrl #(
   end
 
   // lane settings of the next slot
-  always_ff @(posedge clk) begin
-    if (load_config) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_config_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (load_config),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
         logic [3:0] k;
         logic [1:0] e_index;
@@ -152,6 +162,31 @@ module mcdi_search_ctrl #(
       end
       limit_x <= meta_limit_x[buf_next];
       limit_y <= meta_limit_y[buf_next];
+    end
+  end else begin : g_config_free
+    always_ff @(posedge clk) begin
+      if (load_config) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [3:0] k;
+          logic [1:0] e_index;
+          logic [2:0] h_index;
+          logic signed [7:0] dx;
+          logic signed [7:0] dy;
+          k = 4'(slot_next * 3'(LANES) + 3'(lane));
+          e_index = (k >= 4'd10) ? 2'd2 : ((k >= 4'd5) ? 2'd1 : 2'd0);
+          h_index = 3'(k - 4'd5 * {2'b00, e_index});
+          dx = meta_vector[buf_next][7:0] + 8'(h_index) - 8'sd2;
+          dy = meta_vector[buf_next][15:8] + 8'(e_index) - 8'sd1;
+          lane_prev_offset[lane] <= 3'({1'b0, meta_prev_phase[buf_next]} + 3'd4 - h_index);
+          lane_next_offset[lane] <= 3'({1'b0, meta_next_phase[buf_next]} + h_index);
+          lane_prev_line[lane] <= 2'd2 - e_index;
+          lane_next_line[lane] <= e_index;
+          lane_vector[lane] <= {dy, dx};
+          lane_valid[lane] <= k < 4'd15;
+        end
+        limit_x <= meta_limit_x[buf_next];
+        limit_y <= meta_limit_y[buf_next];
+      end
     end
   end
 
