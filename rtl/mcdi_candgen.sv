@@ -11,6 +11,7 @@
 module mcdi_candgen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [6:0]  width,
   input  logic [6:0]  height,
@@ -398,8 +399,17 @@ module mcdi_candgen (
   end
 
   // block settings, settled during its preparation
-  always_ff @(posedge clk) begin
-    if (state == PREP) begin
+  logic prep_clk;
+
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_prep_gate
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (state == PREP),
+      .scan_en (scan_en),
+      .gclk    (prep_clk)
+    );
+
+    always_ff @(posedge prep_clk) begin
       limit_x <= (edge_x > 7'd15) ? 7'd127 : {edge_x[3:0], 3'b000};
       limit_y <= (edge_y > 7'd31) ? 7'd127 : {edge_y[4:0], 2'b00};
       block_slot <= row_slot + block_col[4:0];
@@ -407,19 +417,61 @@ module mcdi_candgen (
       left_room <= (block_col > 7'd31) ? 5'd31 : block_col[4:0];
       right_room <= (remaining_x > 7'd31) ? 5'd31 : remaining_x[4:0];
     end
+  end else begin : g_prep_free
+    always_ff @(posedge clk) begin
+      if (state == PREP) begin
+        limit_x <= (edge_x > 7'd15) ? 7'd127 : {edge_x[3:0], 3'b000};
+        limit_y <= (edge_y > 7'd31) ? 7'd127 : {edge_y[4:0], 2'b00};
+        block_slot <= row_slot + block_col[4:0];
+        last_slot <= row_slot + 5'(width - 7'd1);
+        left_room <= (block_col > 7'd31) ? 5'd31 : block_col[4:0];
+        right_room <= (remaining_x > 7'd31) ? 5'd31 : remaining_x[4:0];
+      end
+    end
   end
 
   // predictor values
-  always_ff @(posedge clk) begin
-    if (final_valid) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_predictor_gates
+    logic left_clk;
+    logic prepared_clk;
+
+    mcdi_clock_gate u_left_gate (
+      .clk     (clk),
+      .en      (final_valid),
+      .scan_en (scan_en),
+      .gclk    (left_clk)
+    );
+
+    mcdi_clock_gate u_prepared_gate (
+      .clk     (clk),
+      .en      (state == LOAD_WAIT && !prepared),
+      .scan_en (scan_en),
+      .gclk    (prepared_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
       left_vector <= final_fwd_clamped;
       left_prev_offset <= final_prev_offset;
       left_next_offset <= final_next_offset;
     end
-    if (state == LOAD_WAIT && !prepared) begin
+
+    always_ff @(posedge prepared_clk) begin
       prepared_vector <= {clamp_dy, clamp_dx};
       prepared_prev_offset <= -8'sd2 - clamp_dx;
       prepared_next_offset <= clamp_dx - 8'sd2;
+    end
+  end else begin : g_predictor_free
+    always_ff @(posedge clk) begin
+      if (final_valid) begin
+        left_vector <= final_fwd_clamped;
+        left_prev_offset <= final_prev_offset;
+        left_next_offset <= final_next_offset;
+      end
+      if (state == LOAD_WAIT && !prepared) begin
+        prepared_vector <= {clamp_dy, clamp_dx};
+        prepared_prev_offset <= -8'sd2 - clamp_dx;
+        prepared_next_offset <= clamp_dx - 8'sd2;
+      end
     end
   end
 
@@ -443,19 +495,76 @@ module mcdi_candgen (
   end
 
   // region description, written as its load starts
-  always_ff @(posedge clk) begin
-    if (load_go) begin
-      meta_vector[buf_next] <= select_vector;
-      meta_prev_phase[buf_next] <= select_prev_offset[1:0];
-      meta_next_phase[buf_next] <= select_next_offset[1:0];
-      meta_limit_x[buf_next] <= limit_x;
-      meta_limit_y[buf_next] <= limit_y;
-      meta_flags[buf_next] <= {last_col, predictor == 3'd5};
-      meta_cur_sel[buf_next] <= block_set;
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_region_gates
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+      logic        enable;
+      logic        gated_clk;
+      logic [15:0] vector_store;
+      logic [1:0]  prev_phase_store;
+      logic [1:0]  next_phase_store;
+      logic [6:0]  limit_x_store;
+      logic [6:0]  limit_y_store;
+      logic [1:0]  flags_store;
+      logic        cur_sel_store;
+
+      assign enable = load_go && (buf_next == buffer[0]);
+
+      mcdi_clock_gate u_gate (
+        .clk     (clk),
+        .en      (enable),
+        .scan_en (scan_en),
+        .gclk    (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        vector_store <= select_vector;
+        prev_phase_store <= select_prev_offset[1:0];
+        next_phase_store <= select_next_offset[1:0];
+        limit_x_store <= limit_x;
+        limit_y_store <= limit_y;
+        flags_store <= {last_col, predictor == 3'd5};
+        cur_sel_store <= block_set;
+      end
+
+      assign meta_vector[buffer] = vector_store;
+      assign meta_prev_phase[buffer] = prev_phase_store;
+      assign meta_next_phase[buffer] = next_phase_store;
+      assign meta_limit_x[buffer] = limit_x_store;
+      assign meta_limit_y[buffer] = limit_y_store;
+      assign meta_flags[buffer] = flags_store;
+      assign meta_cur_sel[buffer] = cur_sel_store;
+    end
+
+    logic load_clk;
+
+    mcdi_clock_gate u_load_gate (
+      .clk     (clk),
+      .en      (load_go),
+      .scan_en (scan_en),
+      .gclk    (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
       prev_group_offset <= prev_offset_issue;
       next_group_offset <= next_offset_issue;
       prev_line_base <= prev_line_issue;
       next_line_base <= next_line_issue;
+    end
+  end else begin : g_region_free
+    always_ff @(posedge clk) begin
+      if (load_go) begin
+        meta_vector[buf_next] <= select_vector;
+        meta_prev_phase[buf_next] <= select_prev_offset[1:0];
+        meta_next_phase[buf_next] <= select_next_offset[1:0];
+        meta_limit_x[buf_next] <= limit_x;
+        meta_limit_y[buf_next] <= limit_y;
+        meta_flags[buf_next] <= {last_col, predictor == 3'd5};
+        meta_cur_sel[buf_next] <= block_set;
+        prev_group_offset <= prev_offset_issue;
+        next_group_offset <= next_offset_issue;
+        prev_line_base <= prev_line_issue;
+        next_line_base <= next_line_issue;
+      end
     end
   end
 
@@ -472,8 +581,17 @@ module mcdi_candgen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (win_request_next) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_win_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (win_request_next),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       prev_even_addr <= prev_even_issue;
       prev_odd_addr <= prev_odd_issue;
       next_even_addr <= next_even_issue;
@@ -483,6 +601,20 @@ module mcdi_candgen (
       load_half <= issue_cycle[0];
       load_prev_swap <= prev_offset_issue[0];
       load_next_swap <= next_offset_issue[0];
+    end
+  end else begin : g_win_free
+    always_ff @(posedge clk) begin
+      if (win_request_next) begin
+        prev_even_addr <= prev_even_issue;
+        prev_odd_addr <= prev_odd_issue;
+        next_even_addr <= next_even_issue;
+        next_odd_addr <= next_odd_issue;
+        load_buf <= (state == LOAD_WAIT) ? buf_next : !buf_next;
+        load_line <= issue_cycle[3:1];
+        load_half <= issue_cycle[0];
+        load_prev_swap <= prev_offset_issue[0];
+        load_next_swap <= next_offset_issue[0];
+      end
     end
   end
 
@@ -495,12 +627,22 @@ module mcdi_candgen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cur_request_next) begin
+  // cur_request_next is the PREP state, so these share the block settings' gate
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_cur_gated
+    always_ff @(posedge prep_clk) begin
       cur_addr <= {3'(cycle[2:1]) + {2'b00, parity}, row_slot + block_col[4:0], cycle[0]};
       cur_sel <= block_set;
       cur_line <= cycle[2:1];
       cur_half <= cycle[0];
+    end
+  end else begin : g_cur_free
+    always_ff @(posedge clk) begin
+      if (cur_request_next) begin
+        cur_addr <= {3'(cycle[2:1]) + {2'b00, parity}, row_slot + block_col[4:0], cycle[0]};
+        cur_sel <= block_set;
+        cur_line <= cycle[2:1];
+        cur_half <= cycle[0];
+      end
     end
   end
 
@@ -515,25 +657,92 @@ module mcdi_candgen (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == PREP) && (cycle < 4'd2)) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_vec_gates
+    logic read_clk;
+
+    mcdi_clock_gate u_read_gate (
+      .clk     (clk),
+      .en      ((state == PREP) && (cycle < 4'd2)),
+      .scan_en (scan_en),
+      .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       vec_kind <= cycle[0];
       vec_set <= block_set;
       vec_fwd_addr <= cycle[0] ? {block_row[0], block_col + 7'd1} : {!block_row[0], block_col};
       vec_bwd_addr <= {!block_row[0], block_col};
     end
-    vec_kind_d <= vec_kind;
-    vec_set_d <= vec_set;
-  end
 
-  always_ff @(posedge clk) begin
-    if (vec_read_d) begin
-      if (vec_kind_d) begin
-        right_vector[vec_set_d] <= vec_fwd_dout[15:0];
-        below_vector[vec_set_d] <= vec_bwd_dout[15:0];
-      end else begin
-        upper_fwd[vec_set_d] <= vec_fwd_dout[31:16];
-        upper_bwd[vec_set_d] <= vec_bwd_dout[31:16];
+    always_ff @(posedge clk) begin
+      vec_kind_d <= vec_kind;
+      vec_set_d <= vec_set;
+    end
+
+    // returned vectors, by block parity
+    for (genvar set = 0; set < 2; set++) begin : g_set
+      logic        side_enable;
+      logic        upper_enable;
+      logic        side_clk;
+      logic        upper_clk;
+      logic [15:0] right_store;
+      logic [15:0] below_store;
+      logic [15:0] upper_fwd_store;
+      logic [15:0] upper_bwd_store;
+
+      assign side_enable = vec_read_d && vec_kind_d && (vec_set_d == set[0]);
+      assign upper_enable = vec_read_d && !vec_kind_d && (vec_set_d == set[0]);
+
+      mcdi_clock_gate u_side_gate (
+        .clk     (clk),
+        .en      (side_enable),
+        .scan_en (scan_en),
+        .gclk    (side_clk)
+      );
+
+      mcdi_clock_gate u_upper_gate (
+        .clk     (clk),
+        .en      (upper_enable),
+        .scan_en (scan_en),
+        .gclk    (upper_clk)
+      );
+
+      always_ff @(posedge side_clk) begin
+        right_store <= vec_fwd_dout[15:0];
+        below_store <= vec_bwd_dout[15:0];
+      end
+
+      always_ff @(posedge upper_clk) begin
+        upper_fwd_store <= vec_fwd_dout[31:16];
+        upper_bwd_store <= vec_bwd_dout[31:16];
+      end
+
+      assign right_vector[set] = right_store;
+      assign below_vector[set] = below_store;
+      assign upper_fwd[set] = upper_fwd_store;
+      assign upper_bwd[set] = upper_bwd_store;
+    end
+  end else begin : g_vec_free
+    always_ff @(posedge clk) begin
+      if ((state == PREP) && (cycle < 4'd2)) begin
+        vec_kind <= cycle[0];
+        vec_set <= block_set;
+        vec_fwd_addr <= cycle[0] ? {block_row[0], block_col + 7'd1} : {!block_row[0], block_col};
+        vec_bwd_addr <= {!block_row[0], block_col};
+      end
+      vec_kind_d <= vec_kind;
+      vec_set_d <= vec_set;
+    end
+
+    always_ff @(posedge clk) begin
+      if (vec_read_d) begin
+        if (vec_kind_d) begin
+          right_vector[vec_set_d] <= vec_fwd_dout[15:0];
+          below_vector[vec_set_d] <= vec_bwd_dout[15:0];
+        end else begin
+          upper_fwd[vec_set_d] <= vec_fwd_dout[31:16];
+          upper_bwd[vec_set_d] <= vec_bwd_dout[31:16];
+        end
       end
     end
   end

@@ -385,6 +385,7 @@ module mcdi_core #(
   mcdi_candgen u_candgen (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (cfg_start),
     .width             (cfg_width),
     .height            (cfg_height),
