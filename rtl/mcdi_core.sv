@@ -237,6 +237,7 @@ module mcdi_core #(
   mcdi_filler u_filler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (cfg_start),
     .running        (running),
     .width          (cfg_width),
@@ -548,6 +549,7 @@ module mcdi_core #(
   ) u_winner (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .winner_valid        (winner_valid),
     .winner_last         (winner_last),
     .lane_cost_fwd       (lane_cost_fwd),

@@ -9,6 +9,7 @@
 module mcdi_filler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        running,
   input  logic [6:0]  width,
@@ -301,11 +302,28 @@ module mcdi_filler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (winner_request) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_winner_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (winner_request),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       winner_write_addr <= winner_addr;
       winner_write_fwd <= winner_fwd;
       winner_write_bwd <= winner_bwd;
+    end
+  end else begin : g_winner_free
+    always_ff @(posedge clk) begin
+      if (winner_request) begin
+        winner_write_addr <= winner_addr;
+        winner_write_fwd <= winner_fwd;
+        winner_write_bwd <= winner_bwd;
+      end
     end
   end
 

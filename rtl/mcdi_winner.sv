@@ -10,6 +10,7 @@ module mcdi_winner #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        winner_valid,
   input  logic        winner_last,
   input  logic [15:0] lane_cost_fwd [LANES],
@@ -102,10 +103,26 @@ module mcdi_winner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (winner_valid) begin
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_payload_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (winner_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       {fwd, fwd_clamped, fwd_prev_offset, fwd_next_offset} <= next_payload_f;
       bwd <= next_bwd;
+    end
+  end else begin : g_payload_free
+    always_ff @(posedge clk) begin
+      if (winner_valid) begin
+        {fwd, fwd_clamped, fwd_prev_offset, fwd_next_offset} <= next_payload_f;
+        bwd <= next_bwd;
+      end
     end
   end
 
