@@ -237,6 +237,7 @@ module mcdi_core #(
   mcdi_filler u_filler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (cfg_start),
     .running        (running),
     .width          (cfg_width),
@@ -385,6 +386,7 @@ module mcdi_core #(
   mcdi_candgen u_candgen (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (cfg_start),
     .width             (cfg_width),
     .height            (cfg_height),
@@ -441,6 +443,7 @@ module mcdi_core #(
   ) u_search_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .start             (cfg_start),
     .region_filled     (region_filled),
     .region_filled_buf (region_filled_buf),
@@ -528,6 +531,7 @@ module mcdi_core #(
       .limit_x          (slot_limit_x),
       .limit_y          (slot_limit_y),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .accumulate_first_early (accumulate_first_early),
       .cost_load        (cost_load),
       .cost_fwd         (lane_cost_fwd[lane]),
@@ -545,6 +549,7 @@ module mcdi_core #(
   ) u_winner (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .winner_valid        (winner_valid),
     .winner_last         (winner_last),
     .lane_cost_fwd       (lane_cost_fwd),
@@ -567,6 +572,7 @@ module mcdi_core #(
   mcdi_checker u_checker (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (cfg_start),
     .width       (cfg_width),
     .agree       (cfg_agree),
@@ -590,6 +596,7 @@ module mcdi_core #(
   mcdi_interp u_interp (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (cfg_start),
     .width          (cfg_width),
     .height         (cfg_height),
