@@ -1,4 +1,4 @@
-// mcdi_lp: the SRAM ports and the interpolator's buffer banks run on gated clocks
+// mcdi_lp: the SRAM ports and the register banks that load under an enable run on gated clocks
 package mcdi_power_pkg;
   localparam bit CLOCK_GATES = 1'b1;
 endpackage
