@@ -8,7 +8,6 @@
 module mcdi_checker (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   input  logic [6:0]  width,
   input  logic [7:0]  agree,
@@ -92,25 +91,8 @@ module mcdi_checker (
     end
   end
 
-  if (mcdi_power_pkg::CLOCK_GATES) begin : g_block_gates
-    logic pending_clk;
-    logic job_clk;
-
-    mcdi_clock_gate u_pending_gate (
-      .clk     (clk),
-      .en      (final_valid),
-      .scan_en (scan_en),
-      .gclk    (pending_clk)
-    );
-
-    mcdi_clock_gate u_job_gate (
-      .clk     (clk),
-      .en      (final_valid || row_end),
-      .scan_en (scan_en),
-      .gclk    (job_clk)
-    );
-
-    always_ff @(posedge pending_clk) begin
+  always_ff @(posedge clk) begin
+    if (final_valid) begin
       pending_fwd <= fwd;
       pending_bwd <= bwd;
       pending_fwd_cost <= fwd_cost;
@@ -122,8 +104,7 @@ module mcdi_checker (
       pending_upper_fwd <= upper_fwd;
       pending_upper_bwd <= upper_bwd;
     end
-
-    always_ff @(posedge job_clk) begin
+    if (final_valid || row_end) begin
       job_fwd <= pending_fwd;
       job_bwd <= pending_bwd;
       job_fwd_cost <= pending_fwd_cost;
@@ -137,36 +118,6 @@ module mcdi_checker (
       job_has_right <= final_valid;
       job_right_fwd <= fwd;
       job_right_bwd <= bwd;
-    end
-  end else begin : g_block_free
-    always_ff @(posedge clk) begin
-      if (final_valid) begin
-        pending_fwd <= fwd;
-        pending_bwd <= bwd;
-        pending_fwd_cost <= fwd_cost;
-        pending_bwd_cost <= bwd_cost;
-        pending_has_left <= pending_valid;
-        pending_left_fwd <= pending_fwd;
-        pending_left_bwd <= pending_bwd;
-        pending_has_upper <= (block_row != 7'd0);
-        pending_upper_fwd <= upper_fwd;
-        pending_upper_bwd <= upper_bwd;
-      end
-      if (final_valid || row_end) begin
-        job_fwd <= pending_fwd;
-        job_bwd <= pending_bwd;
-        job_fwd_cost <= pending_fwd_cost;
-        job_bwd_cost <= pending_bwd_cost;
-        job_has_left <= pending_has_left;
-        job_left_fwd <= pending_left_fwd;
-        job_left_bwd <= pending_left_bwd;
-        job_has_upper <= pending_has_upper;
-        job_upper_fwd <= pending_upper_fwd;
-        job_upper_bwd <= pending_upper_bwd;
-        job_has_right <= final_valid;
-        job_right_fwd <= fwd;
-        job_right_bwd <= bwd;
-      end
     end
   end
 
@@ -214,17 +165,8 @@ module mcdi_checker (
     end
   end
 
-  if (mcdi_power_pkg::CLOCK_GATES) begin : g_parts_gate
-    logic gated_clk;
-
-    mcdi_clock_gate u_gate (
-      .clk     (clk),
-      .en      (job_valid),
-      .scan_en (scan_en),
-      .gclk    (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
+    if (job_valid) begin
       parts_fwd <= job_fwd;
       parts_bwd <= job_bwd;
       parts_unreliable <= (job_fwd_cost > cost_limit) && (job_bwd_cost > cost_limit);
@@ -233,20 +175,6 @@ module mcdi_checker (
       for (int k = 0; k < 7; k++) begin
         parts_x[k] <= component_difference(pair_u[k][7:0], pair_v[k][7:0]);
         parts_y[k] <= component_difference(pair_u[k][15:8], pair_v[k][15:8]);
-      end
-    end
-  end else begin : g_parts_free
-    always_ff @(posedge clk) begin
-      if (job_valid) begin
-        parts_fwd <= job_fwd;
-        parts_bwd <= job_bwd;
-        parts_unreliable <= (job_fwd_cost > cost_limit) && (job_bwd_cost > cost_limit);
-        parts_bwd_cheaper <= job_bwd_cost <= job_fwd_cost;
-        parts_present <= {job_has_upper, job_has_right, job_has_left, job_has_upper, job_has_right, job_has_left, 1'b1};
-        for (int k = 0; k < 7; k++) begin
-          parts_x[k] <= component_difference(pair_u[k][7:0], pair_v[k][7:0]);
-          parts_y[k] <= component_difference(pair_u[k][15:8], pair_v[k][15:8]);
-        end
       end
     end
   end
@@ -276,17 +204,8 @@ module mcdi_checker (
     end
   end
 
-  if (mcdi_power_pkg::CLOCK_GATES) begin : g_test_gate
-    logic gated_clk;
-
-    mcdi_clock_gate u_gate (
-      .clk     (clk),
-      .en      (parts_valid),
-      .scan_en (scan_en),
-      .gclk    (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
+    if (parts_valid) begin
       test_fwd <= parts_fwd;
       test_bwd <= parts_bwd;
       test_unreliable <= parts_unreliable;
@@ -294,18 +213,6 @@ module mcdi_checker (
       test_consistent <= agrees[0];
       test_fwd_agree <= agrees[3:1];
       test_bwd_agree <= agrees[6:4];
-    end
-  end else begin : g_test_free
-    always_ff @(posedge clk) begin
-      if (parts_valid) begin
-        test_fwd <= parts_fwd;
-        test_bwd <= parts_bwd;
-        test_unreliable <= parts_unreliable;
-        test_bwd_cheaper <= parts_bwd_cheaper;
-        test_consistent <= agrees[0];
-        test_fwd_agree <= agrees[3:1];
-        test_bwd_agree <= agrees[6:4];
-      end
     end
   end
 
@@ -324,17 +231,8 @@ module mcdi_checker (
     end
   end
 
-  if (mcdi_power_pkg::CLOCK_GATES) begin : g_label_gate
-    logic gated_clk;
-
-    mcdi_clock_gate u_gate (
-      .clk     (clk),
-      .en      (test_valid),
-      .scan_en (scan_en),
-      .gclk    (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
+    if (test_valid) begin
       label_fwd <= test_fwd;
       label_bwd <= test_bwd;
       if (test_unreliable) begin
@@ -349,26 +247,6 @@ module mcdi_checker (
         label <= COVERED;
       end else begin
         label <= UNCOVERED;
-      end
-    end
-  end else begin : g_label_free
-    always_ff @(posedge clk) begin
-      if (test_valid) begin
-        label_fwd <= test_fwd;
-        label_bwd <= test_bwd;
-        if (test_unreliable) begin
-          label <= UNRELIABLE;
-        end else if (test_consistent) begin
-          label <= CONSISTENT;
-        end else if (count_bwd > count_fwd) begin
-          label <= COVERED;
-        end else if (count_fwd > count_bwd) begin
-          label <= UNCOVERED;
-        end else if (test_bwd_cheaper) begin
-          label <= COVERED;
-        end else begin
-          label <= UNCOVERED;
-        end
       end
     end
   end

@@ -572,7 +572,6 @@ module mcdi_core #(
   mcdi_checker u_checker (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .start       (cfg_start),
     .width       (cfg_width),
     .agree       (cfg_agree),
