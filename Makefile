@@ -194,7 +194,7 @@ include scripts/checks.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,
 # and the reset and scan checks, each of which is also seen to fail on its bad input.
-.PHONY: ci ci-function ci-checks ci-grade ci-spare ci-meco bench-four-state
+.PHONY: ci ci-function ci-checks ci-grade ci-spare ci-meco ci-lp bench-four-state
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-function:
 	@mkdir -p $(LOGS)
@@ -230,7 +230,15 @@ ci-meco: meco-source
 	$(MAKE) --no-print-directory CONFIG=mcdi_meco CI_FUNCTION_CHECKS=lock,design,bench ci-function
 	$(MAKE) --no-print-directory meco-bench meco-bench-bad
 
-ci: ci-function ci-flow ci-checks ci-grade ci-spare ci-meco
+# The power-recovered revision: sign-off's lock, design and bench checks on its RTL, the four-state
+# bench, reset X check and SRAM port-gate check with their bad cases, then its flow through placement
+# with the placed-design check, the spare check, equivalence and the early sign-off run.
+ci-lp:
+	$(MAKE) --no-print-directory CONFIG=mcdi_lp CI_FUNCTION_CHECKS=lock,design,bench ci-function
+	$(MAKE) --no-print-directory checks-lp
+	$(MAKE) --no-print-directory CONFIG=mcdi_lp place check-placed check-spares equivalence early
+
+ci: ci-function ci-flow ci-checks ci-grade ci-spare ci-meco ci-lp
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk
