@@ -405,3 +405,25 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        activity. Bank gating names only banks that were still free.
      - power by group and unit before and after, from sign-off's
        ``power/instances.tsv`` (runs p001 and the ``mcdi_lp`` sign-off)
+   * - L5
+     - The goal rests on the banks. The first layout with the SRAM port gates
+       alone measured 105.48 mW, 0.48 mW over the goal. The 16 clock pins
+       fell from 30.6 to 9.2 mW, the gates and their registers added 0.1 mW,
+       and the extra edge costs about 0.65 mW (window port 1 has 0.78 edges a
+       cycle for a select duty of 0.735).
+     - serious
+     - The banks' gates are measured on a routed layout before the goal is
+       claimed. Dropping the extra edge on port 1 alone was not taken, since
+       it rests on how the real macro behaves with its clock stopped after a
+       read.
+     - sign-off's power on ``mcdi_lp``'s final layout (runs r301 and r302)
+   * - L6
+     - The enable's window was overstated. The specification gave the enable
+       path a full cycle less the gate's setup, but the tree builder puts the
+       gates about 1.5 ns ahead of the registers at ss. Launch at 2.97 ns,
+       clock-to-Q and an OR gate reach the gate by about 4.2 ns against a
+       required time of about 12.5 ns, so timing is not at risk.
+     - minor
+     - Specification corrected.
+     - sign-off's slack check, which times the gates' clock-gating checks in
+       both modes

@@ -699,8 +699,10 @@ deselect in reset), and the first cycle after reset starts from idle ports.
 The enable reaches the gate's latch in the cycle in which the port is
 selected, as CSB reaches the macro. The write selects decode the filler's
 registered beat (and the winner's write strobe for the vector memories), and
-the read selects are registered requests through one OR gate, so the path is a
-full cycle less the gate's setup. The gated clock has the gate's insertion delay
+the read selects are registered requests through one OR gate. The tree builder
+puts the gates early on the tree (about 1.5 ns ahead of the registers at ss),
+so the enable has a cycle less that early clock and the gate's setup, which
+still leaves about 8 ns. The gated clock has the gate's insertion delay
 plus the driver that the flow puts in front of every SRAM clock pin. The tree
 builder balances these 16 branches against the registers within the 0.6 ns
 skew limit, so the half-cycle read path keeps its released budget. The macro

@@ -40,6 +40,8 @@ set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {$core_height * $aspect_ratio}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# A revision in a released socket keeps that socket's core, whatever its own cell area.
+if {[info exists core_size]} { lassign $core_size core_width core_height }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.1f%% utilization)" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
