@@ -403,6 +403,19 @@ chip level must be run again with the new views, although no table value of
 the Liberty views moved by more than 9.6 ps at ss, 4.9 ps at tt and 2.5 ps at
 ff (run r204).
 
+The largest of these moves is on ``fetch_data[39]``, and it was traced in
+the r204 views with OpenSTA at ss. No cell, route or constraint on its path
+was changed by the ECO. The new net ``meco_relay_3`` runs beside ``net9630``,
+which joins two repair buffers on the way to
+``u_core.u_filler.hold_data[39]``. The extracted capacitance of ``net9630``
+rose from 70.29 to 71.33 fF, of which 2.50 fF is new coupling to
+``meco_relay_3``. The data therefore arrives 10.0 ps later for a falling input
+and 6.0 ps later for a rising one, and the capture clock 0.3 ps later, so the
+setup values rose by up to 9.64 ps and the hold values fell by up to 8.67 ps.
+Of the 521 pins, 190 have a table value that moved at all and 11 one that
+moved by more than 1 ps at ss, the next largest being ``ahb_hwdata[14]`` at
+6.5 ps. The traced path keeps 3.28 ns of setup slack inside the block at ss.
+
 .. image:: meco_layout.png
    :width: 600
    :alt: mcdi_meco's final layout with the 31 nets that the change routed again marked in yellow
