@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # The npc shapes of conb_1 on both sides, and of and2_0 on its west side, leave a notch narrower
 # than rule npc.2 against several neighbours, so these cells keep a free site there.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 {*}$and2_padding
 
 # port buffers
 # Placement put a buffer of its own next to every port that switches; the trees and repairs must

@@ -14,6 +14,8 @@ set corners {
     ss {sky130_fd_sc_hd__ss_100C_1v60.lib}
     ff {sky130_fd_sc_hd__ff_n40C_1v95.lib}
 }
+# padding of and2_0 against rule npc.2, which the clock tree and routing stages set
+set and2_padding {-left 1}
 set dont_use_cells {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__edfxtp_1}
 set sdc_func $::env(SDC_FUNC)
 set sdc_shift $::env(SDC_SHIFT)
