@@ -25,3 +25,5 @@ r201-spare-signoff,mcdi RTL with spare cells (mcdi_spare),sign-off (whole),0.255
 r202-meco-eco,mcdi_meco (patched RTL as a metal-only ECO on mcdi_spare),sign-off (whole),0.368,0.00,3.602,0.00,n/a,n/a,0,34627,49.8,SIGNOFF PASS mcdi_meco with 30 checks; 15 spares of modules 53 to 60 and one pin reconnected and 31 nets routed again on met1 to met3 (attempt 3 of 3); masks changed mcon met1 via met2 via2 met3; equivalence proved (exit 0); cone setup +2.147 ns at ss and hold +0.444 ns at ff
 r203-release-1.2,mcdi_spare and mcdi_meco,sign-off (whole; two revisions),0.255,0.00,3.541,0.00,n/a,n/a,0,34653,49.3,make signoff-config CONFIG=mcdi_spare and make signoff-meco of 17e7d30 beside the locked folder: SIGNOFF PASS mcdi_spare (29 checks) and mcdi_meco (30); layouts byte-equal to r201 and r202; meco-timing log path fixed at 35bc581
 r204-release-1.2.1,all five revisions (mcdi mcdi_eco mcdi_100 mcdi_spare mcdi_meco),sign-off (whole; five revisions) and views,1.103,0.00,3.736,0.00,0.111,0.099,0,34653,49.3,make signoff of f0e8446 beside the locked folder in 8470 s: SIGNOFF PASS mcdi (29 checks) mcdi_eco (30) mcdi_100 (29) mcdi_spare (29) mcdi_meco (30); layouts equal to builds of 34a6b63 and 17e7d30; views of all five read back within 3.7 ps of sign-off (15.3 ps at tt for the fab_rst_n recovery of mcdi_spare and mcdi_meco)
+r301-lp-port-gates,mcdi_lp with SRAM port clock gates (design_lp.json),routed; power only,0.992,0.00,3.440,0.00,0.101,n/a,0,34570,n/a,power_mw 105.48 against 125.93 for mcdi_spare (goal 105.0); SRAM Liberty 30.78 to 9.36 mW; not signed off
+r302-lp-banks,mcdi_lp with SRAM port and bank clock gates (129 gates),sign-off (whole),0.454,0.00,n/a,n/a,0.070,n/a,1,31489,49.5,SIGNOFF FAIL mcdi_lp: 28 passed and drc failed on one npc.2 notch beside a flipped and2_0; power_mw 93.32; and2_0 then padded on both sides for mcdi_lp
