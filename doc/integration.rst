@@ -424,6 +424,48 @@ The picture (``make meco-picture``) marks in yellow the 31 nets that the
 change routed again. Most of them run along the row of spare modules at
 y 1,305 um, from the compares near x 2,065 um to the checker near x 450 um.
 
+Power-recovered revision mcdi_lp
+--------------------------------
+
+``mcdi_lp`` is ``mcdi_spare`` at lower power. Its function, ports, pin places
+and order, outline, macro rows, supply pins, timing constraints and spare plan
+are ``mcdi_spare``'s, and the labelling change of ``mcdi_meco`` is not in it.
+Each SRAM port and 129 register banks in all run on clock gates
+(``doc/specification.rst``, section Power-recovered revision). Its layout is
+its own, so it is a new full-layer hand-off. It is built with ``make gds
+CONFIG=mcdi_lp`` into ``build/mcdi_lp``, and ``make views CONFIG=mcdi_lp``
+makes its views.
+
+=======================================  ===================  ===================
+item                                     mcdi_spare (r204)    mcdi_lp (r302)
+=======================================  ===================  ===================
+power at tt on the workload (estimate)   125.9 mW             93.3 mW
+of it SRAMs, fixed 4 mW each included    62.8 mW              41.4 mW
+of it clock group                        14.5 mW              11.5 mW
+static IR drop per rail (estimate)       0.33%                0.29%, 5.3 mV
+setup slack, worst (ss)                  +0.333 ns            +0.454 ns
+hold slack, worst (ff)                   +0.092 ns            +0.070 ns
+clock-pin slew at tt                     \-                   121 ps
+port skew (sign-off)                     0.233 ns             0.398 ns
+cells at synthesis                       34,645               31,489
+clock gates                              44                   129
+=======================================  ===================  ===================
+
+For the chip, ``mcdi_lp`` replaces every view of the block. The outline, pins
+and supply connections stay, so the chip's floorplan and grid are kept. Scan
+patterns must be made from its own netlist, since the chains hold the gates'
+registers and their order follows the new placement. A new chip should take
+``mcdi_lp`` unless it needs ``mcdi_meco``'s labelling rule, which ``mcdi_lp``
+does not have. Its power, like every revision's, rests on the SRAMs' typical
+views and on the fixed 4 mW a macro.
+
+.. image:: lp_layout.png
+   :width: 600
+   :alt: mcdi_lp's final layout with the clock gate of each SRAM port marked in yellow
+
+The picture (``make lp-picture``) marks in yellow the 16 clock gates of the
+SRAM ports. Each stands at its port's clock pin, at a corner of its macro.
+
 Revisions compared
 ------------------
 
