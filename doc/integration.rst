@@ -437,16 +437,16 @@ CONFIG=mcdi_lp`` into ``build/mcdi_lp``, and ``make views CONFIG=mcdi_lp``
 makes its views.
 
 =======================================  ===================  ===================
-item                                     mcdi_spare (r204)    mcdi_lp (r302)
+item                                     mcdi_spare (r204)    mcdi_lp (r303)
 =======================================  ===================  ===================
-power at tt on the workload (estimate)   125.9 mW             93.3 mW
+power at tt on the workload (estimate)   125.9 mW             93.2 mW
 of it SRAMs, fixed 4 mW each included    62.8 mW              41.4 mW
 of it clock group                        14.5 mW              11.5 mW
 static IR drop per rail (estimate)       0.33%                0.29%, 5.3 mV
-setup slack, worst (ss)                  +0.333 ns            +0.454 ns
-hold slack, worst (ff)                   +0.092 ns            +0.070 ns
+setup slack, worst (ss)                  +0.333 ns            +0.287 ns
+hold slack, worst (ff)                   +0.092 ns            +0.074 ns
 clock-pin slew at tt                     \-                   121 ps
-port skew (sign-off)                     0.233 ns             0.398 ns
+port skew (sign-off)                     0.233 ns             0.389 ns
 cells at synthesis                       34,645               31,489
 clock gates                              44                   129
 =======================================  ===================  ===================
@@ -456,7 +456,9 @@ and supply connections stay, so the chip's floorplan and grid are kept. Scan
 patterns must be made from its own netlist, since the chains hold the gates'
 registers and their order follows the new placement. A new chip should take
 ``mcdi_lp`` unless it needs ``mcdi_meco``'s labelling rule, which ``mcdi_lp``
-does not have. Its power, like every revision's, rests on the SRAMs' typical
+does not have. Its views are not ready for hand-off yet, because their
+read-back differs from sign-off by 7.4 ps at ss on the worst setup path (run
+r303). Its power, like every revision's, rests on the SRAMs' typical
 views and on the fixed 4 mW a macro.
 
 .. image:: lp_layout.png

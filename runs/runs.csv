@@ -27,3 +27,4 @@ r203-release-1.2,mcdi_spare and mcdi_meco,sign-off (whole; two revisions),0.255,
 r204-release-1.2.1,all five revisions (mcdi mcdi_eco mcdi_100 mcdi_spare mcdi_meco),sign-off (whole; five revisions) and views,1.103,0.00,3.736,0.00,0.111,0.099,0,34653,49.3,make signoff of f0e8446 beside the locked folder in 8470 s: SIGNOFF PASS mcdi (29 checks) mcdi_eco (30) mcdi_100 (29) mcdi_spare (29) mcdi_meco (30); layouts equal to builds of 34a6b63 and 17e7d30; views of all five read back within 3.7 ps of sign-off (15.3 ps at tt for the fab_rst_n recovery of mcdi_spare and mcdi_meco)
 r301-lp-port-gates,mcdi_lp with SRAM port clock gates (design_lp.json),routed; power only,0.992,0.00,3.440,0.00,0.101,n/a,0,34570,n/a,power_mw 105.48 against 125.93 for mcdi_spare (goal 105.0); SRAM Liberty 30.78 to 9.36 mW; not signed off
 r302-lp-banks,mcdi_lp with SRAM port and bank clock gates (129 gates),sign-off (whole),0.454,0.00,n/a,n/a,0.070,n/a,1,31489,49.5,SIGNOFF FAIL mcdi_lp: 28 passed and drc failed on one npc.2 notch beside a flipped and2_0; power_mw 93.32; and2_0 then padded on both sides for mcdi_lp
+r303-lp-signoff,mcdi_lp with SRAM port and bank clock gates (129 gates),sign-off (whole) and views,0.287,0.00,n/a,n/a,0.074,n/a,0,31489,49.5,SIGNOFF PASS mcdi_lp with 29 checks and every own check; power_mw 93.24 (goal 105.0; mcdi_spare 125.93); developer build; views made and read back but the comparison with sign-off fails func ss setup by 7.4 ps (limit 5)

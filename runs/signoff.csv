@@ -42,6 +42,20 @@ mcdi_eco,setup_slack_ns,1.01176
 mcdi_eco,synth_cells,34645
 mcdi_eco,timed_endpoints,50333
 mcdi_eco,wire_length_um,4.34341e+06
+mcdi_lp,bench_block_cycles,109
+mcdi_lp,cell_area_um2,525647
+mcdi_lp,core_area_um2,5.39211e+06
+mcdi_lp,die_area_um2,5.49598e+06
+mcdi_lp,excepted_endpoints,20820
+mcdi_lp,exceptions,9
+mcdi_lp,hold_slack_ns,0.074458
+mcdi_lp,max_delays_ns,59.333
+mcdi_lp,period_ns,13.333
+mcdi_lp,power_mw,93.2414
+mcdi_lp,setup_slack_ns,0.286557
+mcdi_lp,synth_cells,31489
+mcdi_lp,timed_endpoints,50988
+mcdi_lp,wire_length_um,4.27802e+06
 mcdi_meco,bench_block_cycles,109
 mcdi_meco,cell_area_um2,545498
 mcdi_meco,core_area_um2,5.39211e+06
