@@ -719,6 +719,17 @@ every edge of its gated clock, so its feedback multiplexers go too. The
 pass-through stages, the configuration shadow and the region buffers were gated
 already.
 
+Run p001 chose the banks. Of the 5,869 flops still on the free tree, the
+interpolator's 1,956 drew 9.4 mW of clock power, so its local buffers got one
+gate for each slice that a read return writes (38 gates, 1,424 flops). Each
+lane's slot candidate and slot costs, the search control's lane settings,
+twelve banks of the candidate generator, the filler's winner write and the
+winner's vectors followed, 129 gates in all with the SRAM ports'. The
+checker's banks stay free, since a gated copy of them would take the
+labelling patch of ``mcdi_meco`` in place of its released branch. The SRAM
+gates alone gave 105.48 mW (run r301), and with the banks the layout draws
+93.2 mW (runs r302 and r303).
+
 **What stays.** The tree keeps its 0.2 ns slew aim, because sign-off holds
 clock pins to 150 ps at tt and the tree gave 134.6 ps at that aim (run r104).
 A tree built to the 0.6 ns limit would fail there, so the tree is no lever.
