@@ -9,11 +9,12 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # Configurations of the one level mcdi: the released block (mcdi), the 100 MHz speed grade
-# (mcdi_100), the block with spare cells (mcdi_spare) and its power-recovered revision (mcdi_lp).
-# Each has its design file, SDC files by mode, sign-off configuration and build folder.
+# (mcdi_100), the block with spare cells (mcdi_spare), its power-recovered revision (mcdi_lp) and
+# mcdi_lp in the next chip's smaller slot (mcdi_compact). Each has its design file, SDC files by mode,
+# sign-off configuration and build folder.
 TOP := mcdi
 CONFIG ?= mcdi
-export DESIGN_JSON = $(if $(filter mcdi_100,$(CONFIG)),design_100.json,$(if $(filter mcdi_lp,$(CONFIG)),design_lp.json,design.json))
+export DESIGN_JSON = $(if $(filter mcdi_100,$(CONFIG)),design_100.json,$(if $(filter mcdi_lp mcdi_compact,$(CONFIG)),design_lp.json,design.json))
 B ?= build/$(CONFIG)
 LOGS := $(B)/logs
 export BUILD_DIR := $(B)
@@ -29,7 +30,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 # A configuration's stages read the shared constraints and its own two modes. The stepping's
 # constraints belong to the ECO alone.
 SDC_FILES := $(sort $(filter-out constraints/mcdi_%,$(wildcard constraints/*.sdc)) $(SDC_FUNC) $(SDC_SHIFT))
-FLOW_COMMON = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl) $(if $(filter mcdi_lp,$(CONFIG)),flow/settings_mcdi_spare.tcl) flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
+FLOW_COMMON = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl) $(if $(filter mcdi_lp mcdi_compact,$(CONFIG)),flow/settings_mcdi_spare.tcl) \
+    $(if $(filter mcdi_compact,$(CONFIG)),flow/settings_mcdi_lp.tcl) flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
 
 .PHONY: all synth floorplan taps pdn scan place check-placed check-placed-bad check-gate-cases \
         equivalence early ci-flow pictures ir-estimate endpoint-classes worst-paths worst-paths-bad clean-flow FORCE

@@ -46,12 +46,14 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set core_x0 $core_margin
-set core_y0 $core_margin
+# A margin given for x and y apart puts the core's corner on the site grid.
+lassign [concat $core_margin $core_margin] margin_x margin_y
+set core_x0 $margin_x
+set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/make_tracks.tcl
 
@@ -107,12 +109,21 @@ proc place_row {wrappers orient y_of rounding} {
     set edge [expr {($spare - 3 * $gap) / 2.0}]
     set x [expr {$core_x0 + $edge}]
     set previous_end ""
+    set index 0
     foreach inst $insts width $widths {
         set height [um [[$inst getMaster] getHeight]]
         set x [on_pitch $x $origin_x $met4_pitch]
         if {$previous_end ne "" && $x - $previous_end < $macro_gap_min} {
             set x [expr {$x + $met4_pitch}]
         }
+        # A row derived together with its strap pitch gives each origin in pitches.
+        if {[info exists ::macro_origins]} {
+            set x [expr {$origin_x + [lindex $::macro_origins $index] * $met4_pitch}]
+            if {$previous_end ne "" && $x - $previous_end < $macro_gap_min - 0.005} {
+                error [format "gap of %.2f um west of [$inst getName], %.1f needed" [expr {$x - $previous_end}] $macro_gap_min]
+            }
+        }
+        incr index
         set y [on_pitch [apply [list {height} $y_of] $height] $origin_y $met5_pitch $rounding]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         set y [expr {$y + [um [met3_track_shift $inst]]}]
@@ -150,6 +161,18 @@ proc row_gaps {wrappers} {
 }
 set row_gaps(top) [row_gaps $north_row]
 set row_gaps(bottom) [row_gaps $south_row]
+# the strips between the core edge and each row's first and last macro
+foreach side {top bottom} wrappers [list $north_row $south_row] {
+    set row_ends($side) [list [list $core_x0 [lindex [macro_box [lindex $wrappers 0]] 0]] \
+        [list [lindex [macro_box [lindex $wrappers end]] 2] $core_x1]]
+}
+proc row_span {side where} {
+    switch $where {
+        west { lindex $::row_ends($side) 0 }
+        east { lindex $::row_ends($side) 1 }
+        default { lindex $::row_gaps($side) $where }
+    }
+}
 puts [format "floorplan: central band %.1f to %.1f um" $band_y0 $band_y1]
 
 # halos and channels
@@ -176,6 +199,14 @@ if {$channel_blockage eq "soft"} {
         set outer_y1 [expr {$side eq "top" ? $core_y1 : $row_y0}]
         add_blockage $core_x0 $outer_y0 $core_x1 $outer_y1 1
     }
+} elseif {$channel_blockage eq "gaps"} {
+    # the gaps between macros alone, from the band to the outer channel
+    foreach side {top bottom} wrappers [list $north_row $south_row] {
+        set boxes [lmap wrapper $wrappers { macro_box $wrapper }]
+        set row_y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+        set row_y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+        foreach gap $row_gaps($side) { add_blockage [lindex $gap 0] $row_y0 [lindex $gap 1] $row_y1 1 }
+    }
 }
 
 # pins
@@ -197,7 +228,7 @@ foreach {pattern where} $pin_gaps {
     if {$direction eq ""} { set direction any }
     set names [ports_matching [list $pattern] $direction]
     if {![llength $names]} { error "no port matches $pattern" }
-    lassign [lindex $row_gaps($side) $gap_index] x0 x1
+    lassign [row_span $side $gap_index] x0 x1
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $x0 $x1]
     lappend placed_ports {*}$names
 }
@@ -228,6 +259,7 @@ set unplaced [lmap bterm [$block getBTerms] {
     $bterm getName
 }]
 if {[llength $unplaced]} { error "ports without an edge: $unplaced" }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+if {![info exists pin_min_tracks]} { set pin_min_tracks 2 }
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_tracks -min_distance_in_tracks
 
 save_stage 2_floorplan

@@ -96,14 +96,22 @@ foreach band $free_bands {
         }
     }
 }
+# A strip too narrow for a module centre spare_margin from both sides gets modules of the narrow
+# kind at its middle, where the settings plan one.
 set band [lindex $free_bands 1]
+set strip_centres {}
 foreach row_boxes [list $south_keep_outs $north_keep_outs] y0 [list [$core yMin] [lindex $band 1]] \
         y1 [list [lindex $band 0] [$core yMax]] {
     set x0 [$core xMin]
     foreach box [concat [lsort -integer -index 0 $row_boxes] [list [list [$core xMax]]]] {
         if {[lindex $box 0] > $x0} {
             set x [expr {($x0 + [lindex $box 0]) / 2.0}]
-            lappend grid [list $x [expr {$y0 + 0.25 * ($y1 - $y0)}]] [list $x [expr {$y0 + 0.75 * ($y1 - $y0)}]]
+            set points [list [list $x [expr {$y0 + 0.25 * ($y1 - $y0)}]] [list $x [expr {$y0 + 0.75 * ($y1 - $y0)}]]]
+            if {[info exists spare_strip_kind] && [lindex $box 0] - $x0 < 2 * $spare_margin * $dbu} {
+                lappend strip_centres {*}$points
+            } else {
+                lappend grid {*}$points
+            }
         }
         set x0 [lindex $box 2]
     }
@@ -117,7 +125,7 @@ set grid_modules [llength $centres]
 
 # Where the grid still leaves a point of the area farther than spare_reach from every module, a
 # module goes to the free centre within reach of that point that covers most of the points left.
-set distances [lmap point $area { lindex [nearest $centres {*}$point] 1 }]
+set distances [lmap point $area { lindex [nearest [concat $centres $strip_centres] {*}$point] 1 }]
 while {1} {
     set worst ""
     set worst_distance 0.0
@@ -132,6 +140,7 @@ while {1} {
         set count [llength [within $open {*}$candidate $reach]]
         if {$count > $best_count} { set best $candidate; set best_count $count }
     }
+    if {$best eq ""} { error "spares: no module centre within reach of ([join $worst {, }])" }
     lappend centres $best
     set distances [lmap point $area distance $distances {
         expr {min($distance, hypot([lindex $point 0] - [lindex $best 0], [lindex $point 1] - [lindex $best 1]))}
@@ -140,7 +149,7 @@ while {1} {
 set filled [expr {[llength $centres] - $grid_modules}]
 
 # A module whose every point another module also reaches is dropped, the last placed first.
-set cover [lmap point $area { llength [within $centres {*}$point $reach] }]
+set cover [lmap point $area { llength [within [concat $centres $strip_centres] {*}$point $reach] }]
 set index_of [dict create]
 set index 0
 foreach point $area { dict set index_of $point $index; incr index }
@@ -152,9 +161,12 @@ for {set module [expr {[llength $centres] - 1}]} {$module >= 0} {incr module -1}
     set centres [lreplace $centres $module $module]
     incr dropped
 }
-set farthest [tcl::mathfunc::max {*}[lmap point $area { lindex [nearest $centres {*}$point] 1 }]]
+set farthest [tcl::mathfunc::max {*}[lmap point $area { lindex [nearest [concat $centres $strip_centres] {*}$point] 1 }]]
 puts [format "spares: %d modules (%d on the grid, %d added at gaps, %d dropped), farthest point %.1f um" \
     [llength $centres] $grid_modules $filled $dropped [expr {$farthest / $dbu}]]
+if {[llength $strip_centres]} {
+    puts "spares: [llength $strip_centres] narrow modules in the strips, numbered from $spare_strip_base"
+}
 
 # clock of each module
 # A module's flops take the clock of most of the 12 scan flops nearest its centre, so that modules
@@ -197,9 +209,15 @@ foreach inst $passthrough_registers {
 set db [ord::get_db]
 set counts [dict create]
 set module 0
-foreach centre $centres {
+set strip_index 0
+foreach centre [concat $centres $strip_centres] {
     lassign $centre x y
     set kind [lindex $spare_kinds [expr {2 * ($module % ([llength $spare_kinds] / 2)) + 1}]]
+    if {$module >= [llength $centres]} {
+        set kind $spare_strip_kind
+        set module [expr {$spare_strip_base + $strip_index}]
+        incr strip_index
+    }
     set clock [module_clock $x $y]
     set clock_net [[$block findBTerm $clock] getNet]
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -236,6 +254,7 @@ foreach centre $centres {
     foreach net [list $low $high] { $net setDoNotTouch 1 }
     incr module
 }
-puts "spares: [dict get $counts cells] spare cells in $module modules, with [llength $centres] tie cells;\
+set module_count [expr {[llength $centres] + [llength $strip_centres]}]
+puts "spares: [dict get $counts cells] spare cells in $module_count modules, with $module_count tie cells;\
     flops on core_clk [expr {[dict exists $counts core_clk] ? [dict get $counts core_clk] : 0}],\
     on fab_clk [expr {[dict exists $counts fab_clk] ? [dict get $counts fab_clk] : 0}]"

@@ -68,6 +68,7 @@ foreach module [lsort -integer [dict keys $modules]] {
     set members [dict get $modules $module]
     set cells [lsort [lmap member $members { expr {[lindex $member 0] eq "tie" ? [continue] : [lindex $member 0]} }]]
     set planned [lsort [lindex $spare_kinds [expr {2 * ($module % $kind_count) + 1}]]]
+    if {[info exists spare_strip_base] && $module >= $spare_strip_base} { set planned [lsort $spare_strip_kind] }
     if {$cells ne $planned} { fault "module $module holds {$cells}, planned {$planned}" }
     set ties 0
     set x 0.0

@@ -1,0 +1,45 @@
+# Area-recovered derivative: mcdi_lp in the next chip's slot of at most 2,760 x 1,520 um
+
+source flow/settings_mcdi_lp.tcl
+
+# floorplan
+# 5,955 sites by 550 rows with the core's corner on the site grid, so that the die is
+# 2,759.54 x 1,517.76 um.
+set core_margin {10.12 10.88}
+set core_size {2739.30 1496.00}
+set slot_size {2760.0 1520.0}
+set utilization 0.60
+set aspect_ratio 1.83
+set placed_utilization {59.0 66.0}
+# The macro origins and the met4 straps share a pitch of 26.97 um, which leaves row ends of 26.97 and
+# 33.45 um and gaps of 59.62, 45.13 and 45.13 um. Origins are counted in pitches from the core's west edge.
+set met4_pitch 26.97
+set met4_offset 13.485
+set macro_origins {1 21 48 75}
+set macro_gap_min 45.0
+set macro_edge_min 26.0
+set outer_channel 45.0
+# Vector pins over the west row end, the 52 AHB-Lite inputs over the widest gap and its outputs over
+# the next, so that the north pins keep their order.
+set pin_gaps {
+    vec_*       {top west}
+    ahb_*       {top 0 input}
+    ahb_*       {top 1 output}
+    core_clk    {bottom 1}
+    fab_clk     {bottom 1}
+    core_rst_n  {bottom 1}
+    fab_rst_n   {bottom 1}
+    scan_*      {bottom 1}
+    test_mode   {bottom 1}
+}
+# The 34 vector pins need every met2 track over the 27 um row end.
+set pin_min_tracks 1
+# The outer channels take the logic at the macros' write pins, and the gaps stay free for the nets
+# that cross them.
+set channel_blockage gaps
+
+# spare cells
+# The gaps of 45 um and the row ends leave strips of 17 to 25 um beside the halos, too narrow for a
+# module with a scan flop. Their modules hold gates alone, two a strip, and are numbered from 900.
+set spare_strip_kind {inv_2 buf_2 nand2_1 nor2_1 and2_1 or2_1 a21oi_1 o21ai_1 xor2_1 xnor2_1 mux2_1 diode_2}
+set spare_strip_base 900
