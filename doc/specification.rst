@@ -744,6 +744,138 @@ group's power is the switching of nets, which a smaller driver does not
 change. Data gating of operand buses was not tried, since the clock gates
 alone met the goal.
 
+Area-recovered derivative
+-------------------------
+
+``mcdi_compact`` is ``mcdi_lp`` in the next chip's smaller slot, at most
+2,760 um wide and 1,520 um tall with the same pin sides. It has
+``mcdi_lp``'s RTL, synthesis settings, limits and clock gates, and a floorplan,
+power grid, pins, spare plan and layout of its own. Its synthesized netlist is
+``mcdi_lp``'s, byte for byte (SHA-256 ``c1fbcc68ada2d383``), because both
+configurations read ``design_lp.json`` and SDC files that source the same
+constraints. The goal on die area is at most 4,195,200 um2, and the width and
+height against the slot are checked by ``scripts/check_placed.tcl``.
+
+**Outline.** The core is 5,955 sites by 550 rows, 2,739.30 x 1,496.00 um. Its
+corner sits 10.12 um and 10.88 um from the die's, so that it lies on the site
+grid, and the die is 2,759.54 x 1,517.76 um, 4,188,319 um2. The synthesized
+cells and the macros (370,848 and 2,088,656 um2) fill 60.0% of the core, and
+the aspect is 1.83. These two figures replace the base's 46% and 1.5 for this
+configuration alone, because the slot fixes them.
+
+**Macro rows and the strap pitch.** The rows keep the base's order and
+orientation. A row is 479.78 + 3 x 683.1 = 2,529.1 um of macros, so the three
+gaps and two ends share 210.2 um. The macro origins sit on the met4 strap
+pitch, so a gap after the 256x32 macro can only be (n - 17.79) pitches and a
+gap between two 512x32 macros (n - 25.33) pitches. At the base's 27.14 um
+there is no gap near 45 um. We derive the pitch and the row together: at
+26.97 um the origins lie 1, 21, 48 and 75 pitches from the core's west edge,
+which gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - width (um)
+     - over it (north)
+     - over it (south)
+   * - west end
+     - 26.97
+     - 34 vector pins
+     -
+   * - gap 0
+     - 59.62
+     - 52 AHB-Lite inputs
+     -
+   * - gap 1
+     - 45.09
+     -
+     - 22 clock, reset and test pins
+   * - gap 2
+     - 45.09
+     - 34 AHB-Lite outputs
+     -
+   * - east end
+     - 33.45
+     -
+     -
+
+The north pins keep their west-to-east order (vectors, bus inputs, bus
+outputs). The vector pins stand one met2 track apart, since the 26.97 um end
+holds 58 tracks. In y the rows stay on the met5 pitch of 27.2 um: the south row
+sits two pitches above the core edge and the north row 38, which leaves outer
+channels of 54.6 and 45.7 um and a central band of 562.6 um between the rows
+(482.0 to 1,044.6 um), against 889 um in the base.
+
+**Outer channels and gaps.** During global placement the outer channels and
+the gaps carry soft blockages, as in the base. The first trial (run r401) left
+them open, and the placer put about 800 registers of the interpolator, the
+region buffers and the checker into the channels. Their nets then crossed the
+strips between macros, 100 to 155 vertical nets a strip against about 120
+tracks of met2 and met4 after the reserve, and 1,855 gcell edges were over the
+reserve. With the blockages only the SRAM pin drivers, the read registers at the
+dout1 pins and later repair cells stand there. Each strip then carries the
+nets of its own pins and those of the macros beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - vertical tracks after reserve
+     - nets across it (north / south)
+   * - west end
+     - about 70
+     - 44 / 30
+   * - gap 0
+     - about 155
+     - 85 / 57
+   * - gap 1
+     - about 118
+     - 101 / 80
+   * - gap 2
+     - about 118
+     - 54 / 54
+   * - east end
+     - about 85
+     - 9 / 15
+
+A strip's tracks are its width over the met2 pitch (0.46 um) at 80% plus its
+width over the met4 pitch (0.92 um), less the straps' tracks, at 90%. The net
+counts are those of run r402, taken at the strips' middle height. With the
+AHB-Lite outputs over gap 1, as first planned, that gap carried 101 nets in the
+north row and 14 of its edges were over the reserve, so the outputs moved to
+gap 2, which carried 54.
+
+**Central band.** The band holds about 0.47 mm2 of cells on 1.46 mm2 of free
+rows, a least feasible density of 0.32. The placer's target density is
+PLACE_DENSITY_PLACEHOLDER. The pass-through stages keep their places a third
+of the width from each edge, but each stage is one column of 145 registers,
+394 um tall, and the west and east pass-through pins span 390 um of the band's
+middle, so that every bit runs straight from its pin through both stages.
+Two columns of 73, as in the base, took 199 um, and the bus fanned in to them
+from its pins.
+
+**Power grid.** The met4 straps follow the 26.97 um pitch, 13.485 um from the
+core edge, and the met5 straps keep 27.2 um. The static drop is given in the
+area record (``runs/`` for ``mcdi_compact``), against 0.29% for ``mcdi_lp``.
+
+**Spare cells.** The plan is ``mcdi_spare``'s (mix, 1 to 2% of the standard
+cells, every point of the standard-cell area within 150 um of a module). The
+band and the outer channels get the released grid. The gaps and row ends are
+too narrow for it: a module centre keeps 14 um from each halo, and the strips
+are 16.97 um (west end), 25.09 um (gaps 1 and 2) and 23.45 um (east end) wide
+beside their 10 um halos. Each such strip gets two modules of a narrow kind at
+a quarter and three quarters of its height, with one of each gate of the
+released kinds (``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``and2_1``,
+``or2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``,
+``diode_2``) and no flop, since an ``sdfrtp_1`` is 20.24 um wide. Narrow modules
+are numbered from 900, so that the spare check knows their kind. Gap 0, at
+39.62 um beside its halos, takes modules of the released kinds.
+
+**What stays.** The clock gates and the tree's 0.2 ns slew aim, the eight scan
+chains, hold repair, the port budgets and the half-cycle window read, whose
+first registers stand at the dout1 pins as before, are ``mcdi_lp``'s.
+
 Verification
 ------------
 

@@ -12,7 +12,7 @@ set utilization 0.60
 set aspect_ratio 1.83
 set placed_utilization {59.0 66.0}
 # The macro origins and the met4 straps share a pitch of 26.97 um, which leaves row ends of 26.97 and
-# 33.45 um and gaps of 59.62, 45.13 and 45.13 um. Origins are counted in pitches from the core's west edge.
+# 33.45 um and gaps of 59.62, 45.09 and 45.09 um. Origins are counted in pitches from the core's west edge.
 set met4_pitch 26.97
 set met4_offset 13.485
 set macro_origins {1 21 48 75}

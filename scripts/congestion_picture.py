@@ -2,6 +2,7 @@
 """Draw the global-route congestion table of scripts/congestion_map.tcl as a PNG."""
 import argparse
 import csv
+import re
 import struct
 import zlib
 
@@ -37,6 +38,7 @@ def main():
     parser.add_argument("--map", required=True, help="table from congestion_map.tcl, without .csv")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--report", help="the router's congestion report, whose edges are drawn in magenta")
     args = parser.parse_args()
 
     die = None
@@ -78,8 +80,23 @@ def main():
             for px in (int(x0 * scale), min(args.width - 1, int(x1 * scale))):
                 pixels[(height - 1 - py) * args.width + px] = (255, 255, 255)
 
+    # edges left over the reduced capacity, each as its gcell pair's box
+    edges = 0
+    if args.report:
+        with open(args.report) as report:
+            for line in report:
+                found = re.match(r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+                if not found:
+                    continue
+                x0, y0, x1, y1 = (float(v) for v in found.groups())
+                edges += 1
+                for py in range(int(y0 * scale), min(height, int(y1 * scale) + 1)):
+                    for px in range(int(x0 * scale), min(args.width, int(x1 * scale) + 1)):
+                        pixels[(height - 1 - py) * args.width + px] = (255, 0, 255)
+
     write_png(args.out, args.width, height, pixels)
-    print(f"congestion_picture: {cells} gcells, {over} over their reduced capacity, wrote {args.out}")
+    print(f"congestion_picture: {cells} gcells, {over} over their reduced capacity, {edges} edges from the report,"
+          f" wrote {args.out}")
 
 
 if __name__ == "__main__":
