@@ -118,14 +118,16 @@ check-placed: $(B)/place.done
 	    status=$$?; grep '^check_placed:' $(LOGS)/check_placed.log; \
 	    test $$status -eq 0 || { tail -5 $(LOGS)/check_placed.log; exit 1; }
 
-# A deliberately bad layout must fail the check with the misses listed beside it.
+# A deliberately bad layout must fail the check with the misses listed beside it. Against
+# mcdi_compact's targets the same layout lies outside the slot too.
+PLACED_BAD_EXPECT := tests/cases/$(if $(filter mcdi_compact,$(CONFIG)),placed_bad_compact,placed_bad).expect
 check-placed-bad: $(B)/views.done
 	@mkdir -p $(LOGS)
 	@if CHECK_DEF=tests/cases/placed_bad.def $(ROUTER_RUN) scripts/check_placed.tcl \
 	    > $(LOGS)/check_placed_bad.log 2>&1; then echo "check_placed passed a bad layout"; exit 1; fi
 	@while read -r miss; do \
 	    grep -qF -- "$$miss" $(LOGS)/check_placed_bad.log || { echo "check_placed missed: $$miss"; exit 1; }; \
-	done < tests/cases/placed_bad.expect
+	done < $(PLACED_BAD_EXPECT)
 	@echo "check_placed failed the bad layout as expected ($$(grep -c FAIL $(LOGS)/check_placed_bad.log) misses)"
 
 # The gate of the placement step must fail on each of these faults, made on a copy of the placed design.
@@ -243,7 +245,17 @@ ci-lp:
 	$(MAKE) --no-print-directory CONFIG=mcdi_lp formal-survivor29
 	$(MAKE) --no-print-directory CONFIG=mcdi_lp place check-placed equivalence early
 
-ci: ci-function ci-flow ci-checks ci-grade ci-spare ci-meco ci-lp
+# The area-recovered derivative shares mcdi_lp's RTL and netlist: its lock and design checks, its flow
+# through placement with the placed-design check against the slot (also on a layout outside it), the
+# spare check with its narrow strip modules (also on a faulty strip module), equivalence and the early
+# sign-off run.
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory CONFIG=mcdi_compact CI_FUNCTION_CHECKS=lock,design ci-function
+	$(MAKE) --no-print-directory CONFIG=mcdi_compact place check-placed check-placed-bad check-spares \
+	    check-spares-strip-bad equivalence early
+
+ci: ci-function ci-flow ci-checks ci-grade ci-spare ci-meco ci-lp ci-compact
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk

@@ -8,7 +8,9 @@ the requirements, the specification and its change (V1 to V6). The spare plan an
 ``mcdi_meco`` were reviewed the same way against the specification's section Spare cells and the
 released layouts (E1 onwards). The power-recovered revision ``mcdi_lp`` was reviewed against the
 requirements and its plan (L1 to L4), and its specification again before its final layout (L5
-onwards). Each row gives the failing case, its severity, what changed
+onwards). The area-recovered derivative ``mcdi_compact`` was reviewed against the requirements, its
+plan and the released specification (C1 to C4), and its specification and trial layouts again
+before its final layout (D1 onwards). Each row gives the failing case, its severity, what changed
 and the test or run that covers it. Run names are those of ``tb/runs.txt``.
 
 .. list-table::
@@ -427,3 +429,108 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - Specification corrected.
      - sign-off's slack check, which times the gates' clock-gating checks in
        both modes
+   * - C1
+     - The band's density. About 0.5 mm2 of cells in a band of about
+       2,740 x 540 um between halos is 0.34 on average, crowded between the
+       window macros, where the base kept its global-route reserve (20% on
+       met1 and met2, 10% above) only at a target density of 0.30 and missed
+       it by 3 edges at 0.35 and 5 at 0.45 (r107). The pass-through bus takes
+       about 18% of the band's met3 tracks.
+     - serious
+     - A global-route trial in the slot came first. Opening the outer
+       channels to the placer made things worse (r401), so they stay blocked
+       and the band is closed by the placer's routability aim and the
+       pass-through stages' geometry (r402 to r405).
+     - the route stage's reserve report and ``make check-reserve`` on each
+       attempt and on the final layout
+   * - C2
+     - Gaps on the strap pitch. At the 27.14 um pitch a gap between two
+       512x32 macros can be 22.5 or 49.7 um and one after the 256x32 macro
+       8.7, 35.9 or 63.0 um, so no 45 um gap exists and the rows leave ends
+       under the released 30 um. Gap 0 of the north row carries about 89
+       nets for about 91 tracks.
+     - serious
+     - The pitch is 26.97 um and the origins 1, 21, 48 and 75 pitches from
+       the core edge (ends 26.97 and 33.45 um, gaps 59.62, 45.09 and
+       45.09 um). The AHB-Lite inputs go over gap 0 and each strip's
+       budget counts every net that crosses it.
+     - ``make check-placed`` (gaps, row ends, origins on the pitch); the
+       strips' global route in each attempt; sign-off's grid and IR checks
+   * - C3
+     - Spares cannot reach the strips. A point at mid-height of a gap or row
+       end is at least 232 um from a module in a channel, and a module
+       centre keeps 14 um from each halo, so strips under 28 um get none.
+     - minor
+     - Strips under 28 um get two modules each of a narrow kind, gates
+       alone, numbered from 900.
+     - ``make check-spares`` on the placed and final layouts (farthest point
+       named), and ``make check-spares-strip-bad``, which must fail a strip
+       module that holds a flop
+   * - C4
+     - Utilization and aspect. The slot forces about 60% starting
+       utilization and an aspect of 1.83, and the placed-design check's 45 to
+       52% window would fail it.
+     - minor
+     - The placed-design check takes mcdi_compact's own window (59 to 66%),
+       aspect and slot.
+     - ``make check-placed``, and ``make check-placed-bad CONFIG=mcdi_compact``,
+       which must fail a layout outside the slot
+   * - D1
+     - The committed settings did not build the trial layout that the
+       specification described: AHB-Lite outputs over gap 1, open channels,
+       two pass-through columns, density 0.30.
+     - serious
+     - The settings now hold what the record of each run names, and the
+       specification gives their figures.
+     - the final sign-off run from the committed settings (r406)
+   * - D2
+     - The pass-through registers stood in name order, not bit order, because
+       the instance names carry escaped brackets that the pattern missed. 46%
+       of bit pairs were inverted, pins lay 144 um from their register on
+       average, and 5 of the 16 edges left over lay on the stage-2 column.
+       The released revisions have the same order.
+     - serious
+     - ``mcdi_compact`` reads the bit through the escape
+       (``passthrough_bit_rows``). The released layouts keep their order, so
+       that they stay byte-equal.
+     - bit and row of every stage register in the placed layout (r405)
+   * - D3
+     - The pass-through pins spanned 98 um, not 390 um, because a grouped pin
+       constraint packs its pins and the one-track spacing of the vector
+       pins applied to all.
+     - serious
+     - Each pass-through pin has a region of its own at the row of its
+       registers.
+     - pin and register rows in the placed layout (r405)
+   * - D4
+     - The placed-design check could not pass ``mcdi_compact``: it stopped on
+       a pin over a row end, kept the 45 to 52% window and had no slot check.
+     - serious
+     - Row ends, the configuration's window and the slot (width, height and
+       area) are checked.
+     - ``make check-placed`` and ``make check-placed-bad`` on
+       ``mcdi_compact``
+   * - D5
+     - Nothing in the plan closed the central band. All edges left over in
+       the best trial lay in the band, whose cells are at 0.35 against 0.20
+       in ``mcdi_lp``, and met3 carried 44% of its tracks against 25%.
+     - serious
+     - The placer swells cells at 90% of the reduced capacity, and the
+       pass-through columns are in bit order and staggered (r405).
+     - the route stage's reserve report and ``make check-reserve`` (r405,
+       r406)
+   * - D6
+     - The strip table was taken from an earlier trial, and the track count
+       left out the via stacks under the straps (7 to 10 tracks a strip). The
+       tightest strip is the north row's west end, 67 nets against 61 tracks
+       with the via stacks; it routes because some nets use the die margin.
+     - minor
+     - The table is taken from the final layout with the via stacks counted.
+       The west end takes no new nets, and a metal-only change keeps away
+       from it.
+     - the final layout's strip counts (r406)
+   * - D7
+     - The specification cited run records that did not exist yet.
+     - minor
+     - Records r401 to r406 are written.
+     - ``runs/``

@@ -84,14 +84,16 @@ signoff-config: $(B)/gds.done
 	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(B)/9_final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B)/9_final.v
 	$(MAKE) --no-print-directory xcheck
-	$(if $(filter mcdi_spare mcdi_lp,$(CONFIG)),$(MAKE) --no-print-directory check-spares SPARE_DEF=$(B)/9_final.def)
-	$(if $(filter mcdi_spare mcdi_lp,$(CONFIG)),$(MAKE) --no-print-directory spare-capture)
+	$(if $(filter mcdi_spare mcdi_lp mcdi_compact,$(CONFIG)),$(MAKE) --no-print-directory check-spares SPARE_DEF=$(B)/9_final.def)
+	$(if $(filter mcdi_spare mcdi_lp mcdi_compact,$(CONFIG)),$(MAKE) --no-print-directory spare-capture)
+	$(if $(filter mcdi_compact,$(CONFIG)),$(MAKE) --no-print-directory check-placed check-reserve)
 	@status=$$(cat $(LOGS)/signoff.status); test "$$status" = 0 || \
 	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
 # Every revision: the released block, the stepping's ECO on its layout (with sign-off's parasitics,
 # the equivalence proof, its own sign-off run and its own checks), the 100 MHz speed grade and the
-# block with spare cells and the metal-only change made on its layout.
+# block with spare cells and the metal-only change made on its layout, the power-recovered revision
+# and its derivative in the smaller slot.
 signoff:
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi
 	$(MAKE) --no-print-directory signoff-eco CONFIG=mcdi ECO_SIGNOFF_FLAGS=--record
@@ -99,6 +101,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_spare
 	$(MAKE) --no-print-directory signoff-meco MECO_SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_lp
+	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_compact
 
 # picture of the global-route congestion of the final placement, at the route stage's reserves
 congestion-picture: $(B)/finish.done

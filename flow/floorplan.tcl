@@ -242,8 +242,19 @@ set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
 foreach {pattern side} $passthrough_pins {
     set names [bit_order [ports_matching [list $pattern] any]]
     if {![llength $names]} { error "no port matches $pattern" }
-    set_io_pin_constraint -pin_names $names -group -order -region [format "%s:%.2f-%.2f" $side \
-        [expr {$band_middle - $passthrough_pin_span / 2}] [expr {$band_middle + $passthrough_pin_span / 2}]]
+    if {[info exists passthrough_bit_rows] && $passthrough_bit_rows} {
+        # each pin at the row of its stage registers, one row a bit about the core's middle
+        set middle [expr {($core_y0 + $core_y1) / 2.0}]
+        set first [expr {$middle - [llength $names] * $row_height / 2.0}]
+        foreach name $names {
+            set_io_pin_constraint -pin_names [list $name] -region [format "%s:%.2f-%.2f" $side $first \
+                [expr {$first + $row_height}]]
+            set first [expr {$first + $row_height}]
+        }
+    } else {
+        set_io_pin_constraint -pin_names $names -group -order -region [format "%s:%.2f-%.2f" $side \
+            [expr {$band_middle - $passthrough_pin_span / 2}] [expr {$band_middle + $passthrough_pin_span / 2}]]
+    }
     lappend placed_ports {*}$names
 }
 foreach {side patterns} $pin_edges {

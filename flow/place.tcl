@@ -195,11 +195,16 @@ puts "place: [llength $pin_drivers] macro-pin drivers"
 set core [$block getCoreArea]
 set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set passthrough_registers {}
+# The register names hold escaped brackets, which the plain pattern misses, so its columns stand in
+# name order. Released layouts keep that order; a configuration that sets passthrough_bit_rows reads
+# the bit through the escape and puts the registers in bit order.
+set bit_pattern {\[(\d+)\]}
+if {[info exists passthrough_bit_rows] && $passthrough_bit_rows} { set bit_pattern {\[(\d+)\\?\]} }
 foreach {pattern fraction} $passthrough_stages {
     set flops {}
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]] && [regexp {__se?df} [[$inst getMaster] getName]]} {
-            set bit [expr {[regexp {\[(\d+)\]} [$inst getName] -> index] ? $index : -1}]
+            set bit [expr {[regexp $bit_pattern [$inst getName] -> index] ? $index : -1}]
             lappend flops [list $bit $inst]
         }
     }
@@ -211,11 +216,13 @@ foreach {pattern fraction} $passthrough_stages {
     set width [expr {[[[lindex $flops 0] getMaster] getWidth] + 4 * [$site_object getWidth]}]
     set x0 [expr {int([$core xMin] + $fraction * [$core dx] - $passthrough_columns * $width / 2)}]
     set y0 [expr {$band_middle - $per_column * $pitch / 2}]
+    # Every second register may stand apart in x, so that each column holds a register every other row.
+    set stagger [expr {[info exists passthrough_stagger] ? int($passthrough_stagger * $dbu) : 0}]
     set index 0
     foreach inst $flops {
         set column [expr {$index / $per_column}]
         set row_index [expr {$index % $per_column}]
-        $inst setLocation [expr {$x0 + $column * $width}] [expr {$y0 + $row_index * $pitch}]
+        $inst setLocation [expr {$x0 + $column * $width + ($row_index % 2) * $stagger}] [expr {$y0 + $row_index * $pitch}]
         $inst setPlacementStatus FIRM
         lappend passthrough_registers $inst
         incr index
@@ -305,7 +312,11 @@ set_placement_padding -masters $read_mux_masters -left 1 -right 1
 # its estimate overflows.
 set_global_routing_layer_adjustment met1-met2 0.2
 set_global_routing_layer_adjustment met3-met5 0.1
-global_placement -timing_driven -routability_driven -density $place_density
+set routability_options {}
+if {[info exists place_routability_target]} {
+    lappend routability_options -routability_target_rc_metric $place_routability_target
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$routability_options
 # Fixed cells ahead of the pins sit closer than the padding, so legalization works without it.
 set_placement_padding -masters [concat $compressor_masters $read_mux_masters] -left 0 -right 0
 foreach inst $port_buffers { $inst setDoNotTouch 0 }

@@ -20,11 +20,11 @@ set macro_gap_min 45.0
 set macro_edge_min 26.0
 set outer_channel 45.0
 # Vector pins over the west row end, the 52 AHB-Lite inputs over the widest gap and its outputs over
-# the next, so that the north pins keep their order.
+# gap 2, so that the north pins keep their order. Gap 1 carries the write nets of u_win_prev_odd.
 set pin_gaps {
     vec_*       {top west}
     ahb_*       {top 0 input}
-    ahb_*       {top 1 output}
+    ahb_*       {top 2 output}
     core_clk    {bottom 1}
     fab_clk     {bottom 1}
     core_rst_n  {bottom 1}
@@ -34,12 +34,22 @@ set pin_gaps {
 }
 # The 34 vector pins need every met2 track over the 27 um row end.
 set pin_min_tracks 1
-# The outer channels take the logic at the macros' write pins, and the gaps stay free for the nets
-# that cross them.
-set channel_blockage gaps
+# The pass-through stages are one column each, 145 rows or 394 um tall, in bit order, and each pin
+# stands at the row of its registers, so that every bit runs straight across the band.
+set passthrough_columns 1
+set passthrough_bit_rows 1
+set passthrough_stagger 30.0
+
+# placement
+# The band holds about 0.47 mm2 of cells on 1.46 mm2 of free rows, a least density of 0.32.
+set place_density 0.36
+# The placer's own estimate put the band's worst 1% at 1.04 of the target where global routing then
+# overflowed, so its cells swell at 80% of the reduced capacity.
+set place_routability_target 0.9
 
 # spare cells
 # The gaps of 45 um and the row ends leave strips of 17 to 25 um beside the halos, too narrow for a
 # module with a scan flop. Their modules hold gates alone, two a strip, and are numbered from 900.
 set spare_strip_kind {inv_2 buf_2 nand2_1 nor2_1 and2_1 or2_1 a21oi_1 o21ai_1 xor2_1 xnor2_1 mux2_1 diode_2}
 set spare_strip_base 900
+set spare_strip_width 28.0

@@ -96,8 +96,8 @@ foreach band $free_bands {
         }
     }
 }
-# A strip too narrow for a module centre spare_margin from both sides gets modules of the narrow
-# kind at its middle, where the settings plan one.
+# A strip narrower than spare_strip_width gets modules of the narrow kind at its middle, where the
+# settings plan one.
 set band [lindex $free_bands 1]
 set strip_centres {}
 foreach row_boxes [list $south_keep_outs $north_keep_outs] y0 [list [$core yMin] [lindex $band 1]] \
@@ -107,7 +107,7 @@ foreach row_boxes [list $south_keep_outs $north_keep_outs] y0 [list [$core yMin]
         if {[lindex $box 0] > $x0} {
             set x [expr {($x0 + [lindex $box 0]) / 2.0}]
             set points [list [list $x [expr {$y0 + 0.25 * ($y1 - $y0)}]] [list $x [expr {$y0 + 0.75 * ($y1 - $y0)}]]]
-            if {[info exists spare_strip_kind] && [lindex $box 0] - $x0 < 2 * $spare_margin * $dbu} {
+            if {[info exists spare_strip_kind] && [lindex $box 0] - $x0 < $spare_strip_width * $dbu} {
                 lappend strip_centres {*}$points
             } else {
                 lappend grid {*}$points

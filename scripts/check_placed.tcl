@@ -5,6 +5,8 @@ source flow/settings.tcl
 
 set utilization_low 45.0
 set utilization_high 52.0
+# a configuration whose outline a slot fixes has targets of its own
+if {[info exists placed_utilization]} { lassign $placed_utilization utilization_low utilization_high }
 set aspect_tolerance 0.05
 set scan_stitched 1
 
@@ -48,12 +50,27 @@ dict set figures aspect [format %.3f $aspect]
 # The outline is cut at 46% of the synthesized cells and macros. Taps add about a point, scan flops
 # half a point, and placement sizing, repair buffers and macro-pin drivers one to two more, so the
 # placed figure lies between 45% (rounding of the outline) and 52%; above that the logic has grown
-# and the outline must be derived again.
+# and the outline must be derived again. A configuration in a fixed slot gives its own window.
 if {$utilization < $utilization_low || $utilization > $utilization_high} {
     fault [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
 }
 if {abs($aspect - $aspect_ratio) > $aspect_tolerance} {
     fault [format "aspect %.3f, planned %.2f" $aspect $aspect_ratio]
+}
+
+# the die against the slot
+set die_box [$block getDieArea]
+dict set figures die_um [format "%.2f x %.2f" [um [$die_box dx]] [um [$die_box dy]]]
+if {[info exists slot_size]} {
+    lassign $slot_size slot_width slot_height
+    if {[um [$die_box dx]] > $slot_width || [um [$die_box dy]] > $slot_height} {
+        fault [format "die %.2f x %.2f um is outside the slot of %.0f x %.0f um" \
+            [um [$die_box dx]] [um [$die_box dy]] $slot_width $slot_height]
+    }
+    if {[um [$die_box dx]] * [um [$die_box dy]] > $slot_width * $slot_height} {
+        fault [format "die area %.0f um2 is over the slot's %.0f um2" \
+            [expr {[um [$die_box dx]] * [um [$die_box dy]]}] [expr {$slot_width * $slot_height}]]
+    }
 }
 
 # macro rows
@@ -109,11 +126,22 @@ foreach side {top bottom} wrappers [list $north_row $south_row] orient [list $no
         }
         if {$previous ne ""} {
             set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
-            if {$gap < $macro_gap_min} { fault [format "gap of %.1f um west of %s" $gap $wrapper] }
+            if {$gap < $macro_gap_min - 0.005} { fault [format "gap of %.2f um west of %s" $gap $wrapper] }
             lappend row_gaps($side) [list [um [[$previous getBBox] xMax]] [um [$box xMin]]]
+        } else {
+            set row_ends($side) [list [list [um [$core xMin]] [um [$box xMin]]]]
         }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fault "$wrapper is not fixed" }
         set previous $inst
+    }
+    if {$previous ne ""} {
+        lappend row_ends($side) [list [um [[$previous getBBox] xMax]] [um [$core xMax]]]
+        foreach end $row_ends($side) {
+            set width [expr {[lindex $end 1] - [lindex $end 0]}]
+            if {$width < $macro_edge_min - 0.005} {
+                fault [format "%s row end at %.1f um is %.2f um wide, planned at least %.1f" $side [lindex $end 0] $width $macro_edge_min]
+            }
+        }
     }
 }
 if {[llength $macros] != 8} { fault "[llength $macros] macros, planned 8" }
@@ -176,8 +204,12 @@ foreach bterm [$block getBTerms] {
         lassign $where gap_side index direction
         if {![string match $pattern $name]} continue
         if {$direction ne "" && [string tolower [$bterm getIoType]] ne $direction} continue
-        lassign [lindex $row_gaps($gap_side) $index] x0 x1
-        if {$x < $x0 || $x > $x1} { fault [format "%s at x %.1f is not over gap %d" $name $x $index] }
+        switch $index {
+            west { lassign [lindex $row_ends($gap_side) 0] x0 x1 }
+            east { lassign [lindex $row_ends($gap_side) 1] x0 x1 }
+            default { lassign [lindex $row_gaps($gap_side) $index] x0 x1 }
+        }
+        if {$x < $x0 || $x > $x1} { fault [format "%s at x %.1f is not over gap %s" $name $x $index] }
         break
     }
     incr pins_checked

@@ -3,7 +3,8 @@
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
 .PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad bench-cases check-spares \
-        check-spares-bad spare-capture spare-capture-bad sram-gate sram-gate-bad checks-lp
+        check-spares-bad check-spares-strip-bad spare-capture spare-capture-bad sram-gate sram-gate-bad checks-lp \
+        check-reserve check-reserve-bad
 
 CHECKS := $(B)/checks
 
@@ -175,6 +176,36 @@ check-spares-bad: $(B)/views.done
 	    grep -qF -- "$$miss" $(LOGS)/check_spares_bad.log || { echo "check_spares missed: $$miss"; exit 1; }; \
 	done < tests/cases/spares_bad.expect
 	@echo "check_spares failed the bad layout as expected ($$(grep -c FAIL $(LOGS)/check_spares_bad.log) misses)"
+
+# The same small layout with module 1 renumbered as a strip module must fail against mcdi_compact's
+# plan, whose strip modules hold gates alone.
+check-spares-strip-bad: $(B)/views.done
+	@mkdir -p $(LOGS) $(CHECKS)
+	@sed 's/spare_1_/spare_900_/g' tests/cases/spares_bad.def > $(CHECKS)/spares_strip_bad.def
+	@if FLOW_CONFIG=mcdi_compact CHECK_DEF=$(CHECKS)/spares_strip_bad.def $(ROUTER_RUN) scripts/check_spares.tcl \
+	    > $(LOGS)/check_spares_strip_bad.log 2>&1; then echo "check_spares passed a strip module with a flop"; exit 1; fi
+	@grep -F 'module 900 holds {and2_1 inv_2 nand2_1 nor2_1 o21ai_1 or2_1 sdfrtp_1}, planned {a21oi_1 and2_1 buf_2 diode_2' \
+	    $(LOGS)/check_spares_strip_bad.log || { echo "check_spares failed, but not on the strip module's kind"; exit 1; }
+	@echo "check_spares failed the strip module with a flop, as expected"
+
+# global-route reserve on a layout's cells: the routed layout by default
+RESERVE_DEF ?= $(B)/9_final.def
+
+check-reserve: $(B)/views.done
+	@mkdir -p $(LOGS)
+	@test -s $(RESERVE_DEF) || { echo "check_reserve: FAIL no layout $(RESERVE_DEF)"; exit 1; }
+	@CHECK_DEF=$(RESERVE_DEF) $(ROUTER_RUN) scripts/check_reserve.tcl > $(LOGS)/check_reserve.log 2>&1; \
+	    status=$$?; grep -A9 'Final congestion report' $(LOGS)/check_reserve.log; grep '^check_reserve:' $(LOGS)/check_reserve.log; \
+	    test $$status -eq 0 && grep -q '^check_reserve: PASS$$' $(LOGS)/check_reserve.log
+
+# The same layout against a quarter of met1-met2 and a fifth of the upper layers held back must fail.
+check-reserve-bad: $(B)/views.done
+	@mkdir -p $(LOGS)
+	@test -s $(RESERVE_DEF) || { echo "check_reserve: FAIL no layout $(RESERVE_DEF)"; exit 1; }
+	@if CHECK_DEF=$(RESERVE_DEF) CHECK_RESERVE="0.25 0.2" $(ROUTER_RUN) scripts/check_reserve.tcl \
+	    > $(LOGS)/check_reserve_bad.log 2>&1; then echo "check_reserve passed a larger reserve"; exit 1; fi
+	@grep '^check_reserve: FAIL' $(LOGS)/check_reserve_bad.log
+	@echo "check_reserve failed the larger reserve, as expected"
 
 # Survivor 29 of mcdi_lp's mutant check: a miter of the candidate generator and its mutated copy. The
 # fault task puts a real wrong enable (set 0's upper store without its kind term) in the same miter,
