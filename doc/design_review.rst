@@ -438,9 +438,10 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        about 18% of the band's met3 tracks.
      - serious
      - A global-route trial in the slot came first. Opening the outer
-       channels to the placer made things worse (r401), so they stay blocked
-       and the band is closed by the placer's routability aim and the
-       pass-through stages' geometry (r402 to r405).
+       channels to the placer made things worse (r401), so they stay blocked,
+       and the band was brought to one edge over by the placer's routability
+       aim, the pass-through stages' geometry and the clock layers (r402 to
+       r406). The one edge stands in ``signoff/pending``.
      - the route stage's reserve report and ``make check-reserve`` on each
        attempt and on the final layout
    * - C2
@@ -515,8 +516,10 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        the best trial lay in the band, whose cells are at 0.35 against 0.20
        in ``mcdi_lp``, and met3 carried 44% of its tracks against 25%.
      - serious
-     - The placer swells cells at 90% of the reduced capacity, and the
-       pass-through columns are in bit order and staggered (r405).
+     - The placer swells cells at 90% of the reduced capacity, the
+       pass-through columns are in bit order, staggered and spread over
+       500 um, and clock nets route on met4 and met5 (r405). One edge stays
+       over in the final layout, listed in ``signoff/pending`` (r406).
      - the route stage's reserve report and ``make check-reserve`` (r405,
        r406)
    * - D6

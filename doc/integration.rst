@@ -478,6 +478,76 @@ and on the fixed 4 mW a macro.
 The picture (``make lp-picture``) marks in yellow the 16 clock gates of the
 SRAM ports. Each stands at its port's clock pin, at a corner of its macro.
 
+Area-recovered derivative mcdi_compact
+--------------------------------------
+
+``mcdi_compact`` is ``mcdi_lp`` in the next chip's smaller slot, at most
+2,760 x 1,520 um. Its RTL, netlist after synthesis, ports, pin sides, clocks,
+timing constraints and spare plan are ``mcdi_lp``'s, and so are its clock gates.
+Its outline, macro places, pins, power grid and layout are its own
+(``doc/specification.rst``, section Area-recovered derivative), so it is a new
+full-layer hand-off with a new abstract. It is built with ``make gds
+CONFIG=mcdi_compact`` into ``build/mcdi_compact``, and ``make views
+CONFIG=mcdi_compact`` makes its views.
+
+=============================  =============================  =============================
+item                           mcdi_lp                        mcdi_compact
+=============================  =============================  =============================
+die                            2,864.64 x 1,918.56 um         2,759.54 x 1,517.76 um
+die area                       5.496 mm2                      4.188 mm2
+core rows                      2,844.64 x 1,898.56 um         2,739.30 x 1,496.00 um
+core margin                    10 um on every side            10.12 um (x), 10.88 um (y)
+central band                   889.0 um                       562.6 um
+macro gaps, row ends           60 um or more, 30 um or more   59.62, 45.09, 45.09 um;
+                                                              26.97 and 33.45 um
+met4 strap pitch               27.14 um                       26.97 um
+supply pins                    met5 strap ends, west and      met5 strap ends, west and
+                               east (138 and 140)             east (110 and 110)
+clock nets                     met3 to met5                   met4 and met5
+=============================  =============================  =============================
+
+Pins keep their edge, layer and order, but not their places:
+
+================================  =====  =====  ======================  ======================
+ports                             count  edge   mcdi_lp                 mcdi_compact
+================================  =====  =====  ======================  ======================
+fetch_*                           69     west   y 549.8 to 1,353.5      y 532.8 to 1,002.0
+pt_in_valid, pt_in_data           145    west   y 844.9 to 1,040.7      y 511.7 to 1,006.1
+pix_*                             20     east   y 1,194.4 to 1,227.1    y 832.7 to 855.8
+pt_out_valid, pt_out_data         145    east   y 844.9 to 1,040.7      y 511.7 to 1,006.1
+vec_*                             34     north  x 544.4 to 607.0        x 21.9 to 37.0
+AHB-Lite inputs                   52     north  x 1,290.5 to 1,366.9    x 517.3 to 576.1
+AHB-Lite outputs                  34     north  x 2,050.4 to 2,118.5    x 1,987.9 to 2,032.5
+clocks, resets, scan_*,           22     south  x 1,290.5 to 1,366.0    x 1,259.7 to 1,304.3
+test_mode
+================================  =====  =====  ======================  ======================
+
+Coordinates are the pin centres from the die's lower-left corner, taken from
+the final DEF of each (runs r304 and r406); the abstract LEF of each revision
+gives the exact shapes. In ``mcdi_compact`` the pass-through pins stand one
+for each bit, 3.4 um apart in bit order, so bit n of pt_in and of pt_out sit at
+the same height and the bus still runs straight across the chip. The vector
+pins stand one met2 track (0.46 um) apart over the west row end, and every
+other signal pin at least one track apart.
+
+COMPACT_FIGURES_PLACEHOLDER
+
+For the chip, ``mcdi_compact`` replaces every view of the block, the abstract
+included: the outline, pin places and supply pins change, so the chip's
+floorplan, grid connection and block-level routing are made for its slot. The
+timing budgets, clocks, resets, scan ports and power are those of
+``mcdi_lp``. Scan patterns must be made from its own netlist. A new chip with
+the smaller slot takes ``mcdi_compact``; a chip that keeps the released socket
+keeps ``mcdi_lp``, which stays released in its own outline.
+
+.. image:: compact_layout.png
+   :width: 600
+   :alt: mcdi_compact's final layout
+
+The picture (``make compact-pictures``) is the final layout, and
+``doc/compact_congestion.png`` the global-route usage of its cells at the route
+stage's reserves.
+
 Revisions compared
 ------------------
 

@@ -809,51 +809,79 @@ channels of 54.6 and 45.7 um and a central band of 562.6 um between the rows
 
 **Outer channels and gaps.** During global placement the outer channels and
 the gaps carry soft blockages, as in the base. The first trial (run r401) left
-them open, and the placer put about 800 registers of the interpolator, the
-region buffers and the checker into the channels. Their nets then crossed the
-strips between macros, 100 to 155 vertical nets a strip against about 120
-tracks of met2 and met4 after the reserve, and 1,855 gcell edges were over the
-reserve. With the blockages only the SRAM pin drivers, the read registers at the
-dout1 pins and later repair cells stand there. Each strip then carries the
-nets of its own pins and those of the macros beside it:
+the channels open, and the placer put about 740 registers of the
+interpolator, the region buffers and the checker there. Their nets then
+crossed the strips between macros, 100 to 155 vertical wires a strip against
+about 110 tracks after the reserve, and 1,855 gcell edges were over. With the
+blockages only the SRAM pin drivers, the read registers at the dout1 pins and
+later repair cells stand in the channels and gaps, and each strip carries the
+nets of its own pins and those of the macros beside it. A strip's tracks are
+its width over the met2 pitch (0.46 um) at 80% and over the met4 pitch
+(0.92 um) at 90%, less the tracks under the met4 straps and their via stacks.
+The nets are the routed wires of the final layout (run r406) across each strip
+at three heights, the most of the three:
 
 .. list-table::
    :header-rows: 1
 
    * - strip
-     - vertical tracks after reserve
-     - nets across it (north / south)
+     - tracks after the reserve
+     - nets across it, north row
+     - nets across it, south row
    * - west end
-     - about 70
-     - 44 / 30
+     - 61, or 88 with the die margin
+     - 64 (with the die margin)
+     - 32
    * - gap 0
-     - about 155
-     - 85 / 57
+     - 144
+     - 85
+     - 62
    * - gap 1
-     - about 118
-     - 101 / 80
+     - 110
+     - 67
+     - 76
    * - gap 2
-     - about 118
-     - 54 / 54
+     - 111
+     - 78
+     - 50
    * - east end
-     - about 85
-     - 9 / 15
+     - 79, or 114 with the die margin
+     - 10
+     - 18
 
-A strip's tracks are its width over the met2 pitch (0.46 um) at 80% plus its
-width over the met4 pitch (0.92 um), less the straps' tracks, at 90%. The net
-counts are those of run r402, taken at the strips' middle height. With the
-AHB-Lite outputs over gap 1, as first planned, that gap carried 101 nets in the
-north row and 14 of its edges were over the reserve, so the outputs moved to
-gap 2, which carried 54.
+The AHB-Lite outputs were first planned over gap 1. There that gap carried
+101 nets in the north row, beside the write nets of ``u_win_prev_odd``, and 14
+of its edges were over the reserve (run r402), so the outputs moved to gap 2.
+The tightest strip is the north row's west end, under the vector pins, and a
+metal-only change should route its new nets elsewhere.
 
 **Central band.** The band holds about 0.47 mm2 of cells on 1.46 mm2 of free
-rows, a least feasible density of 0.32. The placer's target density is
-PLACE_DENSITY_PLACEHOLDER. The pass-through stages keep their places a third
-of the width from each edge, but each stage is one column of 145 registers,
-394 um tall, and the west and east pass-through pins span 390 um of the band's
-middle, so that every bit runs straight from its pin through both stages.
-Two columns of 73, as in the base, took 199 um, and the bus fanned in to them
-from its pins.
+rows, a least feasible density of 0.32, and the placer's target density is
+0.36. A lower target spread the lanes into more edges over, and a higher one
+packed them (run r403). Taller bands, from narrower channels or a coarser met5
+pitch, left more edges too, because the placer then kept the lanes in a more
+compact block (run r404). Three settings closed the band (run r405):
+
+* The placer swells cells where its routing estimate exceeds 90% of the
+  reduced capacity (``place_routability_target``), since its own estimate read
+  the band's worst 1% at 1.04 of the target where global routing then
+  overflowed.
+* Each pass-through stage is one column of 145 registers in bit order, with
+  every second register 30 um east of the others, spread evenly over 500 um
+  about the core's middle. Each pin has a region of its own at the height of
+  its registers, so every bit runs straight across the band and the bus takes
+  about a fifth of the met3 tracks wherever it runs. The released revisions
+  keep their own order of the stage registers (design review D2).
+* Clock nets route on met4 and met5, so that their horizontal runs use met5
+  (28% of its capacity in the final layout) and leave met3 (49%) to the logic.
+
+Each load of a tie cell outside the spare modules gets a tie cell of its own
+(``split_tie_nets``), because the constant upper bits of ``hrdata`` stand
+along gap 2 and one tie net to all of them had a 1.49 ns edge at ss (run
+r406). The settings of run r405 left no edge over the reserve when
+``make check-reserve`` routed the layout's cells again. The final layout,
+with the tie cells split, has one edge over by one track in the lanes, which
+stands in ``signoff/pending`` (run r406).
 
 **Power grid.** The met4 straps follow the 26.97 um pitch, 13.485 um from the
 core edge, and the met5 straps keep 27.2 um. The static drop is given in the

@@ -243,13 +243,14 @@ foreach {pattern side} $passthrough_pins {
     set names [bit_order [ports_matching [list $pattern] any]]
     if {![llength $names]} { error "no port matches $pattern" }
     if {[info exists passthrough_bit_rows] && $passthrough_bit_rows} {
-        # each pin at the row of its stage registers, one row a bit about the core's middle
+        # each pin at the height of its stage registers, evenly over the span about the core's middle
         set middle [expr {($core_y0 + $core_y1) / 2.0}]
-        set first [expr {$middle - [llength $names] * $row_height / 2.0}]
+        set step [expr {max($row_height, $passthrough_span / [llength $names])}]
+        set first [expr {$middle - [llength $names] * $step / 2.0}]
         foreach name $names {
             set_io_pin_constraint -pin_names [list $name] -region [format "%s:%.2f-%.2f" $side $first \
-                [expr {$first + $row_height}]]
-            set first [expr {$first + $row_height}]
+                [expr {$first + $step}]]
+            set first [expr {$first + $step}]
         }
     } else {
         set_io_pin_constraint -pin_names $names -group -order -region [format "%s:%.2f-%.2f" $side \

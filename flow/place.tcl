@@ -215,6 +215,10 @@ foreach {pattern fraction} $passthrough_stages {
     set pitch [$site_object getHeight]
     set width [expr {[[[lindex $flops 0] getMaster] getWidth] + 4 * [$site_object getWidth]}]
     set x0 [expr {int([$core xMin] + $fraction * [$core dx] - $passthrough_columns * $width / 2)}]
+    # With the bits spread over a span, each register stands at the height of its pin.
+    if {[info exists passthrough_bit_rows] && $passthrough_bit_rows} {
+        set pitch [expr {max($pitch, int(round($passthrough_span * $dbu / $per_column)))}]
+    }
     set y0 [expr {$band_middle - $per_column * $pitch / 2}]
     # Every second register may stand apart in x, so that each column holds a register every other row.
     set stagger [expr {[info exists passthrough_stagger] ? int($passthrough_stagger * $dbu) : 0}]
@@ -358,6 +362,12 @@ foreach inst [$block getInsts] {
 puts "place: $removed buffers without loads removed"
 
 # repair and legalization
+# A tie cell that drives constant register bits across the band gives its far loads too slow an
+# edge, so where the settings ask, every load outside a spare module gets a tie cell of its own.
+if {[info exists split_tie_nets] && $split_tie_nets} {
+    repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+    repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+}
 estimate_parasitics -placement
 repair_design -case_ports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

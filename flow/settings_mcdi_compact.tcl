@@ -34,18 +34,26 @@ set pin_gaps {
 }
 # The 34 vector pins need every met2 track over the 27 um row end.
 set pin_min_tracks 1
-# The pass-through stages are one column each, 145 rows or 394 um tall, in bit order, and each pin
-# stands at the row of its registers, so that every bit runs straight across the band.
+# The pass-through stages are one column each, in bit order, with every second register 30 um east
+# of the others. Bits are spread evenly over 500 um of the band's 562.6 um, and each pin stands at the
+# height of its registers, so that every bit runs straight across the band and the bus takes about
+# a fifth of the met3 tracks wherever it runs.
 set passthrough_columns 1
 set passthrough_bit_rows 1
+set passthrough_span 500.0
 set passthrough_stagger 30.0
 
 # placement
 # The band holds about 0.47 mm2 of cells on 1.46 mm2 of free rows, a least density of 0.32.
 set place_density 0.36
+# Clock nets route on met4 and met5, where met5 carries their horizontal runs, because the band's met3
+# is the layer that runs short (about 51% used against 9% of met5).
+set min_clock_layer met4
 # The placer's own estimate put the band's worst 1% at 1.04 of the target where global routing then
-# overflowed, so its cells swell at 80% of the reduced capacity.
+# overflowed, so its cells swell at 90% of the reduced capacity.
 set place_routability_target 0.9
+# The constant upper bits of hrdata stand along gap 2 on one tie net, whose far pins saw 1.49 ns at ss.
+set split_tie_nets 1
 
 # spare cells
 # The gaps of 45 um and the row ends leave strips of 17 to 25 um beside the halos, too narrow for a

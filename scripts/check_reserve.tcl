@@ -10,6 +10,15 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(CHECK_DEF)
 
+# A routed layout's signal wires are dropped, so that every net is routed again from its pins.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr dropped }
+}
+puts "check_reserve: $dropped routed nets dropped"
+
 # the reserves of flow/route.tcl
 set reserve {0.2 0.1}
 if {[info exists ::env(CHECK_RESERVE)] && $::env(CHECK_RESERVE) ne ""} { set reserve $::env(CHECK_RESERVE) }

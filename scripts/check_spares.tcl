@@ -195,7 +195,9 @@ proc chain_loads_only {net {depth 0}} {
         if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
         if {[regexp $::chain_cells $master]} {
             set next [output_net $inst]
-            if {$next ne "NULL" && [chain_loads_only $next [expr {$depth + 1}]]} continue
+            # A buffer or inverter whose output drives nothing (the flow's antenna loads) carries Q nowhere.
+            if {$next eq "NULL" || ([llength [$next getITerms]] == 1 && ![llength [$next getBTerms]])} continue
+            if {[chain_loads_only $next [expr {$depth + 1}]]} continue
         }
         return 0
     }
