@@ -169,7 +169,7 @@ proc reaches_port {net pattern {depth 0}} {
     if {$net eq "NULL" || $depth > 64} { return 0 }
     foreach bterm [$net getBTerms] { if {[string match $pattern [$bterm getName]]} { return 1 } }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)_} [[[$driver getInst] getMaster] getName]]} { return 0 }
+    if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv|bufinv|bufbuf)_} [[[$driver getInst] getMaster] getName]]} { return 0 }
     reaches_port [[[$driver getInst] findITerm A] getNet] $pattern [expr {$depth + 1}]
 }
 # Loads that a spare flop may have: scan data pins and scan outputs, directly or through the buffers,
