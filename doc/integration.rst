@@ -525,12 +525,32 @@ test_mode
 Coordinates are the pin centres from the die's lower-left corner, taken from
 the final DEF of each (runs r304 and r406); the abstract LEF of each revision
 gives the exact shapes. In ``mcdi_compact`` the pass-through pins stand one
-for each bit, 3.4 um apart in bit order, so bit n of pt_in and of pt_out sit at
+for each bit, about 3.45 um apart in bit order, so bit n of pt_in and of pt_out sit at
 the same height and the bus still runs straight across the chip. The vector
 pins stand one met2 track (0.46 um) apart over the west row end, and every
 other signal pin at least one track apart.
 
-COMPACT_FIGURES_PLACEHOLDER
+=======================================  ===================  ===================
+item                                     mcdi_lp (r304)       mcdi_compact (r406)
+=======================================  ===================  ===================
+power at tt on the workload (estimate)   93.2 mW              93.2 mW
+of it SRAMs, fixed 4 mW each included    41.4 mW              41.4 mW
+of it clock group                        11.5 mW              10.3 mW
+static IR drop per rail (estimate)       0.29%, 5.2 mV        0.36%, 6.6 mV
+setup slack, worst (ss)                  +0.287 ns            +0.293 ns
+hold slack, worst (ff)                   +0.074 ns            +0.016 ns
+clock insertion (sign-off)               4.20 ns              4.23 ns
+clock-pin slew at tt                     121 ps               131 ps
+port skew (sign-off)                     0.389 ns             0.320 ns
+port budgets                             those of mcdi_lp     unchanged
+=======================================  ===================  ===================
+
+The port budgets, clocks and constraints are ``mcdi_lp``'s
+(``signoff/mcdi_compact.limits.toml`` holds the same figures), so the chip's
+budgets stay as they are. The grid is fed at the met5 strap ends on the west
+and east edges as before, 110 pins a rail; with the IR-drop limit of 3% per
+rail shared between block and chip, the block's own drop is 0.36% at 4 mW a
+macro.
 
 For the chip, ``mcdi_compact`` replaces every view of the block, the abstract
 included: the outline, pin places and supply pins change, so the chip's
@@ -538,7 +558,11 @@ floorplan, grid connection and block-level routing are made for its slot. The
 timing budgets, clocks, resets, scan ports and power are those of
 ``mcdi_lp``. Scan patterns must be made from its own netlist. A new chip with
 the smaller slot takes ``mcdi_compact``; a chip that keeps the released socket
-keeps ``mcdi_lp``, which stays released in its own outline.
+keeps ``mcdi_lp``, which stays released in its own outline. Its views were
+made and read back in run r406 as the others', within 0.5 ps of sign-off. Its
+global route keeps the block's routing reserve but for one gcell edge, which
+concerns the block alone.
+
 
 .. image:: compact_layout.png
    :width: 600
@@ -551,36 +575,38 @@ stage's reserves.
 Revisions compared
 ------------------
 
-The six revisions share the ports, the pin places and order, the outline, the
-macro rows and the supply pins, so each fits the same socket. They differ in
-these items. Every figure is from run r304, which signed off all six at one
-commit.
+The six released revisions share the ports, the pin places and order, the
+outline, the macro rows and the supply pins, so each fits the same socket.
+``mcdi_compact`` shares the ports and pin sides alone, in the smaller slot.
+They differ in these items. Every figure of the first six is from run r304,
+which signed off all six at one commit, and ``mcdi_compact``'s from run
+r406.
 
-=====================  ==========  ==========  ==========  ============  ============  ============
-item                   mcdi        mcdi_eco    mcdi_100    mcdi_spare    mcdi_meco     mcdi_lp
-=====================  ==========  ==========  ==========  ============  ============  ============
-core_clk               13.333 ns   13.333 ns   10.0 ns     13.333 ns     13.333 ns     13.333 ns
-hold uncertainty       0.04 ns     0.06 ns     0.06 ns     0.06 ns       0.06 ns       0.06 ns
-data-net transition    1.5 ns      1.0 ns      1.0 ns      1.0 ns        1.0 ns        1.0 ns
-labelling rule 2       released    released    released    released      both costs    released
+=====================  ==========  ==========  ==========  ============  ============  ============  ============
+item                   mcdi        mcdi_eco    mcdi_100    mcdi_spare    mcdi_meco     mcdi_lp       mcdi_compact
+=====================  ==========  ==========  ==========  ============  ============  ============  ============
+core_clk               13.333 ns   13.333 ns   10.0 ns     13.333 ns     13.333 ns     13.333 ns     13.333 ns
+hold uncertainty       0.04 ns     0.06 ns     0.06 ns     0.06 ns       0.06 ns       0.06 ns       0.06 ns
+data-net transition    1.5 ns      1.0 ns      1.0 ns      1.0 ns        1.0 ns        1.0 ns        1.0 ns
+labelling rule 2       released    released    released    released      both costs    released      released
                                                                          at most C
-spare cells            none        none        none        833 in 98     818 idle,     833 in 98
-                                                           modules       15 in use     modules
-clock gates            44          44          44          44            44            129
-masks, against         first set   every       own         own layout    mcon to       own layout
-                                   layer, ECO  layout                    met3, on
+spare cells            none        none        none        833 in 98     818 idle,     833 in 98     719 in 78
+                                                           modules       15 in use     modules       modules
+clock gates            44          44          44          44            44            129           129
+masks, against         first set   every       own         own layout    mcon to       own layout    own layout,
+                                   layer, ECO  layout                    met3, on                    new outline
                                    on mcdi                               mcdi_spare
-cells at synthesis     34,645      34,645      36,495      34,645        34,627        31,489
-cell area, um2         519,269     520,973     555,589     545,498       545,498       525,647
-worst setup, ss        +1.014 ns   +1.012 ns   +0.309 ns   +0.333 ns     +0.333 ns     +0.287 ns
-worst hold, ff         +0.103 ns   +0.103 ns   +0.071 ns   +0.092 ns     +0.091 ns     +0.074 ns
-power, tt, workload    123.6 mW    123.6 mW    160.5 mW    125.9 mW      125.9 mW      93.2 mW
-of it SRAMs            62.8 mW     62.8 mW     73.0 mW     62.8 mW       62.8 mW       41.4 mW
-of it clock            13.0 mW     13.0 mW     19.7 mW     14.5 mW       14.5 mW       11.5 mW
-of it registers        22.5 mW     22.5 mW     29.3 mW     22.4 mW       22.4 mW       15.0 mW
-of it logic            25.3 mW     25.3 mW     38.5 mW     26.2 mW       26.2 mW       25.3 mW
-static IR drop         0.33%       0.33%       0.45%       0.33%         0.33%         0.29%
-=====================  ==========  ==========  ==========  ============  ============  ============
+cells at synthesis     34,645      34,645      36,495      34,645        34,627        31,489        31,489
+cell area, um2         519,269     520,973     555,589     545,498       545,498       525,647       543,445
+worst setup, ss        +1.014 ns   +1.012 ns   +0.309 ns   +0.333 ns     +0.333 ns     +0.287 ns     +0.293 ns
+worst hold, ff         +0.103 ns   +0.103 ns   +0.071 ns   +0.092 ns     +0.091 ns     +0.074 ns     +0.016 ns
+power, tt, workload    123.6 mW    123.6 mW    160.5 mW    125.9 mW      125.9 mW      93.2 mW       93.2 mW
+of it SRAMs            62.8 mW     62.8 mW     73.0 mW     62.8 mW       62.8 mW       41.4 mW       41.4 mW
+of it clock            13.0 mW     13.0 mW     19.7 mW     14.5 mW       14.5 mW       11.5 mW       10.3 mW
+of it registers        22.5 mW     22.5 mW     29.3 mW     22.4 mW       22.4 mW       15.0 mW       14.7 mW
+of it logic            25.3 mW     25.3 mW     38.5 mW     26.2 mW       26.2 mW       25.3 mW       26.8 mW
+static IR drop         0.33%       0.33%       0.45%       0.33%         0.33%         0.29%         0.36%
+=====================  ==========  ==========  ==========  ============  ============  ============  ============
 
 Power is sign-off's at tt on the workload run, split by the timer's groups:
 the SRAMs with their fixed 4 mW each, the clock tree and gates, the registers,

@@ -884,8 +884,10 @@ with the tie cells split, has one edge over by one track in the lanes, which
 stands in ``signoff/pending`` (run r406).
 
 **Power grid.** The met4 straps follow the 26.97 um pitch, 13.485 um from the
-core edge, and the met5 straps keep 27.2 um. The static drop is given in the
-area record (``runs/`` for ``mcdi_compact``), against 0.29% for ``mcdi_lp``.
+core edge, and the met5 straps keep 27.2 um. The shorter die has 110 met5
+strap ends a rail on the west and east edges, against 138 and 140, and the
+static drop at sign-off is 0.36% (6.6 mV, an estimate with 4 mW a macro)
+against 0.29% for ``mcdi_lp`` and the 3% limit (run r406).
 
 **Spare cells.** The plan is ``mcdi_spare``'s (mix, 1 to 2% of the standard
 cells, every point of the standard-cell area within 150 um of a module). The

@@ -30,3 +30,9 @@ r302-lp-banks,mcdi_lp with SRAM port and bank clock gates (129 gates),sign-off (
 r303-lp-signoff,mcdi_lp with SRAM port and bank clock gates (129 gates),sign-off (whole) and views,0.287,0.00,n/a,n/a,0.074,n/a,0,31489,49.5,SIGNOFF PASS mcdi_lp with 29 checks and every own check; power_mw 93.24 (goal 105.0; mcdi_spare 125.93); developer build; views made and read back but the comparison with sign-off fails func ss setup by 7.4 ps (limit 5)
 p002-lp-sizing,mcdi_lp r303 layout with downsizing estimated (not written),power estimate only,0.269,0.00,n/a,n/a,0.075,n/a,n/a,31489,n/a,3193 cells resized at a 0.2 ns margin; 93.24 to 92.67 mW estimated on r303 wires; not adopted
 r304-release-1.3,all six revisions (mcdi mcdi_eco mcdi_100 mcdi_spare mcdi_meco mcdi_lp),sign-off (whole; six revisions) and views,0.287,0.00,n/a,n/a,0.074,n/a,0,31489,49.5,"make signoff of a72d527 beside the locked folder in 10621 s: SIGNOFF PASS mcdi (29 checks) mcdi_eco (30) mcdi_100 (29) mcdi_spare (29) mcdi_meco (30) mcdi_lp (29; power_mw 93.24, goal 105.0); figures in this row are mcdi_lp's; five released layouts equal to a build of f0e8446 (r204); views of all six read back within 0.5 ps of sign-off"
+r401-compact-open-channels,mcdi_compact trial: outer channels open to placement,routed (trial),0.279,0.00,n/a,n/a,0.057,n/a,0,31489,64.0,"global route 1855 gcell edges over the reserve (2076 after repair), nearly all vertical in the south strips; channels blocked again"
+r402-compact-channels-blocked,mcdi_compact trials: channels blocked; AHB-Lite outputs over gap 2; density 0.34,routed (three trials),0.219,0.00,n/a,n/a,0.073,n/a,0,31489,64.0,"56/35 edges with outputs over gap 1 (14 in north gap 1); 24/23 over gap 2; 30/34 at density 0.34; figures of the gap-2 run"
+r403-compact-passthrough,mcdi_compact trials: one pass-through column a stage; stage places; density 0.40 and 0.44,routed (four trials),0.839,0.00,n/a,n/a,0.065,n/a,0,31489,64.0,"19/16 edges with one column; 24/22 with stages at 0.25/0.80; 36/21 and 192/293 at 0.40 and 0.44; figures of the one-column run"
+r404-compact-band-height,mcdi_compact trials: bands of 508 to 604 um,routed (six trials),0.827,0.00,n/a,n/a,0.059,n/a,0,31489,64.0,"taller and shorter bands than 562.6 um left 7 to 82 edges; base channels kept"
+r405-compact-routability,mcdi_compact trials: placer routability aim; pass-through bit order; stagger; spread; clock layers,routed (eighteen trials),0.776,0.00,3.145,0.00,0.075,n/a,0,31489,64.0,"routability aim 90%, bits in order over 500 um, clock nets on met4-met5: route stage 1/1 edge, check-reserve 0; figures of the taken settings"
+r406-compact-signoff,mcdi_compact (smaller slot),sign-off (whole) and views,0.293,0.00,n/a,n/a,0.016,n/a,0,31489,63.6,"SIGNOFF PASS mcdi_compact 29 checks after tie nets were split (first run failed electrical: 1.487 ns on a tie net); power_mw 93.19; die 4188319 um2; own checks pass but check-reserve: 1 edge over (pending); four released layouts byte-equal to r304"
