@@ -6,8 +6,9 @@ SoC, a flat hard block in sky130hd with eight SRAM macros and about 35,000
 cells. It runs on a 75 MHz core clock and on a 66 MHz fabric clock for
 AHB-Lite and a 144-bit pass-through bus.
 
-The block comes in six revisions, all signed off together at one commit in
-run r304 (release 1.3). The base is the first stepping. The stepping is an
+The block comes in seven revisions. Six were signed off together at one
+commit in run r304 (release 1.3), and the seventh, ``mcdi_compact``, in run
+r406 (release 1.4), whose flow leaves the other six's layouts as they were. The base is the first stepping. The stepping is an
 ECO of the base with a hold uncertainty of 60 ps at both corners and a 1.0 ns
 transition limit on data nets. Its logic, macros, pins, power grid and clock
 tree are those of the base, cells are only added or resized, and at most 3% of
@@ -15,8 +16,9 @@ the standard cells move. Figures on this page are the base's unless a column
 names another revision. The speed grade ``mcdi_100`` (core_clk at 100 MHz, same
 RTL and socket), the block with spare cells ``mcdi_spare`` and the labelling
 change made on it in the metal layers alone, ``mcdi_meco``, and the
-power-recovered revision ``mcdi_lp`` have sections of their own near the end,
-and the last section compares all six. The base's layout is release 1.0's (run
+power-recovered revision ``mcdi_lp`` and its derivative in a smaller slot,
+``mcdi_compact``, have sections of their own near the end, and the last
+section compares all seven. The base's layout is release 1.0's (run
 r108), and runs r112, r113, r204 and r304 repeated it.
 
 Outline and pins
