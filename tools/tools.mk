@@ -24,3 +24,6 @@ EQUIV_ECO_INPUTS = tools/eqcheck/eco.sh tools/eqcheck/eco.yaml tools/eqcheck/str
 
 # gated SRAM port clocks against the macro models: tools/sram_gate.sh SOURCE_ROOT WORK_DIR, in poppy
 SRAM_GATE_JOB = PIN_CPUS=$(PIN_CPUS) tools/sram_gate.sh
+
+# module-level testbenches of the mutant survivors: tools/module_check.sh WORK_DIR TOP FILE..., in poppy
+MODULE_CHECK_JOB = PIN_CPUS=$(PIN_CPUS) tools/module_check.sh
