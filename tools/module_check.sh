@@ -29,7 +29,7 @@ work=$(cd "$work" && pwd)
   done
 } > "$work/files.f" || exit 1
 
-timeout 120 taskset -c "$pin_cpus" poppy sim -f "$work/files.f" --top "$top" --threads 1 --timescale 1ns/1ps \
+timeout 20 taskset -c "$pin_cpus" poppy sim -f "$work/files.f" --top "$top" --threads 1 --timescale 1ns/1ps \
   > "$work/$top.log" 2>&1
 status=$?
 
