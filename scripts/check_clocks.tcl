@@ -82,11 +82,19 @@ foreach net [$block getNets] {
 }
 # A routed layout is extracted, and the result passes through a SPEF file so that timing sees it in
 # either program.
+# Each corner takes the kit's rules of its own wire corner (max RC at ss, min RC at ff), as sign-off
+# timing does. The platform's nominal rules read mcdi_compact's skew about 0.1 ns low. The tech LEF
+# gives the cuts no resistance, so the kit's values (ohms) are set here.
+set rc_corner [dict get {ss max ff min} $corner]
+set rc_rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.$rc_corner.calibre]
+set via_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 if {$routed} {
+    if {![file readable $rc_rules]} { error "no extraction rules $rc_rules" }
+    dict for {layer ohms} $via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
     set spef [file join $build_dir checks check_clocks_$corner.spef]
     file mkdir [file dirname $spef]
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rc_rules
     write_spef $spef
     read_spef $spef
 } else {
@@ -94,7 +102,8 @@ if {$routed} {
 }
 
 # clock network
-# Nets are followed from each clock port through buffers, inverters and clock gates.
+# Nets are followed from each clock port through buffers, inverters and clock gates. A clock gate
+# passes the clock on and is no sink. Every flop, spare flops included, and every SRAM clock pin is one.
 proc clock_network {port} {
     set nets {}
     set sinks {}
