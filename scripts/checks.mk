@@ -2,7 +2,7 @@
 # stitched netlist, clock trees.
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad bench-cases check-spares \
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad check-clocks-sram-bad bench-cases check-spares \
         check-spares-bad check-spares-strip-bad spare-capture spare-capture-bad sram-gate sram-gate-bad checks-lp \
         check-reserve check-reserve-bad
 
@@ -154,6 +154,24 @@ check-clocks-bad: $(CLOCK_STAGE)
 	@grep -q '^check_clocks: floorplan_utilization_pct .* FAIL' $(LOGS)/check_clocks_bad_floorplan.log || \
 	    { echo "check_clocks did not fail the floorplan utilization"; exit 1; }
 	@echo "check_clocks failed both faulty cases, as expected"
+
+# A copy of the clock-tree layout with a delay cell driving one SRAM clock pin must fail the skew at ss,
+# with that pin as the latest sink. Sign-off's clock skew leaves macro pins out and would not see it.
+SRAM_CLOCK_PIN ?= u_core.u_vec_fwd.u_sram/clk0
+
+check-clocks-sram-bad: $(CLOCK_STAGE)
+	@mkdir -p $(CHECKS)/clocks_bad $(LOGS)
+	@test -s $(CLOCK_DEF) || { echo "check_clocks: FAIL no layout $(CLOCK_DEF)"; exit 1; }
+	@CASE_DEF=$(CLOCK_DEF) CASE_OUT=$(CHECKS)/clocks_bad/sram_delayed.def CASE_PIN=$(SRAM_CLOCK_PIN) $(ROUTER_RUN) \
+	    tests/cases/sram_clock_delayed.tcl > $(LOGS)/clock_case_sram.log 2>&1 || { tail -5 $(LOGS)/clock_case_sram.log; exit 1; }
+	@grep '^delayed' $(LOGS)/clock_case_sram.log
+	@if ( $(call run_clock_check,$(CHECKS)/clocks_bad/sram_delayed.def,ss,$(LOGS)/check_clocks_bad_sram.log) ); then \
+	    echo "check_clocks passed a late SRAM clock pin"; exit 1; fi
+	@grep '^clocks: core_clk' $(LOGS)/check_clocks_bad_sram.log
+	@grep -q '^check_clocks: core_skew_ss .* FAIL' $(LOGS)/check_clocks_bad_sram.log && \
+	    grep -q '^clocks: core_clk .* to [0-9.]* at $(SRAM_CLOCK_PIN)$$' $(LOGS)/check_clocks_bad_sram.log || \
+	    { echo "check_clocks failed, but not on the skew to $(SRAM_CLOCK_PIN)"; exit 1; }
+	@echo "check_clocks failed the skew to the late SRAM clock pin, as expected"
 
 # spare cells against the plan of the configuration's settings
 SPARE_DEF ?= $(B)/6_place.def
