@@ -252,8 +252,8 @@ Budgets
      - 6 cycles
      - left region load (12 cycles) inside the zero predictor's 20
    * - core-domain skew, SRAM clock pins included
-     - 0.6 ns
-     - the specification's limit
+     - 0.6 ns at ss, max-RC parasitics
+     - the specification's limit, measured as in Core-domain skew below
    * - clock-net and data-net transition
      - 0.6 ns and 1.5 ns
      - the specification's limits (1.0 ns on data after the ECO)
@@ -267,6 +267,50 @@ Budgets
 Port budgets are the specification's: fetch 6.0 ns in and out, pixels 5.3 ns,
 vectors 6.7 ns, AHB-Lite 7.6 ns, pass-through 8.3 ns, scan 40% of the period.
 Each counts from the mean clock arrival at the registers.
+
+Core-domain skew
+~~~~~~~~~~~~~~~~
+
+The core-domain skew is the latest less the earliest core_clk arrival over
+every pin that launches or captures data on core_clk. These are the clock pins
+of all flops, spare flops included, and the clk0 and clk1 pins of the eight
+SRAMs. The SRAM pins count because the half-cycle window read starts at a
+macro's clock and ends at a register, and the write ports capture register
+data. A clock gate is no sink. It passes the clock on, and its enable is timed
+by the gating check. There are no latches on core_clk.
+
+The figure is taken on the routed layout at ss, with the kit's max-RC
+extraction rules and via resistances, without derate and without pessimism
+removal. We take it there because the budget of a core stage spends the skew
+at ss, and sign-off times setup at ss with max-RC parasitics. At ff the same
+figure uses the min-RC rules. The nominal rules read it low by the uneven part
+of the wire delay, which matters on a long tree. On ``mcdi_compact`` they gave
+0.573 ns where the max-RC rules give 0.679 ns. The own check
+(``make check-clocks``) measures this figure.
+
+Sign-off's ``clock_skew_ns`` is close to it but not the same. It takes each
+register's latency midway between the early and late arrival, which with equal
+derates is the underated arrival, on the same flop pins and parasitics corner.
+It leaves out macro pins, so the SRAM clock pins are not in it. An SRAM pin
+that arrives first or last therefore shows in the own check alone, as on
+``mcdi``. Sign-off also extracts with its own program, which on
+``mcdi_compact`` put the far registers about 0.04 ns closer to the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ss
+     - mcdi (release 1.3)
+     - mcdi_compact
+   * - own check, nominal rules (before)
+     - 0.365 ns, u_vec_fwd clk0 to lane_next_row[8]
+     - 0.573 ns, spare_4 to u_win_prev_odd clk1
+   * - own check, max-RC rules
+     - 0.377 ns, u_vec_fwd clk0 to lane_next_row[8]
+     - 0.679 ns, spare_4 to u_candgen.cur_sel
+   * - sign-off ``clock_skew_ns``
+     - 0.303 ns, u_interp.cur_lines[2][24] to lane_next_row[8]
+     - 0.640 ns, spare_4 to u_cfg_cdc.cfg_still[7]
 
 Speed grade at 100 MHz
 ----------------------
