@@ -107,18 +107,18 @@ signoff-config: $(B)/gds.done
 	@status=$$(cat $(LOGS)/signoff.status); test "$$status" = 0 || \
 	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
-# Every revision: the released block, the stepping's ECO on its layout (with sign-off's parasitics,
-# the equivalence proof, its own sign-off run and its own checks), the 100 MHz speed grade and the
-# block with spare cells and the metal-only change made on its layout, the power-recovered revision
-# and its derivative in the smaller slot.
+# Every revision: the derivative in the smaller slot first, as the newest layout, then the released
+# block, the stepping's ECO on its layout (with sign-off's parasitics, the equivalence proof, its own
+# sign-off run and its own checks), the 100 MHz speed grade, the block with spare cells and the
+# metal-only change made on its layout, and the power-recovered revision.
 signoff:
+	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_compact
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi
 	$(MAKE) --no-print-directory signoff-eco CONFIG=mcdi ECO_SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_100
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_spare
 	$(MAKE) --no-print-directory signoff-meco MECO_SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_lp
-	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_compact
 
 # picture of the global-route congestion of the final placement, at the route stage's reserves
 congestion-picture: $(B)/finish.done

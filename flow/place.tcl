@@ -306,6 +306,15 @@ foreach {port_name pattern} $reset_copies_at_pin {
     puts "place: [llength $copy_flops] reset copy flops at $port_name, [llength $other_pins] loads behind ${port_name}_tree"
 }
 
+# tie cells for each constant load
+# A tie cell that drives constant register bits across the band gives its far loads too slow an
+# edge, so where the settings ask, every load gets a tie cell of its own. The split comes ahead of
+# global placement, so that the placer and its routability estimate see the new cells.
+if {[info exists split_tie_nets] && $split_tie_nets} {
+    repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+    repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+}
+
 # first global placement
 # The full adders of the SAD trees and the AOI gates of the region's read multiplexers sat at every
 # spot where global routing overflowed, so they keep a free site on both sides while the placer
@@ -319,6 +328,9 @@ set_global_routing_layer_adjustment met3-met5 0.1
 set routability_options {}
 if {[info exists place_routability_target]} {
     lappend routability_options -routability_target_rc_metric $place_routability_target
+}
+if {[info exists place_routability_check_overflow]} {
+    lappend routability_options -routability_check_overflow $place_routability_check_overflow
 }
 global_placement -timing_driven -routability_driven -density $place_density {*}$routability_options
 # Fixed cells ahead of the pins sit closer than the padding, so legalization works without it.
@@ -362,12 +374,6 @@ foreach inst [$block getInsts] {
 puts "place: $removed buffers without loads removed"
 
 # repair and legalization
-# A tie cell that drives constant register bits across the band gives its far loads too slow an
-# edge, so where the settings ask, every load outside a spare module gets a tie cell of its own.
-if {[info exists split_tie_nets] && $split_tie_nets} {
-    repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
-    repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
-}
 estimate_parasitics -placement
 repair_design -case_ports
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -46,12 +46,12 @@ set passthrough_stagger 30.0
 # placement
 # The band holds about 0.47 mm2 of cells on 1.46 mm2 of free rows, a least density of 0.32.
 set place_density 0.36
-# Clock nets route on met4 and met5, where met5 carries their horizontal runs, because the band's met3
-# is the layer that runs short (about 51% used against 9% of met5).
-set min_clock_layer met4
 # The placer's own estimate put the band's worst 1% at 1.04 of the target where global routing then
 # overflowed, so its cells swell at 90% of the reduced capacity.
 set place_routability_target 0.9
+# With the default start the placer looked at its routes three times and stopped at 1.10 of the
+# target, so it starts looking at twice the overflow and swells the band's cells over more rounds.
+set place_routability_check_overflow 0.6
 # The constant upper bits of hrdata stand along gap 2 on one tie net, whose far pins saw 1.49 ns at ss.
 set split_tie_nets 1
 
