@@ -12,6 +12,8 @@ SYNTH_RUN = $(PINNED) $(SYNTH_TOOL) tools/synth.tcl
 
 # place and route: the router reads OpenROAD's Tcl
 ROUTER_RUN = $(PINNED) $(ROUTER_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+# the router's own settings for the Liberty models of the hand-off
+MODEL_HOOK = tools/model_session.tcl
 
 # equivalence: the reference, then two eqcheck jobs (tools/eqcheck/run.sh)
 EQUIV_JOB = THREADS=$(THREADS) PIN_CPUS=$(PIN_CPUS) tools/eqcheck/run.sh
