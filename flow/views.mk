@@ -51,7 +51,7 @@ endef
 
 $(HANDOFF)/inputs: FORCE
 	$(call record_inputs,$@,flow/views_load.tcl flow/extract.tcl flow/views_spef.tcl flow/views_sdc.tcl \
-	    flow/views_model.tcl flow/views_layout.tcl $(FLOW_COMMON) $(SDC_FILES) $(REVISION)/9_final.odb \
+	    flow/views_model.tcl $(MODEL_HOOK) flow/views_layout.tcl $(FLOW_COMMON) $(SDC_FILES) $(REVISION)/9_final.odb \
 	    $(REVISION)/9_final.def,$(FUNC_SDC) $(SHIFT_SDC))
 
 # The SRAMs have a typical view only, so the tt copy is the ss copy under a library name of its own.
@@ -73,7 +73,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/inputs $(HANDOFF_SPEF)
 
 # timing models, one corner a session: with several loaded, the fast model gets the slow delays
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_func_%.sdc
-	$(call view_step,views_model_$*,VIEW_CORNER=$* $(ROUTER_RUN) flow/views_model.tcl)
+	$(call view_step,views_model_$*,VIEW_CORNER=$* VIEW_MODEL_HOOK=$(MODEL_HOOK) $(ROUTER_RUN) flow/views_model.tcl)
 
 $(HANDOFF_LAYOUT) &: $(HANDOFF)/inputs $(SRAM_TT_VIEWS)
 	$(call view_step,views_layout,$(ROUTER_RUN) flow/views_layout.tcl)
@@ -113,15 +113,19 @@ $(CHECK_DIR)/timing_%.log: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(CHECK_DIR)/refer
 
 # The timing model of each corner against the netlist, port by port, in the functional mode that it
 # was written in: first the netlist with the boundary SDC, then the model in a wrapper. A model may
-# read a port's slack up to MODEL_OPTIMISM above the netlist's and MODEL_PESSIMISM below it.
+# read a port's slack up to MODEL_OPTIMISM above the netlist's, and below it by MODEL_PESSIMISM_INPUT
+# at an input and MODEL_PESSIMISM_OUTPUT at an output. The input limit is the read-back's own 5 ps
+# against sign-off, because an input's arcs hold the netlist's worst register as the model session
+# times it. The output limit adds the interpolation of the model's delay table at the port's load.
 MODEL_OPTIMISM ?= 0.010
-MODEL_PESSIMISM ?= 0.100
+MODEL_PESSIMISM_INPUT ?= 0.005
+MODEL_PESSIMISM_OUTPUT ?= 0.015
 HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(CHECK_DIR)/model_func_%.log)
 # boundary_check: corner
 boundary_check = CHECK_MODE=func CHECK_CORNER=$(1) CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
     CHECK_BOUNDARY_SDC=$(CHECK_DIR)/boundary_func_$(1).sdc CHECK_SLACKS=$(CHECK_DIR)/boundary_func_$(1).txt
 model_check = CHECK_STEP=model $(call boundary_check,$(1)) CHECK_OPTIMISM=$(MODEL_OPTIMISM) \
-    CHECK_PESSIMISM=$(MODEL_PESSIMISM)
+    CHECK_PESSIMISM_INPUT=$(MODEL_PESSIMISM_INPUT) CHECK_PESSIMISM_OUTPUT=$(MODEL_PESSIMISM_OUTPUT)
 
 .SECONDARY: $(HANDOFF_CORNERS:%=$(CHECK_DIR)/boundary_func_%.log)
 $(CHECK_DIR)/boundary_func_%.log: $(HANDOFF_VIEWS) scripts/check_views.tcl
@@ -161,6 +165,21 @@ define bad_case
 	@grep -m 4 '^check_views: FAIL' $(HANDOFF)/bad/$(1).log
 endef
 
+# A model written without the router's settings of MODEL_HOOK must fail the model check of its
+# corner with the faults of its .expect file. model_case: case, corner
+define model_case
+	@VIEW_LAYOUT=$(REVISION) VIEW_CORNER=$(2) VIEW_MODEL_HOOK= VIEW_MODEL_LIB=$(HANDOFF)/bad/$(1)_$(2).lib \
+	    $(ROUTER_RUN) flow/views_model.tcl > $(HANDOFF)/bad/$(1)_write.log 2>&1 || \
+	    { tail -5 $(HANDOFF)/bad/$(1)_write.log; echo "handoff case $(1): no model written"; exit 1; }
+	@! cmp -s $(HANDOFF)/$(TOP)_$(2).lib $(HANDOFF)/bad/$(1)_$(2).lib || { echo "handoff case $(1) changed nothing"; exit 1; }
+	@if VIEW_LAYOUT=$(REVISION) $(call model_check,$(2)) CHECK_MODEL=$(HANDOFF)/bad/$(1)_$(2).lib $(STA_RUN) \
+	    scripts/check_views.tcl > $(HANDOFF)/bad/$(1).log 2>&1; then echo "the read-back passed the faulty case $(1)"; exit 1; fi
+	@while read -r expected; do grep -qF -- "$$expected" $(HANDOFF)/bad/$(1).log || \
+	    { echo "handoff case $(1): '$$expected' not reported"; exit 1; }; done < tests/cases/handoff_$(1).expect
+	@echo "handoff case $(1): failed as expected"
+	@grep -m 4 '^check_views: FAIL' $(HANDOFF)/bad/$(1).log
+endef
+
 handoff-bad: $(HANDOFF)/readback.txt
 	@rm -rf $(HANDOFF)/bad && mkdir -p $(HANDOFF)/bad
 	$(call bad_case,lef_pin,$(TOP).lef,$(PORTS_CHECK) CHECK_LEF=$(HANDOFF)/bad/$(TOP).lef \
@@ -173,6 +192,7 @@ handoff-bad: $(HANDOFF)/readback.txt
 	    CHECK_SPEF=$(HANDOFF)/bad/$(TOP)_ff.spef $(STA_RUN))
 	$(call bad_case,model_slow_as_fast,$(TOP)_ss.lib,$(call model_check,ff) \
 	    CHECK_MODEL=$(HANDOFF)/bad/$(TOP)_ss.lib $(STA_RUN))
+	$(call model_case,joint_inputs,ss)
 	@sed '1s/setup WNS [-+][0-9.]*/setup WNS +9.999/' $(HANDOFF)/readback.txt > $(HANDOFF)/bad/readback.txt
 	@if $(PYTHON) scripts/compare_readback.py $(HANDOFF)/bad/readback.txt $(SIGNOFF_REPORT) \
 	    > $(HANDOFF)/bad/readback_signoff.log 2>&1; then echo "compare_readback passed a changed slack"; exit 1; fi

@@ -16,5 +16,9 @@ puts $target [join $lines \n]
 close $target
 read_sdc $model_sdc
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
-    [file join $handoff_dir ${design_top}_$corner.lib]
+# The router's own settings make the model time each gate as the netlist's read-back does.
+if {$::env(VIEW_MODEL_HOOK) ne ""} { source $::env(VIEW_MODEL_HOOK) }
+
+set model [file join $handoff_dir ${design_top}_$corner.lib]
+if {[info exists ::env(VIEW_MODEL_LIB)]} { set model $::env(VIEW_MODEL_LIB) }
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $model

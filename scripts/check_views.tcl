@@ -256,14 +256,22 @@ if {$step eq "ports"} {
         foreach entry [split [string trim [read $source]] \n] { dict set expected [lindex $entry 0] [lrange $entry 1 end] }
         close $source
         # A model slack above the netlist's is optimism, which the chip would not see; one below is
-        # pessimism, which costs the chip margin only. Each has its limit.
+        # pessimism, which costs the chip margin only. Each has its limit, and pessimism's depends on
+        # the port. An input's setup and hold arcs are read at the first index of their tables (no
+        # slew on the clock or the data), where they hold the model session's own figure for the
+        # port's worst register, so only the two timers' delay calculation on the same SPEF is left.
+        # An output's delay is interpolated at the port's load between the first two loads of its
+        # table, which reads it a few ps slow.
         set optimism_limit $::env(CHECK_OPTIMISM)
-        set pessimism_limit $::env(CHECK_PESSIMISM)
+        set pessimism_limits [dict create input $::env(CHECK_PESSIMISM_INPUT) output $::env(CHECK_PESSIMISM_OUTPUT)]
         set most_optimistic {0.0 none}
         set most_pessimistic {0.0 none}
         set compared 0
         foreach entry $slacks {
             lassign $entry name - model_max model_min
+            set direction [get_property [get_ports $name] direction]
+            if {![dict exists $pessimism_limits $direction]} { fault "$name: no pessimism limit for a port of direction $direction"; continue }
+            set pessimism_limit [dict get $pessimism_limits $direction]
             if {![dict exists $expected $name]} { fault "model port $name is not a port of the netlist"; continue }
             lassign [dict get $expected $name] loads netlist_max netlist_min
             dict unset expected $name
@@ -285,16 +293,17 @@ if {$step eq "ports"} {
                 if {$difference > [lindex $most_optimistic 0]} { set most_optimistic [list $difference "$name $kind"] }
                 if {-$difference > [lindex $most_pessimistic 0]} { set most_pessimistic [list [expr {-$difference}] "$name $kind"] }
                 if {$difference > $optimism_limit || -$difference > $pessimism_limit} {
-                    fault [format "%s %s slack: netlist %+.3f ns, model %+.3f ns" $name $kind $netlist_slack $model_slack]
+                    fault [format "%s %s slack: netlist %+.3f ns, model %+.3f ns (limits +%.0f ps, -%.0f ps)" $name $kind \
+                        $netlist_slack $model_slack [expr {$optimism_limit * 1000}] [expr {$pessimism_limit * 1000}]]
                 }
             }
         }
         foreach name [dict keys $expected] { fault "netlist port $name is not in the model" }
         if {!$compared} { fault "$::env(CHECK_MODE) $corner: no port slack compared" }
-        puts [format "check_views: model %s %s: %d port slacks; model above the netlist by at most %.1f ps (%s, limit %.0f), below by at most %.1f ps (%s, limit %.0f)" \
+        puts [format "check_views: model %s %s: %d port slacks; model above the netlist by at most %.1f ps (%s, limit %.0f), below by at most %.1f ps (%s, limits %.0f at inputs, %.0f at outputs)" \
             $::env(CHECK_MODE) $corner $compared [expr {[lindex $most_optimistic 0] * 1000}] [lindex $most_optimistic 1] \
             [expr {$optimism_limit * 1000}] [expr {[lindex $most_pessimistic 0] * 1000}] [lindex $most_pessimistic 1] \
-            [expr {$pessimism_limit * 1000}]]
+            [expr {[dict get $pessimism_limits input] * 1000}] [expr {[dict get $pessimism_limits output] * 1000}]]
     }
 } else {
     set corner $::env(CHECK_CORNER)
