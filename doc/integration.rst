@@ -249,11 +249,57 @@ The SPEF comes from the same extraction as sign-off's, and the read-back of the
 netlist with it gave sign-off's slack within 4 ps at every mode and corner (run
 r112). The Liberty models are written from the functional mode, one corner a
 session. Against the netlist, port by port, no model reads a slack more than
-3.7 ps above the netlist's; the largest pessimism is 78 ps on the hold of
-``fetch_tag[0]`` at ss, whose model arc stands for some twenty registers with
-different clock arrivals (``runs/r112-release-1.1.rst``). The inputs
-``ahb_hwdata[31:17]`` and ``ahb_htrans[0]`` have no load inside the block and
-no arc in the models.
+3.7 ps above the netlist's, and the section below gives how far one may read it
+below. The inputs ``ahb_hwdata[31:17]`` and ``ahb_htrans[0]`` have no load
+inside the block and no arc in the models.
+
+Model pessimism at fetch_tag[0]
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4 every model read the hold slack of ``fetch_tag[0]`` at ss
+well below the netlist's. The port reaches 20 registers of the filler
+(``cur_count[2:0]``, ``fetch_ready``, ``hold_addr[8:5]``, ``hold_tag[0]``,
+``next_count[3:0]``, ``old_count[2:0]`` and ``prev_count[3:0]``). The model's
+hold arc is taken from the same register as the netlist's worst hold path, so
+it does not combine the data of one register with the clock of another. The
+difference lies in the data delay. The model session timed the inputs of a
+gate that carry one signal as switching together, while the read-back times
+them one by one, as a Liberty arc is defined. On ``mcdi_compact`` the path to
+``hold_addr[8]`` passes an ``o22ai_1`` (``_26757_``) whose A2 and B2 inputs
+carry both polarities of the port's net, and the model session read its
+falling edge 32 ps sooner. The clock arrivals at the 20 registers spread by
+less than the pessimism in four revisions, which rules out the spread as the
+cause.
+
+==============  ============  ================  ================  ============
+revision        clock spread  worst register    model below       after fix
+==============  ============  ================  ================  ============
+mcdi            30.4 ps       ``hold_addr[8]``  77.9 ps           0.1 ps
+mcdi_eco        30.8 ps       ``hold_addr[8]``  77.9 ps           0.2 ps
+mcdi_100        3.8 ps        ``hold_tag[0]``   36.9 ps           0.8 ps
+mcdi_spare      96.7 ps       ``hold_addr[5]``  46.8 ps           none
+mcdi_meco       96.5 ps       ``hold_addr[5]``  46.8 ps           none
+mcdi_lp         23.5 ps       ``hold_addr[6]``  94.6 ps           0.5 ps
+mcdi_compact    92.1 ps       ``hold_addr[8]``  40.6 ps           0.3 ps
+==============  ============  ================  ================  ============
+
+(Late clock arrival at the 20 registers at ss, highest less lowest; the model's
+hold constraint at zero slews against the netlist's worst register, with the
+model written as before and as now.) The model session now times each gate as
+the read-back does, which changes only the Liberty views of every revision.
+The netlists, LEF, SDC and SPEF stay as they were. With the fix, every input of
+``mcdi_compact`` reads within 1.5 ps of the netlist at every corner, and the
+largest pessimism is 8.4 ps at the output ``vec_data[0]`` (ss), where the model
+interpolates its delay at the port's 10 fF load between the 3.4 and 96 fF
+columns of its table.
+
+The model check therefore allows 5 ps of pessimism at an input, the read-back's
+own allowance against sign-off, and 15 ps at an output for that interpolation
+(``MODEL_PESSIMISM_INPUT`` and ``MODEL_PESSIMISM_OUTPUT`` in
+``flow/views.mk``). A model written the old way fails it (``make handoff-bad``,
+case ``joint_inputs``). On ``mcdi_compact`` at ss that case reports 14 inputs,
+among them ``fetch_tag[0]`` (-2.830 ns against -2.871 ns) and ``fetch_valid``
+(-3.148 ns against -3.178 ns).
 
 =====================================  ======================  =================
 item                                   base                    stepping
