@@ -10,7 +10,8 @@ released layouts (E1 onwards). The power-recovered revision ``mcdi_lp`` was revi
 requirements and its plan (L1 to L4), and its specification again before its final layout (L5
 onwards). The area-recovered derivative ``mcdi_compact`` was reviewed against the requirements, its
 plan and the released specification (C1 to C4), and its specification and trial layouts again
-before its final layout (D1 onwards). Each row gives the failing case, its severity, what changed
+before its final layout (D1 onwards). Release 1.4 was then read against its records (F1 onwards).
+Each row gives the failing case, its severity, what changed
 and the test or run that covers it. Run names are those of ``tb/runs.txt``.
 
 .. list-table::
@@ -537,3 +538,57 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - minor
      - Records r401 to r406 are written.
      - ``runs/``
+   * - F1
+     - Release 1.4's commit does not give its verdict. ``mcdi_compact``'s
+       spare check passed only after a later commit, and no ``make signoff``
+       of all seven revisions ran at one commit, so the README's status mixed
+       two runs' figures.
+     - serious
+     - The 1.4 row says what its commit lacks. Release 1.4.1 is one clean
+       ``make signoff`` of all seven revisions and their views at one commit.
+     - run r411
+   * - F2
+     - ``mcdi_compact``'s final layout left one gcell edge over the reserve.
+       Its tie cells were split after global placement, where the placer's
+       routability passes never saw them.
+     - moderate
+     - Tie nets are split ahead of global placement, and the placer looks at
+       its routes from an overflow of 0.3 on. Three attempts (r407, r408,
+       r410) were judged at global route. The one that met the reserve
+       failed the shift-mode reset recovery and the clock transition limit,
+       so the taken layout keeps three edges over, listed in
+       ``signoff/pending``.
+     - ``make check-reserve`` and ``make check-reserve-bad`` (r407 to r411)
+   * - F3
+     - The own check's core skew (0.573 ns) and sign-off's
+       ``clock_skew_ns`` (0.640 ns) disagreed on ``mcdi_compact``. Both count
+       the same 9,166 flop clock pins, and the own check adds the 16 SRAM
+       clock pins, but it extracted with the platform's nominal rules where
+       sign-off uses the kit's max-RC rules at ss. At max RC the layout was
+       0.679 ns of skew and 0.663 ns of clock transition, over the limits.
+     - serious
+     - The specification defines the core-domain skew (section "Core-domain
+       skew"), and ``make check-clocks`` extracts at max RC at ss and min RC
+       at ff. ``mcdi_compact``'s clock nets route on met3 again (skew 0.488,
+       transition 0.472 ns). Clock gates pass the clock on and are no sinks.
+     - ``make check-clocks`` on every revision's final layout and
+       ``make check-clocks-sram-bad`` (r409, r411)
+   * - F4
+     - The Liberty models read ``fetch_tag[0]``'s hold 37 to 95 ps below the
+       netlist, within a flat 100 ps limit. The cause was not a spread of
+       clock arrivals: the model session timed the inputs of a gate that carry
+       one signal as switching together, where the read-back times them one
+       by one.
+     - moderate
+     - The model session times each input alone (``tools/model_session.tcl``).
+       The views check allows 5 ps of pessimism at inputs and 15 ps at
+       outputs, and a model written without the setting must fail it.
+     - ``make handoff`` and ``make handoff-bad`` (case ``joint_inputs``) on
+       every revision (r411)
+   * - F5
+     - Six mutant survivors of the released RTL rested on argument alone.
+     - moderate
+     - Module testbenches catch survivors 5, 18, 97, 102 and 109 at their
+       modules' ports. Survivor 29 moves a pixel pair one cycle earlier,
+       which the specification leaves free, and stays listed.
+     - ``make ci-survivors`` in CI (run f005)

@@ -551,7 +551,7 @@ macro gaps, row ends           60 um or more, 30 um or more   59.62, 45.09, 45.0
 met4 strap pitch               27.14 um                       26.97 um
 supply pins                    met5 strap ends, west and      met5 strap ends, west and
                                east (138 and 140)             east (110 and 110)
-clock nets                     met3 to met5                   met4 and met5
+clock nets                     met3 to met5                   met3 to met5
 =============================  =============================  =============================
 
 Pins keep their edge, layer and order, but not their places:

@@ -904,28 +904,34 @@ rows, a least feasible density of 0.32, and the placer's target density is
 0.36. A lower target spread the lanes into more edges over, and a higher one
 packed them (run r403). Taller bands, from narrower channels or a coarser met5
 pitch, left more edges too, because the placer then kept the lanes in a more
-compact block (run r404). Three settings closed the band (run r405):
+compact block (run r404). These settings serve the band (runs r405 and r408):
 
 * The placer swells cells where its routing estimate exceeds 90% of the
   reduced capacity (``place_routability_target``), since its own estimate read
   the band's worst 1% at 1.04 of the target where global routing then
-  overflowed.
+  overflowed. It looks at its routes from an overflow of 0.3 on
+  (``place_routability_check_overflow``), because from the default start it
+  looked only three times and stopped at 1.10 of the target.
 * Each pass-through stage is one column of 145 registers in bit order, with
   every second register 30 um east of the others, spread evenly over 500 um
   about the core's middle. Each pin has a region of its own at the height of
   its registers, so every bit runs straight across the band and the bus takes
   about a fifth of the met3 tracks wherever it runs. The released revisions
   keep their own order of the stage registers (design review D2).
-* Clock nets route on met4 and met5, so that their horizontal runs use met5
-  (28% of its capacity in the final layout) and leave met3 (49%) to the logic.
+Clock nets route on met3 to met5, as in the released revisions. On met4 and
+met5 alone their horizontal runs left met3 to the logic, which was worth about
+three edges of the reserve, but at max-RC parasitics their long met5 runs gave
+0.66 to 0.72 ns of clock transition and up to 0.68 ns of skew, over the 0.6 ns
+limits (runs r406 to r409).
 
-Each load of a tie cell outside the spare modules gets a tie cell of its own
-(``split_tie_nets``), because the constant upper bits of ``hrdata`` stand
-along gap 2 and one tie net to all of them had a 1.49 ns edge at ss (run
-r406). The settings of run r405 left no edge over the reserve when
-``make check-reserve`` routed the layout's cells again. The final layout,
-with the tie cells split, has one edge over by one track in the lanes, which
-stands in ``signoff/pending`` (run r406).
+Each constant load gets a tie cell of its own (``split_tie_nets``), because
+the constant upper bits of ``hrdata`` stand along gap 2 and one tie net to all
+of them had a 1.49 ns edge at ss (run r406). The split comes ahead of global
+placement, so that the placer sees the new cells (run r407). The final layout
+has three edges over the reserve by one track each in the lanes, two on met1
+and one on met3, which stand in ``signoff/pending`` (run r409). The one layout
+of runs r407 to r410 that met the reserve failed the shift-mode reset recovery
+and the clock transition limit (run r408).
 
 **Power grid.** The met4 straps follow the 26.97 um pitch, 13.485 um from the
 core edge, and the met5 straps keep 27.2 um. The shorter die has 110 met5

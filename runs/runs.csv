@@ -36,3 +36,7 @@ r403-compact-passthrough,mcdi_compact trials: one pass-through column a stage; s
 r404-compact-band-height,mcdi_compact trials: bands of 508 to 604 um,routed (six trials),0.827,0.00,n/a,n/a,0.059,n/a,0,31489,64.0,"taller and shorter bands than 562.6 um left 7 to 82 edges; base channels kept"
 r405-compact-routability,mcdi_compact trials: placer routability aim; pass-through bit order; stagger; spread; clock layers,routed (eighteen trials),0.776,0.00,3.145,0.00,0.075,n/a,0,31489,64.0,"routability aim 90%, bits in order over 500 um, clock nets on met4-met5: route stage 1/1 edge, check-reserve 0; figures of the taken settings"
 r406-compact-signoff,mcdi_compact (smaller slot),sign-off (whole) and views,0.293,0.00,n/a,n/a,0.016,n/a,0,31489,63.6,"SIGNOFF PASS mcdi_compact 29 checks after tie nets were split (first run failed electrical: 1.487 ns on a tie net); power_mw 93.19; die 4188319 um2; own checks pass but check-reserve: 1 edge over (pending); four released layouts byte-equal to r304"
+r407-compact-ties-before-placement,mcdi_compact attempt 1: tie cells split ahead of global placement,routed,0.279,0.00,3.615,0.00,0.074,0.0995,0,31489,64.8,"check-reserve 4 edges (r406: 1); route stage 2/1; skew 0.630 and clock transition 0.708 ns at max RC fail"
+r408-compact-routability-rounds,mcdi_compact attempt 2: routability passes from twice the overflow,routed,0.800,0.00,3.413,0.00,0.088,0.0997,0,31489,64.9,"check-reserve 0 edges; sign-off recovery/shift/ss -0.732 ns (reset bypass net of 22 buffers) and clock transition 0.724 ns at max RC fail; not taken"
+r409-compact-clock-layers,mcdi_compact: r408 with clock nets on met3 to met5 (taken),routed,0.672,0.00,3.631,0.00,0.067,0.0991,0,31489,65.0,"check-reserve 3 edges (pending); skew 0.488 and transition 0.472 ns at max RC; sign-off timing and electrical pass (setup 0.552, hold 0.058)"
+r410-compact-steeper-swelling,mcdi_compact attempt 3: swelling coefficient 3 on r409,routed,0.219,0.00,3.352,0.00,0.060,0.0982,0,31489,65.1,"check-reserve 4 edges; shift_ss -0.127 ns on global routes; not taken"
