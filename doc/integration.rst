@@ -288,18 +288,23 @@ hold constraint at zero slews against the netlist's worst register, with the
 model written as before and as now.) The model session now times each gate as
 the read-back does, which changes only the Liberty views of every revision.
 The netlists, LEF, SDC and SPEF stay as they were. With the fix, every input of
-``mcdi_compact`` reads within 1.5 ps of the netlist at every corner, and the
-largest pessimism is 8.4 ps at the output ``vec_data[0]`` (ss), where the model
-interpolates its delay at the port's 10 fF load between the 3.4 and 96 fF
-columns of its table.
+``mcdi_compact`` (run r406's layout) reads within 1.5 ps of the netlist at
+every corner, and the largest pessimism is 8.4 ps at the output
+``vec_data[0]`` (ss), where the model interpolates its delay at the port's
+10 fF load between the 3.4 and 96 fF columns of its table. The
+``mcdi_compact`` row of the table is that layout's as well.
 
 The model check therefore allows 5 ps of pessimism at an input, the read-back's
 own allowance against sign-off, and 15 ps at an output for that interpolation
 (``MODEL_PESSIMISM_INPUT`` and ``MODEL_PESSIMISM_OUTPUT`` in
 ``flow/views.mk``). A model written the old way fails it (``make handoff-bad``,
-case ``joint_inputs``). On ``mcdi_compact`` at ss that case reports 14 inputs,
-among them ``fetch_tag[0]`` (-2.830 ns against -2.871 ns) and ``fetch_valid``
-(-3.148 ns against -3.178 ns).
+case ``joint_inputs``). On run r406's layout of ``mcdi_compact`` at ss that
+case reports 14 inputs, among them ``fetch_tag[0]`` (-2.830 ns against
+-2.871 ns) and ``fetch_valid`` (-3.148 ns against -3.178 ns). On the final
+layout (run r411) it reports 13 inputs, ``fetch_valid`` and twelve AHB-Lite
+address and size bits, by up to 27 ps, and ``fetch_tag[0]`` is not among
+them, so the case asks for an input's hold over the 5 ps limit, not for a
+named port.
 
 =====================================  ======================  =================
 item                                   base                    stepping

@@ -301,7 +301,7 @@ that arrives first or last therefore shows in the own check alone, as on
 
    * - figure at ss
      - mcdi (release 1.3)
-     - mcdi_compact
+     - mcdi_compact, run r406's layout
    * - own check, nominal rules (before)
      - 0.365 ns, u_vec_fwd clk0 to lane_next_row[8]
      - 0.573 ns, spare_4 to u_win_prev_odd clk1
@@ -311,6 +311,10 @@ that arrives first or last therefore shows in the own check alone, as on
    * - sign-off ``clock_skew_ns``
      - 0.303 ns, u_interp.cur_lines[2][24] to lane_next_row[8]
      - 0.640 ns, spare_4 to u_cfg_cdc.cfg_still[7]
+
+That layout's clock nets ran on met4 and met5. The final layout of
+``mcdi_compact``, with its clock nets on met3 to met5 again, reads 0.488 ns
+in the own check and 0.457 ns in sign-off's figure (runs r409 and r411).
 
 Speed grade at 100 MHz
 ----------------------
