@@ -81,8 +81,8 @@ Results
      - RTL passes, copy fails: an n-1 read at slot 7 in a row of width 7
    * - 29
      - interp ``!cur_tag_d2`` stuck at 1 in ``tags_empty``
-     - none
-     - not settled, see below
+     - stream miter, buffer check
+     - not settled: the miter gave no result, see below
    * - 97
      - candgen ``state == PREP`` stuck at 0 for ``last_slot``
      - ``candgen_tb``
@@ -108,13 +108,101 @@ With the mutation, a load may end while the last field n word is still in
 the second stage of its tag pipeline, so the interpolator starts sending one
 cycle earlier. That word lands in ``cur_lines`` at the same edge, so we expect
 the pixel values to be the same and only their timing to move. The
-specification does not fix when a pixel pair leaves, so a check that catches
-the copy would need a latency rule of its own. A miter that compares the
-outputs cycle by cycle cannot prove it either, since the outputs do differ in
-time. A proof of equal pixel streams regardless of timing needs a miter that
-compares handshakes through a queue, which was not tried here. The survivor
-stays listed with its argument and the runs of ``runs/f003-bench-1.2.1.rst``,
-in which its copy passed all 12 runs at both periods.
+specification does not fix when a pixel pair leaves, so no check of the block
+can catch the copy without a latency rule of its own. Its copy passed all 12
+runs of ``runs/f003-bench-1.2.1.rst`` at both periods.
+
+We tried to settle it with a stream miter in ``tests/formal/interp_survivor29``.
+The released interpolator and the survivor's copy (the RTL with ``!cur_tag_d2``
+replaced by ``1'b1``, made by ``make interp-survivor29-copies``) run side by
+side from one reset and compare their pixel pairs in transfer order, not cycle
+by cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - model
+   * - memories
+     - six fixed memories of arbitrary content (solver arrays), one for each
+       window bank, field n and field n-2. Each copy reads them through its
+       own addresses. Window and field n words arrive two cycles after the
+       read (macro, then the search's data register), n-2 words one cycle
+       after. Outside a read's slot the data is free and differs per copy.
+   * - environment
+     - one label stream for both copies, each with its own port-busy and
+       ``out_ready`` inputs. The field settings are held for the run, there
+       is no start after reset, and no label comes while either queue holds
+       four.
+   * - rules
+     - for a free transfer number (``watch``), the pixel pair of that transfer
+       must be the same in both copies, and whenever both copies are idle with
+       empty queues and drained stages they must have made the same number of
+       transfers.
+
+The released copy cannot make its first transfer before cycle 29 (label at
+cycle 1, 20 field n reads from cycle 3, three cycles of tags, two output
+stages), so BMC steps up to 29 compare nothing. The first step with a compare
+is 30, and only the run with fixed handshakes got through it. Each task of
+``interp_survivor29.sby`` was run with ``sby -f interp_survivor29.sby <task>``
+in the copies' folder, on one CPU:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - what it checks
+     - result
+   * - ``stream`` (``make formal-interp-survivor29``, depth 40)
+     - the rules above, BMC
+     - steps 0 to 29 passed in 2 min 41 s. Step 30 was still open after
+       44 min and was stopped.
+   * - ``flow``
+     - the same with the ports never busy and ``out_ready`` held high
+     - steps 0 to 30 passed in 13 min 28 s, so the first pixel pair of the
+       first block is the same in both copies. Step 31 was still open after
+       17 min and was stopped.
+   * - ``stages``
+     - the 11 pixels and the label loaded into the first output stage, ahead
+       of the arithmetic, instead of the pixel pairs
+     - steps 0 to 28 passed in 5 min 49 s. Step 29, its first compare, was
+       still open after 11 min and was stopped.
+   * - ``prove``
+     - the rules above, k-induction to depth 20
+     - counterexamples to induction at every length from 1 to 15 in 9 min,
+       then stopped. The two copies drift apart in time, and we found no
+       invariant that ties their states together.
+   * - ``fault`` (``make formal-interp-survivor29-bad``)
+     - the survivor's copy with its interpolated pixel inverted
+     - fails at step 30 in 2 min 53 s, as it must
+
+So the miter is in place and sees a wrong pixel, but for the survivor it
+proved one pixel pair, with fixed handshakes. In that first block the survivor's
+copy already sends a cycle early, so the compare does cover the mutation's
+effect, but for one pair of one block in 30 cycles. Every later pair and block
+is unchecked. The check without the pixel arithmetic (``stages``) was no
+faster, which suggests that the time goes into relating the two copies' array
+reads at different cycles rather than into the arithmetic.
+
+What we could prove is the step of the argument that the mutation touches. A
+second check (``frozen.sby``, ``make formal-interp-frozen``) holds the
+released interpolator and the survivor's copy with free inputs and proves by
+k-induction that no read of a copy is in flight (``*_read``, ``*_tag_d1``
+and ``*_tag_d2`` of all three ports) in any cycle in which that copy is in
+``SEND``. So every buffer write of a load lands before the first pixel is
+selected, in both copies, and nothing is written while a block is sent. The
+proof takes about 1 s. Its bad case is a copy that also drops ``!cur_tag_d1``,
+which fails at step 25 (``make formal-interp-frozen-bad``). Both run in
+``ci-survivors``, which now takes about 5 s::
+
+    SBY  4:23:44 [frozen_frozen] DONE (PASS, rc=0)
+    SBY  4:23:45 [frozen_fault] engine_0: ##   0:00:00  Assert failed in interp_frozen: frozen.sv:84.9-84.35 (_witness_.check_1051)
+    SBY  4:23:46 [frozen_fault] DONE (FAIL, rc=2)
+
+That the same words are read and written to the same slots in both copies,
+and that the pixel stages depend only on the buffers and the block settings,
+is still argument from the source, which the mutation does not touch. The
+survivor stays listed.
 
 Not checked
 -----------
@@ -125,4 +213,9 @@ Not checked
 * The testbenches read ``rtl/mcdi_power_pkg.sv``, with the clock gates off.
   ``mcdi_lp``'s survivors 4, 19 and 100 are the same mutations, but the checks
   were not run with its package.
+* The stream miter of survivor 29 compared one pixel pair, with fixed
+  handshakes, and none with free ones. ``make formal-interp-survivor29``
+  (depth 40) fails by its 30 min time-out until a faster engine or a tighter
+  model gets through. It was not run through make, since its ``stream`` task
+  stayed at step 30 for 44 min when run directly.
 * Sign-off's mutant check was not run again, since the bench did not change.
