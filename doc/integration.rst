@@ -6,9 +6,9 @@ SoC, a flat hard block in sky130hd with eight SRAM macros and about 35,000
 cells. It runs on a 75 MHz core clock and on a 66 MHz fabric clock for
 AHB-Lite and a 144-bit pass-through bus.
 
-The block comes in seven revisions. Six were signed off together at one
-commit in run r304 (release 1.3), and the seventh, ``mcdi_compact``, in run
-r406 (release 1.4), whose flow leaves the other six's layouts as they were. The base is the first stepping. The stepping is an
+The block comes in seven revisions, all signed off together at one commit in
+run r411 (release 1.4.1). The six released before ``mcdi_compact`` keep the
+layouts of run r304 (release 1.3) byte for byte. The base is the first stepping. The stepping is an
 ECO of the base with a hold uncertainty of 60 ps at both corners and a 1.0 ns
 transition limit on data nets. Its logic, macros, pins, power grid and clock
 tree are those of the base, cells are only added or resized, and at most 3% of
@@ -129,14 +129,15 @@ latency.
 figure                                              base                         stepping
 ==================================================  ===========================  =========
 core_clk latency at ss, tree builder                2.71 to 2.83 ns (run r104)   tree frozen
-core-domain skew with the 16 SRAM clock pins        0.365 ns ss, 0.181 ns ff     0.375, 0.187 ns
+core-domain skew with the 16 SRAM clock pins        0.377 ns ss, 0.157 ns ff     0.384, 0.160 ns
 clock skew, sign-off                                0.303 ns                     0.315 ns
 port skew, sign-off                                 0.179 ns                     0.187 ns
-clock-net transition at ss                          0.439 ns                     0.438 ns
+clock-net transition at ss                          0.477 ns                     0.475 ns
 ==================================================  ===========================  =========
 
-The other figures are from run r108 and the block's clock check on its layouts,
-repeated exactly by run r112. Sign-off's mean clock arrival at the port
+The skew and clock-net transition are the clock check's at max-RC parasitics
+(ss) and min-RC (ff) in run r411, the other figures from run r108, repeated
+exactly by run r112. Sign-off's mean clock arrival at the port
 registers in r112 was 3.224 ns (ss) and 1.209 ns (ff) on core_clk, and 2.075 ns
 (ss) and 0.765 ns (ff) on fab_clk, for the base; the stepping's differ by at
 most 1 ps.
@@ -576,7 +577,7 @@ test_mode
 ================================  =====  =====  ======================  ======================
 
 Coordinates are the pin centres from the die's lower-left corner, taken from
-the final DEF of each (runs r304 and r406); the abstract LEF of each revision
+the final DEF of each (runs r304 and r411); the abstract LEF of each revision
 gives the exact shapes. In ``mcdi_compact`` the pass-through pins stand one
 for each bit, about 3.45 um apart in bit order, so bit n of pt_in and of pt_out sit at
 the same height and the bus still runs straight across the chip. The vector
@@ -584,17 +585,17 @@ pins stand one met2 track (0.46 um) apart over the west row end, and every
 other signal pin at least one track apart.
 
 =======================================  ===================  ===================
-item                                     mcdi_lp (r304)       mcdi_compact (r406)
+item                                     mcdi_lp (r304)       mcdi_compact (r411)
 =======================================  ===================  ===================
-power at tt on the workload (estimate)   93.2 mW              93.2 mW
+power at tt on the workload (estimate)   93.2 mW              92.5 mW
 of it SRAMs, fixed 4 mW each included    41.4 mW              41.4 mW
-of it clock group                        11.5 mW              10.3 mW
-static IR drop per rail (estimate)       0.29%, 5.2 mV        0.36%, 6.6 mV
-setup slack, worst (ss)                  +0.287 ns            +0.293 ns
-hold slack, worst (ff)                   +0.074 ns            +0.016 ns
-clock insertion (sign-off)               4.20 ns              4.23 ns
-clock-pin slew at tt                     121 ps               131 ps
-port skew (sign-off)                     0.389 ns             0.320 ns
+of it clock group                        11.5 mW              10.0 mW
+static IR drop per rail (estimate)       0.29%, 5.2 mV        0.36%, 6.4 mV
+setup slack, worst (ss)                  +0.287 ns            +0.552 ns
+hold slack, worst (ff)                   +0.074 ns            +0.058 ns
+clock insertion (sign-off)               4.20 ns              3.92 ns
+clock-pin slew at tt                     121 ps               129 ps
+port skew (sign-off)                     0.389 ns             0.256 ns
 port budgets                             those of mcdi_lp     unchanged
 =======================================  ===================  ===================
 
@@ -612,9 +613,9 @@ timing budgets, clocks, resets, scan ports and power are those of
 ``mcdi_lp``. Scan patterns must be made from its own netlist. A new chip with
 the smaller slot takes ``mcdi_compact``; a chip that keeps the released socket
 keeps ``mcdi_lp``, which stays released in its own outline. Its views were
-made and read back in run r406 as the others', within 0.5 ps of sign-off. Its
-global route keeps the block's routing reserve but for one gcell edge, which
-concerns the block alone.
+made and read back in run r411 as the others', within 0.5 ps of sign-off. Its
+global route keeps the block's routing reserve but for three gcell edges, which
+concern the block alone.
 
 
 .. image:: compact_layout.png
@@ -631,9 +632,8 @@ Revisions compared
 The six released revisions share the ports, the pin places and order, the
 outline, the macro rows and the supply pins, so each fits the same socket.
 ``mcdi_compact`` shares the ports and pin sides alone, in the smaller slot.
-They differ in these items. Every figure of the first six is from run r304,
-which signed off all six at one commit, and ``mcdi_compact``'s from run
-r406.
+They differ in these items. Every figure is from run r411, which signed off
+all seven at one commit; the first six's equal run r304's.
 
 =====================  ==========  ==========  ==========  ============  ============  ============  ============
 item                   mcdi        mcdi_eco    mcdi_100    mcdi_spare    mcdi_meco     mcdi_lp       mcdi_compact
@@ -650,14 +650,14 @@ masks, against         first set   every       own         own layout    mcon to
                                    layer, ECO  layout                    met3, on                    new outline
                                    on mcdi                               mcdi_spare
 cells at synthesis     34,645      34,645      36,495      34,645        34,627        31,489        31,489
-cell area, um2         519,269     520,973     555,589     545,498       545,498       525,647       543,445
-worst setup, ss        +1.014 ns   +1.012 ns   +0.309 ns   +0.333 ns     +0.333 ns     +0.287 ns     +0.293 ns
-worst hold, ff         +0.103 ns   +0.103 ns   +0.071 ns   +0.092 ns     +0.091 ns     +0.074 ns     +0.016 ns
-power, tt, workload    123.6 mW    123.6 mW    160.5 mW    125.9 mW      125.9 mW      93.2 mW       93.2 mW
+cell area, um2         519,269     520,973     555,589     545,498       545,498       525,647       530,952
+worst setup, ss        +1.014 ns   +1.012 ns   +0.309 ns   +0.333 ns     +0.333 ns     +0.287 ns     +0.552 ns
+worst hold, ff         +0.103 ns   +0.103 ns   +0.071 ns   +0.092 ns     +0.091 ns     +0.074 ns     +0.058 ns
+power, tt, workload    123.6 mW    123.6 mW    160.5 mW    125.9 mW      125.9 mW      93.2 mW       92.5 mW
 of it SRAMs            62.8 mW     62.8 mW     73.0 mW     62.8 mW       62.8 mW       41.4 mW       41.4 mW
-of it clock            13.0 mW     13.0 mW     19.7 mW     14.5 mW       14.5 mW       11.5 mW       10.3 mW
-of it registers        22.5 mW     22.5 mW     29.3 mW     22.4 mW       22.4 mW       15.0 mW       14.7 mW
-of it logic            25.3 mW     25.3 mW     38.5 mW     26.2 mW       26.2 mW       25.3 mW       26.8 mW
+of it clock            13.0 mW     13.0 mW     19.7 mW     14.5 mW       14.5 mW       11.5 mW       10.0 mW
+of it registers        22.5 mW     22.5 mW     29.3 mW     22.4 mW       22.4 mW       15.0 mW       14.8 mW
+of it logic            25.3 mW     25.3 mW     38.5 mW     26.2 mW       26.2 mW       25.3 mW       26.4 mW
 static IR drop         0.33%       0.33%       0.45%       0.33%         0.33%         0.29%         0.36%
 =====================  ==========  ==========  ==========  ============  ============  ============  ============
 

@@ -922,6 +922,7 @@ compact block (run r404). These settings serve the band (runs r405 and r408):
   its registers, so every bit runs straight across the band and the bus takes
   about a fifth of the met3 tracks wherever it runs. The released revisions
   keep their own order of the stage registers (design review D2).
+
 Clock nets route on met3 to met5, as in the released revisions. On met4 and
 met5 alone their horizontal runs left met3 to the logic, which was worth about
 three edges of the reserve, but at max-RC parasitics their long met5 runs gave

@@ -1,5 +1,5 @@
 r407-compact-ties-before-placement: mcdi_compact's tie cells split ahead of global placement
-==========================================================================================
+============================================================================================
 
 Run r406 left one gcell edge over the route stage's reserve in ``make
 check-reserve`` (20 of 19 tracks at x 1,028 um, y 752 um), where r405's layout

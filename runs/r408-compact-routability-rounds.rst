@@ -1,5 +1,5 @@
 r408-compact-routability-rounds: mcdi_compact's placer looks at its routes from twice the overflow
-================================================================================================
+==================================================================================================
 
 In run r407 the placer's routability passes ran only three times and stopped
 with the band's worst 1% at 1.095 of the target, so the cells in the lanes never
@@ -13,19 +13,19 @@ The run is built as r407 was. Its layout was also finished and given sign-off's
 timing and electrical checks alone (``signoff run signoff/mcdi_compact.toml
 --only timing,electrical`` with its own ``--out``).
 
-===========================================  ==========  ==========
-figure                                       r407        r408
-===========================================  ==========  ==========
-route stage, edges over before/after repair  2 / 1       1 / 1
-``check-reserve`` edges over                 4           0
+===========================================  ============  ============
+figure                                       r407          r408
+===========================================  ============  ============
+route stage, edges over before/after repair  2 / 1         1 / 1
+``check-reserve`` edges over                 4             0
 met3 / met5 usage (``check-reserve``)        49.2 / 28.4%  49.8 / 29.2%
-core_clk setup at ss, extracted              +0.279 ns   +0.800 ns
-shift_ss setup at ss, on global routes       +0.617 ns   -0.897 ns
-shift_ss setup at ss, extracted              +0.906 ns   -0.438 ns
-core skew / clock transition at ss, max RC   0.630 /     0.517 /
-                                             0.708 ns    0.724 ns
-hold share of cell area                      2.061%      1.419%
-===========================================  ==========  ==========
+core_clk setup at ss, extracted              +0.279 ns     +0.800 ns
+shift_ss setup at ss, on global routes       +0.617 ns     -0.897 ns
+shift_ss setup at ss, extracted              +0.906 ns     -0.438 ns
+core skew / clock transition at ss, max RC   0.630 /       0.517 /
+                                             0.708 ns      0.724 ns
+hold share of cell area                      2.061%        1.419%
+===========================================  ============  ============
 
 The reserve was met, but the layout is not usable. Sign-off's slack check
 failed one item::

@@ -40,3 +40,4 @@ r407-compact-ties-before-placement,mcdi_compact attempt 1: tie cells split ahead
 r408-compact-routability-rounds,mcdi_compact attempt 2: routability passes from twice the overflow,routed,0.800,0.00,3.413,0.00,0.088,0.0997,0,31489,64.9,"check-reserve 0 edges; sign-off recovery/shift/ss -0.732 ns (reset bypass net of 22 buffers) and clock transition 0.724 ns at max RC fail; not taken"
 r409-compact-clock-layers,mcdi_compact: r408 with clock nets on met3 to met5 (taken),routed,0.672,0.00,3.631,0.00,0.067,0.0991,0,31489,65.0,"check-reserve 3 edges (pending); skew 0.488 and transition 0.472 ns at max RC; sign-off timing and electrical pass (setup 0.552, hold 0.058)"
 r410-compact-steeper-swelling,mcdi_compact attempt 3: swelling coefficient 3 on r409,routed,0.219,0.00,3.352,0.00,0.060,0.0982,0,31489,65.1,"check-reserve 4 edges; shift_ss -0.127 ns on global routes; not taken"
+r411-release-1.4.1,all seven revisions (release 1.4.1),sign-off (whole) and views of all seven,0.552,0.00,n/a,n/a,0.058,n/a,0,31489,63.7,"make signoff at 1659ac7 in a clean clone (10205 s, exit 0): SIGNOFF PASS for mcdi_compact, mcdi, mcdi_eco, mcdi_100, mcdi_spare, mcdi_meco, mcdi_lp, lock check passing in each; own checks pass but mcdi_compact check-reserve (3 edges, pending); six released layouts byte-equal to r304; views at dcab83e read back within 0.5 ps; figures are mcdi_compact's"

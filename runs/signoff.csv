@@ -28,19 +28,19 @@ mcdi_100,synth_cells,36495
 mcdi_100,timed_endpoints,50333
 mcdi_100,wire_length_um,4.70327e+06
 mcdi_compact,bench_block_cycles,109
-mcdi_compact,cell_area_um2,543445
+mcdi_compact,cell_area_um2,530952
 mcdi_compact,core_area_um2,4.09799e+06
 mcdi_compact,die_area_um2,4.18832e+06
 mcdi_compact,excepted_endpoints,20748
 mcdi_compact,exceptions,9
-mcdi_compact,hold_slack_ns,0.015875
+mcdi_compact,hold_slack_ns,0.058087
 mcdi_compact,max_delays_ns,59.333
 mcdi_compact,period_ns,13.333
-mcdi_compact,power_mw,93.1906
-mcdi_compact,setup_slack_ns,0.293175
+mcdi_compact,power_mw,92.4786
+mcdi_compact,setup_slack_ns,0.551883
 mcdi_compact,synth_cells,31489
 mcdi_compact,timed_endpoints,50880
-mcdi_compact,wire_length_um,4.16736e+06
+mcdi_compact,wire_length_um,4.16005e+06
 mcdi_eco,bench_block_cycles,109
 mcdi_eco,cell_area_um2,520973
 mcdi_eco,cells_moved_pct,0.0892522
