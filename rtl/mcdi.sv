@@ -58,8 +58,8 @@ module mcdi (
   logic [7:0]  cfg_agree;
   logic [15:0] cfg_cost;
   logic        core_idle;
-  logic        field_done;
-  logic [13:0] field_blocks;
+  logic        field_ending;
+  logic [13:0] field_count;
 
   logic        start_request;
   logic        pending;
@@ -101,8 +101,8 @@ module mcdi (
     .cfg_agree    (cfg_agree),
     .cfg_cost     (cfg_cost),
     .core_idle    (core_idle),
-    .field_done   (field_done),
-    .field_blocks (field_blocks),
+    .field_ending (field_ending),
+    .field_count  (field_count),
     .fetch_valid  (fetch_valid),
     .fetch_ready  (fetch_ready),
     .fetch_data   (fetch_data),
@@ -171,8 +171,8 @@ module mcdi (
     .core_rst_async_n (core_rst_n),
     .core_rst_sync_n  (core_rst_sync_n),
     .core_idle        (core_idle),
-    .field_done       (field_done),
-    .field_blocks     (field_blocks),
+    .field_ending     (field_ending),
+    .field_count      (field_count),
     .cfg_start        (cfg_start),
     .cfg_width        (cfg_width),
     .cfg_height       (cfg_height),

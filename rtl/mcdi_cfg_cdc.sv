@@ -4,8 +4,8 @@
 // synchronizer. When idle, the core captures the fabric's shadow, raises its
 // acknowledge, and starts the field two cycles after it sees the request fall.
 // Status returns as a synchronized idle flag and a done toggle, whose edge
-// also loads the block count. Each side watches a synchronized copy of the
-// other's reset and abandons a handshake that the reset cuts.
+// also loads the block count. Each side samples the other's reset level
+// through a two-stage synchronizer and abandons a handshake that it cuts.
 module mcdi_cfg_cdc (
   input  logic        test_mode,
   input  logic        scan_en,
@@ -33,8 +33,8 @@ module mcdi_cfg_cdc (
   input  logic        core_rst_async_n,
   input  logic        core_rst_sync_n,
   input  logic        core_idle,
-  input  logic        field_done,
-  input  logic [13:0] field_blocks,
+  input  logic        field_ending,
+  input  logic [13:0] field_count,
   output logic        cfg_start,
   output logic [6:0]  cfg_width,
   output logic [6:0]  cfg_height,
@@ -45,28 +45,38 @@ module mcdi_cfg_cdc (
   output logic [15:0] cfg_cost
 );
 
-  logic request;
-  logic acknowledge;
-  logic settle;
-  logic done_toggle;
+  logic        request;
+  logic        acknowledge;
+  logic        settle;
+  logic        done_toggle;
+  logic [13:0] done_blocks;
 
-  logic core_reset_seen_n;
+  logic core_running_seen;
+  logic core_reset_late;
   logic acknowledge_seen;
   logic idle_seen;
+  logic busy_last;
   logic done_seen;
   logic done_seen_last;
+  logic handed_over;
+  logic field_open;
 
-  logic fab_reset_seen_n;
+  logic fab_reset_clear_n;
+  logic fab_running_seen;
   logic request_seen;
   logic accept;
   logic cfg_clk;
 
   // fabric side synchronizers
-  mcdi_reset_sync u_core_reset_copy (
-    .clk        (fab_clk),
-    .rst_n      (core_rst_async_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_reset_seen_n)
+  // The core reset's level is sampled like any other signal, so every fabric
+  // register sees its assertion in the same fab_clk cycle.
+  mcdi_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_reset_sync (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (core_rst_async_n),
+    .q     (core_running_seen)
   );
 
   mcdi_sync u_acknowledge_sync (
@@ -92,13 +102,15 @@ module mcdi_cfg_cdc (
     .q     (done_seen)
   );
 
-  assign core_in_reset = ~core_reset_seen_n;
+  assign core_in_reset = ~core_running_seen;
   assign busy = ~idle_seen;
-  assign abort_event = core_in_reset & (pending | busy);
+  assign done_event = done_seen ^ done_seen_last;
+  assign handed_over = pending & ~request & ~acknowledge_seen & ~start_request & ~core_in_reset;
 
-  // A core reset clears the done toggle, so its edge is ignored until the
-  // fabric's copy of that reset has been released.
-  assign done_event = (done_seen ^ done_seen_last) & core_reset_seen_n;
+  // A running field is judged one cycle after the core reset is seen. The
+  // done toggle changes before the reset pin falls and has one stage fewer,
+  // so a field that completed shows its done by then and is not aborted.
+  assign abort_event = (core_in_reset & pending) | (core_reset_late & field_open & ~done_event);
 
   // request and pending
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
@@ -121,6 +133,24 @@ module mcdi_cfg_cdc (
     end
   end
 
+  // field handed to the core and not yet ended
+  // A field that runs on through a fabric reset is picked up by its busy.
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      core_reset_late <= 1'b0;
+      busy_last <= 1'b0;
+      field_open <= 1'b0;
+    end else begin
+      core_reset_late <= core_in_reset;
+      busy_last <= busy;
+      if (handed_over | (busy & ~busy_last)) begin
+        field_open <= 1'b1;
+      end else if (done_event | core_reset_late) begin
+        field_open <= 1'b0;
+      end
+    end
+  end
+
   // block count
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
@@ -129,7 +159,7 @@ module mcdi_cfg_cdc (
     end else begin
       done_seen_last <= done_seen;
       if (done_event) begin
-        blocks <= field_blocks;
+        blocks <= done_blocks;
       end
     end
   end
@@ -139,7 +169,14 @@ module mcdi_cfg_cdc (
     .clk        (core_clk),
     .rst_n      (fab_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (fab_reset_seen_n)
+    .rst_sync_n (fab_reset_clear_n)
+  );
+
+  mcdi_sync u_fab_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (fab_rst_n),
+    .q     (fab_running_seen)
   );
 
   mcdi_sync u_request_sync (
@@ -150,7 +187,7 @@ module mcdi_cfg_cdc (
   );
 
   // acknowledge and start
-  assign accept = request_seen & core_idle & fab_reset_seen_n & ~acknowledge & ~settle & ~cfg_start;
+  assign accept = request_seen & core_idle & fab_running_seen & ~acknowledge & ~settle & ~cfg_start;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -158,28 +195,28 @@ module mcdi_cfg_cdc (
       settle <= 1'b0;
       cfg_start <= 1'b0;
     end else begin
-      if (~fab_reset_seen_n) begin
+      if (~fab_running_seen) begin
         acknowledge <= 1'b0;
       end else if (accept) begin
         acknowledge <= 1'b1;
       end else if (~request_seen) begin
         acknowledge <= 1'b0;
       end
-      settle <= acknowledge & ~request_seen & fab_reset_seen_n;
-      cfg_start <= settle & fab_reset_seen_n;
+      settle <= acknowledge & ~request_seen & fab_running_seen;
+      cfg_start <= settle & fab_running_seen;
     end
   end
 
-  // done toggle
-  // A fabric reset clears the toggle together with the fabric's synchronizer,
-  // so no false edge appears after the reset.
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
+  // done toggle and block count
+  // Only a fabric reset clears them, together with the fabric's synchronizer,
+  // so a core reset after the field's last transfer keeps its done.
+  always_ff @(posedge core_clk or negedge fab_reset_clear_n) begin
+    if (!fab_reset_clear_n) begin
       done_toggle <= 1'b0;
-    end else if (~fab_reset_seen_n) begin
-      done_toggle <= 1'b0;
-    end else if (field_done) begin
+      done_blocks <= 14'd0;
+    end else if (field_ending) begin
       done_toggle <= ~done_toggle;
+      done_blocks <= field_count;
     end
   end
 

@@ -22,8 +22,8 @@ module mcdi_core #(
   input  logic [7:0]  cfg_agree,
   input  logic [15:0] cfg_cost,
   output logic        core_idle,
-  output logic        field_done,
-  output logic [13:0] field_blocks,
+  output logic        field_ending,
+  output logic [13:0] field_count,
 
   input  logic        fetch_valid,
   output logic        fetch_ready,
@@ -178,22 +178,28 @@ module mcdi_core #(
   logic        pixel_ready;
   logic [17:0] pixel_data;
   logic        pix_empty;
+  logic        pix_empty_next;
   logic        vec_room;
   logic        vec_empty;
+  logic        vec_empty_next;
   logic        field_complete;
 
   // field control
   assign field_complete = running && search_finished && interp_finished && interp_drained && pix_empty && vec_empty;
+
+  // The field ends at the edge that takes its last pixel pair or vector word.
+  // The status return registers that edge itself, so a core reset right
+  // after it cannot lose the field's done.
+  assign field_ending = running && search_finished && interp_finished && interp_drained &&
+                        pix_empty_next && vec_empty_next && !(pix_empty && vec_empty);
+  assign field_count = {1'b0, final_linear};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       first_field <= 1'b1;
       core_idle <= 1'b1;
-      field_done <= 1'b0;
-      field_blocks <= 14'd0;
     end else begin
-      field_done <= field_complete;
       if (cfg_start) begin
         running <= 1'b1;
         core_idle <= 1'b0;
@@ -201,7 +207,6 @@ module mcdi_core #(
         running <= 1'b0;
         core_idle <= 1'b1;
         first_field <= 1'b0;
-        field_blocks <= {1'b0, final_linear};
       end
     end
   end
@@ -639,6 +644,7 @@ module mcdi_core #(
     .in_ready   (pixel_ready),
     .in_data    (pixel_data),
     .empty      (pix_empty),
+    .empty_next (pix_empty_next),
     .pix_valid  (pix_valid),
     .pix_ready  (pix_ready),
     .pix_data   (pix_data),
@@ -646,15 +652,16 @@ module mcdi_core #(
   );
 
   mcdi_vec_out u_vec_out (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (final_valid),
-    .in_data   ({final_fwd, final_bwd}),
-    .room      (vec_room),
-    .empty     (vec_empty),
-    .vec_valid (vec_valid),
-    .vec_ready (vec_ready),
-    .vec_data  (vec_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (final_valid),
+    .in_data    ({final_fwd, final_bwd}),
+    .room       (vec_room),
+    .empty      (vec_empty),
+    .empty_next (vec_empty_next),
+    .vec_valid  (vec_valid),
+    .vec_ready  (vec_ready),
+    .vec_data   (vec_data)
   );
 
   // The left predictor's region load must follow the previous block's last
@@ -666,5 +673,9 @@ module mcdi_core #(
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(recurrence_start, 6) |-> (left_issue || $past(left_issue, 1) || $past(left_issue, 2) ||
                                      $past(left_issue, 3) || $past(left_issue, 4) || $past(left_issue, 5)));
+
+  // Every completion was announced by field_ending at the edge before.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (field_complete && !$past(field_complete)) |-> $past(field_ending));
 
 endmodule

@@ -9,6 +9,7 @@ module mcdi_pix_out (
   output logic        in_ready,
   input  logic [17:0] in_data,
   output logic        empty,
+  output logic        empty_next,
   output logic        pix_valid,
   input  logic        pix_ready,
   output logic [15:0] pix_data,
@@ -22,6 +23,7 @@ module mcdi_pix_out (
   assign out_free = !pix_valid || pix_ready;
   assign in_ready = !skid_valid;
   assign empty = !pix_valid && !skid_valid;
+  assign empty_next = out_free && !skid_valid && !in_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

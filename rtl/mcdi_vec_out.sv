@@ -9,6 +9,7 @@ module mcdi_vec_out (
   input  logic [31:0] in_data,
   output logic        room,
   output logic        empty,
+  output logic        empty_next,
   output logic        vec_valid,
   input  logic        vec_ready,
   output logic [31:0] vec_data
@@ -21,6 +22,7 @@ module mcdi_vec_out (
   assign out_free = !vec_valid || vec_ready;
   assign room = !skid_valid;
   assign empty = !vec_valid && !skid_valid;
+  assign empty_next = out_free && !skid_valid && !in_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
