@@ -8,11 +8,15 @@ set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
-# fabric to core: the request synchronizer, the fabric reset copy and the configuration shadow
+# fabric to core: the request synchronizer, the fabric reset's two synchronizers and the
+# configuration shadow
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# core_rst_n asserts at any time and is released through the reset synchronizers, so it has no input
-# delay. Its wire to the synchronizers and the clear pins is bounded instead, with no hold check.
+# core_rst_n asserts at any time. It clears the core's reset synchronizer and is sampled by the
+# fabric's synchronizer of its level, so its wire to both is bounded, with no hold check. The zero
+# input delay on core_clk only gives the pin an arrival, without which the synchronizer's data pin
+# would be an unconstrained endpoint.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -72,7 +72,7 @@ module mcdi_cfg_cdc (
   // register sees its assertion in the same fab_clk cycle.
   mcdi_sync #(
     .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  ) u_core_reset_level (
     .clk   (fab_clk),
     .rst_n (fab_rst_n),
     .d     (core_rst_async_n),
@@ -172,7 +172,7 @@ module mcdi_cfg_cdc (
     .rst_sync_n (fab_reset_clear_n)
   );
 
-  mcdi_sync u_fab_reset_sync (
+  mcdi_sync u_fab_reset_level (
     .clk   (core_clk),
     .rst_n (core_rst_sync_n),
     .d     (fab_rst_n),

@@ -48,7 +48,7 @@ reason = "scan flops replace the flip-flops after the floorplan, spare scan flop
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin, released through a reset synchronizer on each clock; bounded by set_max_delay"
+reason = "asynchronous reset pin, released through the core's reset synchronizer and sampled on fab_clk by a two-stage synchronizer of its level; bounded by set_max_delay"
 
 [[crossing]]
 scheme = "other"
@@ -59,9 +59,9 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives the c
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_cfg_cdc.u_fab_reset_copy.stage1", "u_cfg_cdc.u_fab_reset_copy.stage2"]
+to = ["u_cfg_cdc.u_fab_reset_copy.stage1", "u_cfg_cdc.u_fab_reset_copy.stage2", "u_cfg_cdc.u_fab_reset_level.stage1", "u_cfg_cdc.u_fab_reset_level.stage2"]
 modes = ["func"]
-reason = "the fabric reset is timed on fab_clk at the pin and reaches the core side only through its reset synchronizer"
+reason = "the fabric reset is timed on fab_clk at the pin and reaches the core side only through its reset synchronizer, which clears the done toggle, and the two-stage synchronizer of its level, which the handshake reads"
 
 # handshake between the clocks, bounded by set_max_delay of one core period
 [[crossing]]
@@ -77,7 +77,7 @@ reason = "the shadow holds still from START to the end of the handshake and is c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.field_blocks"]
+from = ["u_cfg_cdc.done_blocks"]
 to = ["u_cfg_cdc.blocks"]
 reason = "the block count holds still after the done toggle and is loaded on the edge of its synchronized copy"
 
