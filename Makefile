@@ -196,6 +196,8 @@ clean-flow:
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/survivors.mk
+include scripts/reset_crossing.mk
+include scripts/status.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,
 # and the reset and scan checks, each of which is also seen to fail on its bad input.
@@ -256,7 +258,7 @@ ci-compact:
 	$(MAKE) --no-print-directory CONFIG=mcdi_compact place check-placed check-placed-bad check-spares \
 	    check-spares-strip-bad equivalence early
 
-ci: ci-function ci-flow ci-checks ci-grade ci-spare ci-meco ci-lp ci-compact ci-compact-eco ci-survivors
+ci: ci-function ci-flow ci-checks ci-status ci-grade ci-spare ci-meco ci-lp ci-compact ci-compact-eco ci-survivors
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk

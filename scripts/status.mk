@@ -1,0 +1,40 @@
+# STATUS and BLOCKS after a core reset, in the status testbench, and the reset-domain crossings, each
+# also on a copy of the RTL with the status return of release 1.4.1 (tests/cases/status_released.patch),
+# which both must fail.
+
+.PHONY: status-bench status-bench-bad reset-crossing-released ci-status
+
+STATUS_DIR := $(B)/status
+STATUS_RELEASED := $(STATUS_DIR)/released
+STATUS_BENCH_FILES := model/mcdi_model.sv tb/mcdi_stim_pkg.sv tb/mcdi_status_tb.sv
+
+status-bench:
+	@$(MODULE_CHECK_JOB) $(STATUS_DIR)/rtl mcdi_status_tb $(wildcard sim/*.v) $(RTL_FILES) $(STATUS_BENCH_FILES)
+
+# The copy must differ from rtl/ by the patch alone.
+$(STATUS_RELEASED)/rtl.copied: FORCE
+	@rm -rf $(STATUS_RELEASED) && mkdir -p $(STATUS_RELEASED) && cp -r rtl $(STATUS_RELEASED)/
+	@patch -s -d $(STATUS_RELEASED) -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/status_released.patch || \
+	    { echo "tests/cases/status_released.patch does not apply"; exit 1; }
+	@! diff -rq rtl $(STATUS_RELEASED)/rtl > /dev/null || { echo "the released copy equals rtl/"; exit 1; }
+	@touch $@
+
+status-bench-bad: $(STATUS_RELEASED)/rtl.copied
+	@if $(MODULE_CHECK_JOB) $(STATUS_RELEASED)/run mcdi_status_tb $(wildcard sim/*.v) \
+	    $(addprefix $(STATUS_RELEASED)/,$(RTL_FILES)) $(STATUS_BENCH_FILES) > $(STATUS_RELEASED)/bench.txt; then \
+	    cat $(STATUS_RELEASED)/bench.txt; echo "the status testbench passed the released status return"; exit 1; fi
+	@grep -q '^mcdi_status_tb: CHECK FAIL at' $(STATUS_RELEASED)/bench.txt || \
+	    { cat $(STATUS_RELEASED)/bench.txt; echo "the status testbench failed without a CHECK FAIL line"; exit 1; }
+	@grep -m 1 '^mcdi_status_tb: CHECK FAIL at' $(STATUS_RELEASED)/bench.txt
+	@echo "the status testbench failed the released status return as expected"
+
+reset-crossing-released: $(STATUS_RELEASED)/rtl.copied
+	@if $(MAKE) --no-print-directory reset-crossing RESET_CROSSING_ROOT=$(STATUS_RELEASED) \
+	    RESET_CROSSING=$(STATUS_RELEASED)/reset_crossing > $(STATUS_RELEASED)/reset_crossing.txt 2>&1; then \
+	    cat $(STATUS_RELEASED)/reset_crossing.txt; echo "reset crossing passed the released status return"; exit 1; fi
+	@grep -q 'u_cfg_cdc.pending in fab_clk samples core_rst_n' $(STATUS_RELEASED)/reset_crossing.txt || \
+	    { cat $(STATUS_RELEASED)/reset_crossing.txt; echo "reset crossing missed pending"; exit 1; }
+	@grep 'reset crossing FAIL' $(STATUS_RELEASED)/reset_crossing.txt
+	@echo "reset crossing failed the released status return as expected"
+
+ci-status: status-bench status-bench-bad reset-crossing reset-crossing-cases reset-crossing-released
