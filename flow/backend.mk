@@ -6,7 +6,7 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_LEFS := $(SRAMS:%=$(B)/antenna_views/%.lef)
 SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
-SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 
 .PHONY: cts route finish gds signoff signoff-config layout-picture congestion-picture
 
@@ -103,24 +103,46 @@ signoff-config: $(B)/gds.done
 	$(if $(filter mcdi_spare mcdi_lp mcdi_compact,$(CONFIG)),$(MAKE) --no-print-directory spare-capture)
 	$(if $(filter mcdi_compact,$(CONFIG)),$(MAKE) --no-print-directory check-placed)
 	$(if $(filter mcdi_compact,$(CONFIG)),$(MAKE) --no-print-directory check-reserve || \
-	    { grep '^mcdi_compact-route-reserve ' signoff/pending && echo "check_reserve: the miss stands in signoff/pending"; })
+	    { grep '^$(RESERVE_KEY)-route-reserve ' signoff/pending && echo "check_reserve: the miss stands in signoff/pending"; })
 	@status=$$(cat $(LOGS)/signoff.status); test "$$status" = 0 || \
 	    { echo "sign-off of $(CONFIG) exited $$status, see $(LOGS)/signoff.log"; exit 1; }
 
-# Every revision: the derivative in the smaller slot first, as the newest layout, and the change made
-# on its layout, then the released block, the stepping's ECO on its layout (with sign-off's
-# parasitics, the equivalence proof, its own sign-off run and its own checks), the 100 MHz speed
-# grade, the block with spare cells and the metal-only change made on its layout, and the
-# power-recovered revision.
+# The key of a revision's reserve miss in signoff/pending
+RESERVE_KEY ?= $(CONFIG)
+
+# mcdi_compact_eco and mcdi_meco are laid out from their patched copies of the sources, with the
+# settings, constraints and own checks of mcdi_compact and mcdi_spare, in build folders of their own.
+COMPACT_ECO_LAYOUT = CONFIG=mcdi_compact B=build/mcdi_compact_eco DESIGN_JSON=build/mcdi_compact_eco/design_compact_eco.json \
+    SIGNOFF_CONFIG=signoff/mcdi_compact_eco.toml RESERVE_KEY=mcdi_compact_eco
+MECO_LAYOUT = CONFIG=mcdi_spare B=build/mcdi_meco DESIGN_JSON=build/mcdi_meco/design_meco.json \
+    SIGNOFF_CONFIG=signoff/mcdi_meco.toml
+
+# Every revision: the derivative in the smaller slot first, as the newest layout, and its still-source
+# change, then the released block, the stepping's ECO on its layout (with sign-off's parasitics, the
+# equivalence proof, its own sign-off run and its own checks), the 100 MHz speed grade, the block with
+# spare cells and its labelling change, and the power-recovered revision.
 signoff:
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_compact
-	$(MAKE) --no-print-directory signoff-compact-eco COMPACT_ECO_SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory compact-eco-source
+	$(MAKE) --no-print-directory signoff-config $(COMPACT_ECO_LAYOUT)
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi
 	$(MAKE) --no-print-directory signoff-eco CONFIG=mcdi ECO_SIGNOFF_FLAGS=--record
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_100
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_spare
-	$(MAKE) --no-print-directory signoff-meco MECO_SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory meco-source
+	$(MAKE) --no-print-directory signoff-config $(MECO_LAYOUT)
 	$(MAKE) --no-print-directory signoff-config CONFIG=mcdi_lp
+
+# a patched revision's layout through GDS, and its hand-off views
+.PHONY: compact-eco-layout meco-layout views-compact-eco-layout views-meco-layout
+compact-eco-layout: compact-eco-source
+	$(MAKE) --no-print-directory $(COMPACT_ECO_LAYOUT) gds
+meco-layout: meco-source
+	$(MAKE) --no-print-directory $(MECO_LAYOUT) gds
+views-compact-eco-layout: compact-eco-source
+	$(MAKE) --no-print-directory $(COMPACT_ECO_LAYOUT) views SIGNOFF_REPORT=build/signoff/mcdi_compact_eco/report.json
+views-meco-layout: meco-source
+	$(MAKE) --no-print-directory $(MECO_LAYOUT) views SIGNOFF_REPORT=build/signoff/mcdi_meco/report.json
 
 # picture of the global-route congestion of the final placement, at the route stage's reserves
 congestion-picture: $(B)/finish.done

@@ -1,35 +1,27 @@
-# Sign-off configuration of mcdi_compact_eco, the still-pixel source rule changed on mcdi_compact's layout
+# Sign-off configuration of mcdi_compact_eco, mcdi_compact with the still-pixel source rule, laid out from its patched sources
 include = "signoff/mcdi_compact.limits.toml"
 design = "build/mcdi_compact_eco/design_compact_eco.json"
 
-# the ECO's build folder and the layout it starts from; others are given with -D NAME=PATH
+# the build folder of the layout; another one is given with -D build_dir=PATH
 [vars]
 build_dir = "build/mcdi_compact_eco"
-start_dir = "build/mcdi_compact"
 
 # kit SRAMs, simulated by our own models (the kit's model prints a line per access)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "$start_dir/antenna_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build_dir/antenna_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "$start_dir/antenna_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build_dir/antenna_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # layout files
-# The ECO changes the function, so the netlist of synthesis is that of the patched RTL.
 [files]
 synth = "$build_dir/1_synth/mcdi.v"
 def = "$build_dir/9_final.def"
 gds = "$build_dir/mcdi.gds"
-
-# the layout it starts from
-[frozen]
-start = "$start_dir/9_final.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
-reason = "an all-layer change on mcdi_compact's routed layout, because mcdi_compact's spare modules lie too far from the change's drivers (runs/r413-compact-eco-cone.rst): the ECO adds 21 cells and the buffers of their nets in free sites, with every cell of mcdi_compact locked in place, and routes again the nets whose pins changed on every layer. The netlist, logic and base layers change by design, and the clock tree gains the seven flag flops as sinks on its leaf nets"
 
 # timing modes
 [[mode]]

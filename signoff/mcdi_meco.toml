@@ -1,36 +1,27 @@
-# Sign-off configuration of mcdi_meco, the labelling change made with mcdi_spare's spare cells
+# Sign-off configuration of mcdi_meco, mcdi_spare with the labelling change, laid out from its patched sources
 include = "signoff/mcdi_spare.limits.toml"
 design = "build/mcdi_meco/design_meco.json"
 
-# the ECO's build folder and the layout it starts from; others are given with -D NAME=PATH
+# the build folder of the layout; another one is given with -D build_dir=PATH
 [vars]
 build_dir = "build/mcdi_meco"
-start_dir = "build/mcdi_spare"
 
 # kit SRAMs, simulated by our own models (the kit's model prints a line per access)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "$start_dir/antenna_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build_dir/antenna_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "$start_dir/antenna_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build_dir/antenna_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # layout files
-# The ECO changes the function, so the netlist of synthesis is that of the patched RTL.
 [files]
 synth = "$build_dir/1_synth/mcdi.v"
 def = "$build_dir/9_final.def"
 gds = "$build_dir/mcdi.gds"
-
-# the layout it starts from
-[frozen]
-start = "$start_dir/9_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["via3", "met4", "via4", "met5"]
-reason = "a metal-only change: the ECO reconnects spare cells of mcdi_spare and routes the changed nets on met1 to met3 with every other wire held, so mcon, met1, via, met2, via2 and met3 change, together with the li1 pads of the new mcon vias on cell pins. No cell is added, moved or resized, and the clock tree already reaches the spare flop that becomes parts_either_over. The logic and the netlist change by design"
 
 # timing modes
 [[mode]]
