@@ -59,7 +59,7 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives the c
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_cfg_cdc.u_fab_reset_copy.stage1", "u_cfg_cdc.u_fab_reset_copy.stage2", "u_cfg_cdc.u_fab_reset_level.stage1", "u_cfg_cdc.u_fab_reset_level.stage2"]
+to = ["u_cfg_cdc.u_fab_reset_copy.stage1", "u_cfg_cdc.u_fab_reset_copy.stage2", "u_cfg_cdc.u_fab_reset_level.stage1"]
 modes = ["func"]
 reason = "the fabric reset is timed on fab_clk at the pin and reaches the core side only through its reset synchronizer, which clears the done toggle, and the two-stage synchronizer of its level, which the handshake reads"
 
