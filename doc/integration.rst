@@ -118,8 +118,9 @@ fab_clk     15.151 ns, 66 MHz  40 ns, 25 MHz  0.45 ns          0.04 ns, stepping
 ==========  =================  =============  ===============  ======================
 
 The two clocks are asynchronous, so the chip needs no relation between them.
-Every crossing inside the block is synchronized, or qualified by a synchronized
-flag, and is bounded to one core period. Clock nets are held to a 0.6 ns
+Every crossing inside the block, each domain's view of the other's reset
+included, is synchronized, or qualified by a synchronized flag, and is bounded
+to one core period. Clock nets are held to a 0.6 ns
 transition, data nets to 1.5 ns in the base and 1.0 ns in the stepping.
 
 The port budgets below count from the mean clock arrival at the block's
@@ -154,10 +155,10 @@ fab_rst_n    at any time   synchronous to fab_clk, by the chip     input budget 
 
 Each reset must be held for at least 64 ns (four fab_clk periods) with both
 clocks running. The interface specification (section Resets) fixes no order
-between the two releases. Each domain sees the other's reset through a reset
-synchronizer. The fabric sees the core in reset until the second fab_clk
-edge after core_rst_n rises, and a START written before then is refused, so
-software writes START only after that. fab_rst_n is taken directly by the
+between the two releases. Each domain samples the other's reset through a
+two-stage synchronizer. The fabric sees the core in reset until the second or
+third fab_clk edge after core_rst_n rises, and a START written before then is
+refused, so software writes START from the fourth edge on. fab_rst_n is taken directly by the
 fabric units, so an AHB transfer or a pt_in beat in the first cycle after its
 release is taken.
 

@@ -209,13 +209,22 @@ STATUS bits:
 * pending is 1 while a start request is in its handshake (from the START write
   until the core's acknowledge has fallen).
 * start_error is set by a START write that is refused: while pending is 1, while
-  the core is in reset, or when FIELD holds a width outside 1..90 or a height
-  outside 1..72. A refused START changes nothing else. The fabric sees the core
-  in reset from the moment core_rst_n falls until the second fab_clk rising
-  edge after it rises, so a START whose data phase ends at either of those two
-  edges is refused.
-* abort is set when a core reset cuts a pending handshake or a running field.
-* done is set when a field completes. BLOCKS is loaded at the same time.
+  the fabric sees the core in reset, or when FIELD holds a width outside 1..90
+  or a height outside 1..72. A refused START changes nothing else. The fabric
+  samples core_rst_n through a two-stage synchronizer, so it sees the core in
+  reset from the second or third fab_clk rising edge after core_rst_n falls
+  until the second or third edge after it rises. A START whose data phase ends
+  at the first or second edge after the fall is accepted, and the reset then
+  cuts its handshake and sets abort. A START whose data phase ends at the first
+  or second edge after the rise is refused, and one that ends at the third may
+  be refused.
+* abort is set when a core reset cuts a pending handshake or a field that has
+  not completed: for a pending handshake one fab_clk cycle after the fabric
+  sees the reset, for a field one cycle later.
+* done is set when a field completes. BLOCKS is loaded at the same time. A
+  field completes at the core_clk edge that takes the last of its pixel pairs
+  and vector words, so a core reset after that edge leaves done set, BLOCKS
+  loaded and abort clear.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -541,7 +550,7 @@ Resets
      - ports while asserted
    * - core_rst_n
      - the whole core domain: the running field, the fetch, search and output pipelines, the first-field flag (set)
-     - The fabric drops a pending request and sets abort if a request was pending or a field was running. busy falls.
+     - The fabric drops a pending request and sets abort if a request was pending or a field had started and not completed. busy falls.
      - fetch_ready, pix_valid and vec_valid low
    * - fab_rst_n
      - registers, shadow request, status, pass-through valid bits (the shadow data and pass-through data registers have no reset)
@@ -554,12 +563,12 @@ fab_rst_n is asserted asynchronously and must be released synchronously to
 fab_clk. While it is low the fabric takes no AHB transfer and no pt_in beat,
 so no register is written and ``pt_out_data`` keeps the last beat that reached
 it. The fabric logic takes the reset directly, so an AHB transfer and a pt_in
-beat in the first cycle after it rises are taken. Each domain sees the other's
-reset through a reset synchronizer.
+beat in the first cycle after it rises are taken. Each domain samples the
+other's reset through a two-stage synchronizer.
 
 Each reset must be held for at least 64 ns, four fab_clk periods, with both
-clocks running. That covers the other domain's two-stage reset copy and the
-two-stage synchronizers of the start handshake.
+clocks running. That covers the other domain's synchronizer of the reset and
+the two-stage synchronizers of the start handshake.
 
 After a core reset the upstream restarts the fetch stream at the preamble of a
 new field, and software writes START again. The first field after a core reset

@@ -39,8 +39,12 @@ after its port.
 ``core_rst_n`` is released through a two-stage synchronizer in the core domain.
 ``fab_rst_n`` is released synchronously by the fabric, as HRESETn is, so the
 fabric units take it directly and its recovery and removal are timed at the pin
-against the AHB budget of 7.6 ns. Each domain sees the other's reset only
-through a reset synchronizer. test_mode bypasses the synchronizers.
+against the AHB budget of 7.6 ns. Each domain samples the other's reset level
+only through a two-stage synchronizer, so every register of the domain sees it
+in the same cycle. The done toggle and its block count change at the edge that
+takes a field's last transfer and are cleared by the fabric reset alone, through
+a reset synchronizer, so a core reset after that edge cannot lose the field's
+done. test_mode bypasses the reset synchronizers.
 
 Scan is full scan in eight chains. Chains 0 to 6 hold the core_clk registers
 and chain 7 the fab_clk registers, so no chain needs a lockup latch. Clock gates
