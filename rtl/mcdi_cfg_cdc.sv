@@ -52,6 +52,7 @@ module mcdi_cfg_cdc (
   logic [13:0] done_blocks;
 
   logic core_running_seen;
+  logic fab_running;
   logic core_reset_late;
   logic acknowledge_seen;
   logic idle_seen;
@@ -164,6 +165,16 @@ module mcdi_cfg_cdc (
     end
   end
 
+  // fabric reset level for the core
+  // A register, not the pin, so that the crossing starts at a fab_clk edge.
+  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      fab_running <= 1'b0;
+    end else begin
+      fab_running <= 1'b1;
+    end
+  end
+
   // core side synchronizers
   mcdi_reset_sync u_fab_reset_copy (
     .clk        (core_clk),
@@ -175,7 +186,7 @@ module mcdi_cfg_cdc (
   mcdi_sync u_fab_reset_level (
     .clk   (core_clk),
     .rst_n (core_rst_sync_n),
-    .d     (fab_rst_n),
+    .d     (fab_running),
     .q     (fab_running_seen)
   );
 

@@ -59,15 +59,15 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives the c
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_cfg_cdc.u_fab_reset_copy.stage1", "u_cfg_cdc.u_fab_reset_copy.stage2", "u_cfg_cdc.u_fab_reset_level.stage1"]
+to = ["u_cfg_cdc.u_fab_reset_copy.stage1", "u_cfg_cdc.u_fab_reset_copy.stage2"]
 modes = ["func"]
-reason = "the fabric reset is timed on fab_clk at the pin and reaches the core side only through its reset synchronizer, which clears the done toggle, and the two-stage synchronizer of its level, which the handshake reads"
+reason = "the fabric reset is timed on fab_clk at the pin and reaches the core side only through its reset synchronizer, which clears the done toggle; the handshake reads its level from a fab_clk register through a synchronizer"
 
 # handshake between the clocks, bounded by set_max_delay of one core period
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.acknowledge", "u_cfg_cdc.done_toggle", "u_cfg_cdc.request", "u_core.core_idle"]
-reason = "one-bit request, acknowledge, idle and done flags, each through a two-flop synchronizer"
+from = ["u_cfg_cdc.acknowledge", "u_cfg_cdc.done_toggle", "u_cfg_cdc.request", "u_core.core_idle", "u_cfg_cdc.fab_running"]
+reason = "one-bit request, acknowledge, idle, done and fabric reset level flags, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
