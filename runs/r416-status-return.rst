@@ -32,13 +32,20 @@ in the same cycle. The fabric keeps a flag for a field handed to the core and
 not yet ended (set when the handshake ends, or when busy rises after a fabric
 reset), and judges it one cycle after it sees the core reset: the toggle
 changes before the reset pin falls and crosses one stage fewer, so a field
-that completed shows its done by then and is not aborted. That flag also
-covers the few cycles between the handshake's end and busy rising, in which
-the released design set no abort either.
+that completed shows its done by then and is not aborted.
 
-``core_rst_n`` got a zero input delay on core_clk, so that the level
-synchronizer's data pin has an arrival under the existing 6 ns bound, and the
-sign-off configurations list the new synchronizers.
+The fabric's synchronizer samples the ``core_rst_n`` pin, which got a zero
+input delay on core_clk so that its data pin has an arrival under the existing
+6 ns bound. The core's synchronizer samples a fab_clk register that the fabric
+reset clears (``fab_running``): from the pin, the crossing carried the 7.6 ns
+input budget and the reset's buffer tree, and ``mcdi_compact``'s first layout
+missed the one-period bound there by 0.541 ns at ss (sign-off's slack check
+on that layout)::
+
+    fail setup/func/ss_100C_1v60: -0.54104 ns (at least 0), fab_rst_n to
+        u_cfg_cdc.u_fab_reset_level.stage1$_DFF_PP0_/D
+
+The sign-off configurations list the new synchronizers.
 
 Checks
 ------
