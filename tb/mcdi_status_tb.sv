@@ -1,4 +1,4 @@
-// STATUS and BLOCKS of mcdi after a core reset placed anywhere in a field's life
+// STATUS and BLOCKS of mcdi after a core reset placed anywhere in a field's life, and after fabric resets
 `timescale 1ns/1ps
 module mcdi_status_tb;
   import mcdi_model_pkg::*;
@@ -17,6 +17,15 @@ module mcdi_status_tb;
   localparam int AHB_WAIT_LIMIT = 16;
   localparam int SCENE_SEED = 11;
 
+  // fabric reset release, swept over fab_clk's input budget and over core_clk's phase
+  localparam real RELEASE_BUDGET = 7.6;
+  localparam int RELEASE_POINTS = 4;
+  localparam int RELEASE_EDGES = 5;
+  localparam int POLL_FAB = 40;
+  localparam int MAX_FIELDS = 3;
+  localparam int FAB_LEADS = 4;
+  localparam int ACROSS_AT [2] = '{60, 250};
+
   // sweep spacing in core cycles
   localparam int SWEEP_HEAD = 40;
   localparam int SWEEP_TAIL = 20;
@@ -33,6 +42,7 @@ module mcdi_status_tb;
   localparam int BIT_ABORT = 9;
   localparam int BIT_DONE = 10;
   localparam logic [31:0] STATUS_DONE = 32'h0000_0400;
+  localparam logic [31:0] STATUS_BUSY = 32'h0000_0001;
 
   // ports
   logic core_clk;
@@ -114,8 +124,12 @@ module mcdi_status_tb;
   longint core_cycle = 0;
   realtime core_rise = -100.0;
   realtime fab_rise = -100.0;
+  longint fab_edges = 0;
 
-  always @(posedge fab_clk) fab_rise = $realtime;
+  always @(posedge fab_clk) begin
+    fab_rise = $realtime;
+    fab_edges++;
+  end
 
   function automatic bit near_edge();
     realtime now;
@@ -143,6 +157,7 @@ module mcdi_status_tb;
   bit feeding = 0;
   bit sent_all = 0;
   longint sent_cycle = -1;
+  bit sent_in_fab_reset = 0;
 
   // start marker, the first core edge after the START write's data phase
   bit start_armed = 0;
@@ -164,6 +179,7 @@ module mcdi_status_tb;
       if (!sent_all && pair_total > 0 && pairs_taken >= pair_total && words_taken >= word_total) begin
         sent_all = 1;
         sent_cycle = core_cycle;
+        sent_in_fab_reset = fab_rst_n === 1'b0;
       end
     end
   end
@@ -187,6 +203,11 @@ module mcdi_status_tb;
   endfunction
 
   // AHB-Lite master
+  // read_edge is the fab_clk edge that loaded the last read's data, which shows the registers
+  // as they stood after the edge before it.
+  longint read_edge = 0;
+  bit read_after_sent = 0;
+
   task automatic ahb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, bit mark_start,
                               output logic [31:0] rdata);
     logic ready;
@@ -208,6 +229,8 @@ module mcdi_status_tb;
       @(negedge fab_clk);
       ready = ahb_hreadyout;
       rdata = ahb_hrdata;
+      read_edge = fab_edges;
+      read_after_sent = sent_all;
       @(posedge fab_clk);
       waits++;
     end while (ready !== 1'b1 && waits < AHB_WAIT_LIMIT);
@@ -234,6 +257,18 @@ module mcdi_status_tb;
 
   // case steps
 
+  // the same beats again for the next field
+  task automatic restart_stream();
+    beats_taken <= 0;
+    pairs_taken = 0;
+    words_taken = 0;
+    sent_all = 0;
+    sent_cycle = -1;
+    sent_in_fab_reset = 0;
+    start_armed = 0;
+    start_cycle = -1;
+  endtask
+
   // Both resets from a clock alignment set by the phase, held 64 ns, fab_rst_n released
   // just after a fab_clk edge.
   task automatic fresh_start(int phase, int width, int height);
@@ -245,13 +280,7 @@ module mcdi_status_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     feeding = 0;
-    beats_taken <= 0;
-    pairs_taken = 0;
-    words_taken = 0;
-    sent_all = 0;
-    sent_cycle = -1;
-    start_armed = 0;
-    start_cycle = -1;
+    restart_stream();
     build_stream(width, height);
     #(RESET_NS);
 
@@ -399,9 +428,242 @@ module mcdi_status_tb;
              width, height, phase, points, SWEEP_TAIL, points - done_points, done_points, wrong_points);
   endtask
 
+  // fabric reset
+
+  // The chip may release fab_rst_n anywhere in its 7.6 ns input budget after a fab_clk edge,
+  // so the delay is swept across it. A late release lets the next fab_clk edge come before the
+  // next core_clk edge, which is when a core-side done toggle left set would reach the fabric.
+  function automatic real release_delay(int index);
+    return 0.5 + index * (RELEASE_BUDGET - 1.0) / (RELEASE_POINTS - 1);
+  endfunction
+
+  // release point after a core_clk edge
+  function automatic real release_phase(int index);
+    return 0.7 + index * CORE_PERIOD / RELEASE_POINTS;
+  endfunction
+
+  function automatic real core_phase(real time_ns);
+    return time_ns - CORE_PERIOD * $floor(time_ns / CORE_PERIOD);
+  endfunction
+
+  realtime fab_asserted = 0.0;
+  realtime fab_released = 0.0;
+  real released_after_fab = 0.0;
+  real released_after_core = 0.0;
+
+  task automatic release_fabric(longint release_edge, real delay);
+    fork
+      begin
+        wait (fab_edges >= release_edge);
+        #(delay);
+        fab_rst_n = 1'b1;
+        fab_released = $realtime;
+        released_after_fab = $realtime - fab_rise;
+        released_after_core = $realtime - core_rise;
+      end
+    join_none
+  endtask
+
+  // fab_rst_n alone, released a set delay after a fab_clk edge and a set time after a core_clk
+  // edge, which the alignment places five fab_clk edges ahead. It is held 65 ns, so that moving the
+  // assertion clear of a clock edge still leaves 64 ns. The task returns in the cycle before the
+  // release edge, so that the next read takes the first edge after the release as its address phase.
+  task automatic fabric_reset_aligned(real delay, real phase_ns, output longint release_edge);
+    fab_offset = core_phase(phase_ns - delay - FAB_PERIOD / 2.0 - RELEASE_EDGES * FAB_PERIOD);
+    fab_align = 1;
+    wait (!fab_align);
+    release_edge = fab_edges + 1 + RELEASE_EDGES;
+
+    #(FAB_PERIOD / 2.0 + RELEASE_EDGES * FAB_PERIOD + delay - RESET_NS - 1.0);
+    clear_of_edges();
+    fab_asserted = $realtime;
+    fab_rst_n = 1'b0;
+    release_fabric(release_edge, delay);
+    wait (fab_edges >= release_edge - 1);
+    #1;
+  endtask
+
+  // fab_rst_n alone from now, released a set delay after the first fab_clk edge that holds it 64 ns
+  task automatic fabric_reset_now(real delay, output longint release_edge);
+    clear_of_edges();
+    fab_asserted = $realtime;
+    fab_rst_n = 1'b0;
+    #(RESET_NS - delay);
+    clear_of_edges();
+    release_edge = fab_edges + 1;
+    release_fabric(release_edge, delay);
+  endtask
+
+  function automatic string release_text();
+    return $sformatf("held %.2f ns, released %.2f ns after fab_clk and %.2f ns after core_clk",
+                     fab_released - fab_asserted, released_after_fab, released_after_core);
+  endfunction
+
+  function automatic void check_release(string name, real delay);
+    if (fab_released - fab_asserted < RESET_NS || released_after_fab < delay - 0.01 ||
+        released_after_fab > delay + 0.01)
+      fail($sformatf("%s: fab_rst_n %s, expected a hold of at least %.0f ns and a release %.2f ns after fab_clk",
+                     name, release_text(), RESET_NS, delay));
+  endfunction
+
+  // STATUS and BLOCKS in turn for POLL_FAB fab_clk cycles, from the first edge after the release
+  task automatic poll_cleared(longint release_edge, string name, output int reads, output int wrong);
+    logic [31:0] value;
+    bit blocks_read;
+    reads = 0;
+    wrong = 0;
+    while (fab_edges < release_edge + POLL_FAB) begin
+      blocks_read = reads % 2;
+      ahb_read(blocks_read ? REG_BLOCKS : REG_STATUS, value);
+      reads++;
+      if (reads == 1 && read_edge != release_edge + 2)
+        fail($sformatf("%s: first read shows fab_clk edge %0d after the release, expected 1", name,
+                       read_edge - 1 - release_edge));
+      if (value !== 32'd0) begin
+        if (wrong == 0)
+          fail($sformatf("%s: %s %h at fab_clk edge %0d after the release, expected 0", name,
+                         blocks_read ? "BLOCKS" : "STATUS", value, read_edge - 1 - release_edge));
+        wrong++;
+      end
+    end
+  endtask
+
+  // fields completed, their done cleared or left set, then a fabric reset
+  task automatic after_fields_case(int fields, bit clear_done, int delay_index, int phase_index,
+                                   output bit wrong_case);
+    logic [31:0] status, blocks;
+    longint release_edge;
+    int reads, wrong;
+    string name;
+    name = $sformatf("fabric reset after %0d field%s (done %s) delay %0d phase %0d", fields,
+                     fields > 1 ? "s" : "", clear_done ? "cleared" : "set", delay_index, phase_index);
+    wrong_case = 1;
+    fresh_start(phase_index, 2, 1);
+    for (int i = 0; i < fields; i++) begin
+      if (i > 0) restart_stream();
+      start_field(2, 1);
+      wait_field_sent();
+      repeat (2 * READ_DELAY_FAB) @(posedge fab_clk);
+      ahb_read(REG_STATUS, status);
+      ahb_read(REG_BLOCKS, blocks);
+      if (!sent_all || status !== STATUS_DONE || blocks !== 32'd2) begin
+        fail($sformatf("%s: field %0d sent %0d, STATUS %h BLOCKS %h, expected done and BLOCKS 2", name, i + 1,
+                       sent_all, status, blocks));
+        return;
+      end
+    end
+    if (clear_done) begin
+      ahb_write(REG_STATUS, STATUS_DONE);
+      ahb_read(REG_STATUS, status);
+      if (status !== 32'd0) begin
+        fail($sformatf("%s: STATUS %h after clearing done", name, status));
+        return;
+      end
+    end
+
+    fabric_reset_aligned(release_delay(delay_index), release_phase(phase_index), release_edge);
+    poll_cleared(release_edge, name, reads, wrong);
+    check_release(name, release_delay(delay_index));
+    cases_run++;
+    $display("mcdi_status_tb: %s, %s: %0d reads of STATUS and BLOCKS to fab_clk edge %0d, %0d not 0", name,
+             release_text(), reads, read_edge - 1 - release_edge, wrong);
+    wrong_case = wrong > 0;
+    cases_failed += wrong_case;
+  endtask
+
+  // field running across a fabric reset, polled from fab_clk edge first_edge after the release
+  task automatic across_case(int at, int point, int first_edge, output bit wrong_case);
+    logic [31:0] status, blocks;
+    longint release_edge;
+    int reads, wrong, edge_after, first_busy;
+    string name;
+    name = $sformatf("fabric reset at START + %0d point %0d", at, point);
+    wrong_case = 1;
+    fresh_start(point, 2, 1);
+    start_field(2, 1);
+    wait (core_cycle >= start_cycle + at);
+    if (beats_taken == 0 || sent_all) begin
+      fail($sformatf("%s: field not running (%0d beats taken, sent %0d)", name, beats_taken, sent_all));
+      return;
+    end
+
+    fabric_reset_aligned(release_delay(point), release_phase(point), release_edge);
+    repeat (first_edge - 1) @(posedge fab_clk);
+    reads = 0;
+    wrong = 0;
+    first_busy = -1;
+    while (!sent_all && core_cycle < start_cycle + FIELD_LIMIT) begin
+      ahb_read(REG_STATUS, status);
+      reads++;
+      edge_after = read_edge - 1 - release_edge;
+      if (reads == 1 && edge_after != first_edge)
+        fail($sformatf("%s: first read shows fab_clk edge %0d after the release, expected %0d", name, edge_after,
+                       first_edge));
+      if (first_busy < 0 && status === STATUS_BUSY) first_busy = edge_after;
+      if (!read_after_sent && ((status & ~STATUS_BUSY) !== 32'd0 || (edge_after >= 2 && status !== STATUS_BUSY))) begin
+        if (wrong == 0)
+          fail($sformatf("%s: STATUS %h at fab_clk edge %0d after the release, expected %s", name, status,
+                         edge_after, edge_after >= 2 ? "busy alone" : "0 or busy alone"));
+        wrong++;
+      end
+    end
+    check_release(name, release_delay(point));
+    if (!sent_all) begin
+      fail($sformatf("%s: field not sent in %0d core cycles", name, FIELD_LIMIT));
+      return;
+    end
+    if (first_busy < 0) begin
+      fail($sformatf("%s: busy never read as 1 in %0d reads before the last transfer", name, reads));
+      wrong++;
+    end
+
+    repeat (2 * READ_DELAY_FAB) @(posedge fab_clk);
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_BLOCKS, blocks);
+    cases_run++;
+    $display("mcdi_status_tb: %s, %s: %0d reads of STATUS, the first with busy at fab_clk edge %0d, T = START + %0d, then STATUS %h BLOCKS %h",
+             name, release_text(), reads, first_busy, sent_cycle - start_cycle, status, blocks);
+    if (status !== STATUS_DONE || blocks !== 32'd2 || beats_taken != beat_total) begin
+      fail($sformatf("%s: STATUS %h BLOCKS %h beats %0d after the field, expected STATUS %h BLOCKS 2 beats %0d", name,
+                     status, blocks, beats_taken, STATUS_DONE, beat_total));
+      wrong++;
+    end
+    wrong_case = wrong > 0;
+    cases_failed += wrong_case;
+  endtask
+
+  // last transfer lead core cycles after fab_rst_n falls, before its release
+  task automatic end_in_reset_case(int lead, int phase, int span, output bit wrong_case);
+    longint release_edge;
+    int reads, wrong;
+    string name;
+    name = $sformatf("fabric reset at T-%0d phase %0d", lead, phase);
+    wrong_case = 1;
+    fresh_start(phase, 2, 1);
+    start_field(2, 1);
+    wait (core_cycle >= start_cycle + span - lead);
+    #(RESET_FRACTION * CORE_PERIOD);
+    fabric_reset_now(release_delay(lead - 1), release_edge);
+    poll_cleared(release_edge, name, reads, wrong);
+    check_release(name, release_delay(lead - 1));
+    if (!sent_all || !sent_in_fab_reset || sent_cycle - start_cycle != span) begin
+      fail($sformatf("%s: last transfer at START + %0d %s the fabric reset, expected START + %0d inside it", name,
+                     sent_all ? sent_cycle - start_cycle : -1, sent_in_fab_reset ? "inside" : "outside", span));
+      return;
+    end
+    cases_run++;
+    $display("mcdi_status_tb: %s, %s: %0d reads of STATUS and BLOCKS to fab_clk edge %0d, %0d not 0", name,
+             release_text(), reads, read_edge - 1 - release_edge, wrong);
+    wrong_case = wrong > 0;
+    cases_failed += wrong_case;
+  endtask
+
   // run
   string part;
   int reference_span;
+  int fabric_cases;
+  int fabric_wrong;
+  bit wrong_case;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -419,8 +681,8 @@ module mcdi_status_tb;
     test_mode = 1'b0;
     scan_in = 8'd0;
     if (!$value$plusargs("part=%s", part)) part = "all";
-    if (part != "all" && part != "end" && part != "sweep") begin
-      fail($sformatf("unknown +part=%s (all, end or sweep)", part));
+    if (part != "all" && part != "end" && part != "sweep" && part != "fabric") begin
+      fail($sformatf("unknown +part=%s (all, end, sweep or fabric)", part));
       part = "";
     end
 
@@ -434,6 +696,45 @@ module mcdi_status_tb;
       for (int phase = 0; phase < PHASES; phase++) sweep(phase, 2, 1);
       sweep(1, 1, 2);
       sweep(3, 1, 2);
+    end
+
+    if (part == "all" || part == "fabric") begin
+      fabric_cases = 0;
+      fabric_wrong = 0;
+      for (int fields = 1; fields <= MAX_FIELDS; fields++)
+        for (int clear_done = 0; clear_done < 2; clear_done++)
+          for (int delay_index = 0; delay_index < RELEASE_POINTS; delay_index++)
+            for (int phase_index = 0; phase_index < RELEASE_POINTS; phase_index++) begin
+              after_fields_case(fields, clear_done, delay_index, phase_index, wrong_case);
+              fabric_cases++;
+              fabric_wrong += wrong_case;
+            end
+      $display("mcdi_status_tb: fabric reset after 1 to %0d fields: %0d cases, %0d wrong", MAX_FIELDS, fabric_cases,
+               fabric_wrong);
+
+      fabric_cases = 0;
+      fabric_wrong = 0;
+      for (int point = 0; point < RELEASE_POINTS; point++)
+        for (int first_edge = 1; first_edge <= 2; first_edge++)
+          foreach (ACROSS_AT[i]) begin
+            across_case(ACROSS_AT[i], point, first_edge, wrong_case);
+            fabric_cases++;
+            fabric_wrong += wrong_case;
+          end
+      $display("mcdi_status_tb: field across a fabric reset: %0d cases, %0d wrong", fabric_cases, fabric_wrong);
+
+      fabric_cases = 0;
+      fabric_wrong = 0;
+      for (int phase = 0; phase < PHASES; phase++) begin
+        reference_run(phase, 2, 1, reference_span);
+        if (reference_span < 0) continue;
+        for (int lead = 1; lead <= FAB_LEADS; lead++) begin
+          end_in_reset_case(lead, phase, reference_span, wrong_case);
+          fabric_cases++;
+          fabric_wrong += wrong_case;
+        end
+      end
+      $display("mcdi_status_tb: last transfer in a fabric reset: %0d cases, %0d wrong", fabric_cases, fabric_wrong);
     end
 
     $display("mcdi_status_tb: %0d cases, %0d with a wrong STATUS or BLOCKS, %0d failed checks", cases_run,
