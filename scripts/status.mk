@@ -1,8 +1,9 @@
-# STATUS and BLOCKS after a core reset, in the status testbench, and the reset-domain crossings, each
-# also on a copy of the RTL with the status return of release 1.4.1 (tests/cases/status_released.patch),
-# which both must fail.
+# STATUS and BLOCKS after core and fabric resets, in the status testbench, and the reset-domain
+# crossings, each also on a copy of the RTL with the status return of release 1.4.1
+# (tests/cases/status_released.patch), which both must fail. The testbench must also fail survivor 20,
+# whose copy of the fabric reset on core_clk never clears its second stage.
 
-.PHONY: status-bench status-bench-bad reset-crossing-released ci-status
+.PHONY: status-bench status-bench-bad status-bench-survivor20 reset-crossing-released ci-status
 
 STATUS_DIR := $(B)/status
 STATUS_RELEASED := $(STATUS_DIR)/released
@@ -28,6 +29,24 @@ status-bench-bad: $(STATUS_RELEASED)/rtl.copied
 	@grep -m 1 '^mcdi_status_tb: CHECK FAIL at' $(STATUS_RELEASED)/bench.txt
 	@echo "the status testbench failed the released status return as expected"
 
+STATUS_SURVIVOR20 := $(STATUS_DIR)/survivor20
+
+$(STATUS_SURVIVOR20)/rtl.copied: FORCE
+	@rm -rf $(STATUS_SURVIVOR20) && mkdir -p $(STATUS_SURVIVOR20) && cp -r rtl $(STATUS_SURVIVOR20)/
+	@patch -s -d $(STATUS_SURVIVOR20) -p1 --fuzz=0 --no-backup-if-mismatch < tests/survivors/survivor20_fab_copy_unreset.patch || \
+	    { echo "tests/survivors/survivor20_fab_copy_unreset.patch does not apply"; exit 1; }
+	@! diff -rq rtl $(STATUS_SURVIVOR20)/rtl > /dev/null || { echo "the survivor 20 copy equals rtl/"; exit 1; }
+	@touch $@
+
+status-bench-survivor20: $(STATUS_SURVIVOR20)/rtl.copied
+	@if $(MODULE_CHECK_JOB) $(STATUS_SURVIVOR20)/run mcdi_status_tb $(wildcard sim/*.v) \
+	    $(addprefix $(STATUS_SURVIVOR20)/,$(RTL_FILES)) $(STATUS_BENCH_FILES) > $(STATUS_SURVIVOR20)/bench.txt; then \
+	    cat $(STATUS_SURVIVOR20)/bench.txt; echo "the status testbench passed survivor 20"; exit 1; fi
+	@grep -q '^mcdi_status_tb: CHECK FAIL at' $(STATUS_SURVIVOR20)/bench.txt || \
+	    { cat $(STATUS_SURVIVOR20)/bench.txt; echo "the status testbench failed survivor 20 without a CHECK FAIL line"; exit 1; }
+	@grep -m 1 '^mcdi_status_tb: CHECK FAIL at' $(STATUS_SURVIVOR20)/bench.txt
+	@echo "the status testbench failed survivor 20 as expected"
+
 reset-crossing-released: $(STATUS_RELEASED)/rtl.copied
 	@if $(MAKE) --no-print-directory reset-crossing RESET_CROSSING_ROOT=$(STATUS_RELEASED) \
 	    RESET_CROSSING=$(STATUS_RELEASED)/reset_crossing > $(STATUS_RELEASED)/reset_crossing.txt 2>&1; then \
@@ -37,4 +56,4 @@ reset-crossing-released: $(STATUS_RELEASED)/rtl.copied
 	@grep 'reset crossing FAIL' $(STATUS_RELEASED)/reset_crossing.txt
 	@echo "reset crossing failed the released status return as expected"
 
-ci-status: status-bench status-bench-bad reset-crossing reset-crossing-cases reset-crossing-released
+ci-status: status-bench status-bench-bad status-bench-survivor20 reset-crossing reset-crossing-cases reset-crossing-released
