@@ -32,6 +32,3 @@ MODULE_CHECK_JOB = PIN_CPUS=$(PIN_CPUS) tools/module_check.sh
 
 # top-level testbench of a source copy on a gate netlist: tools/netlist_bench.sh SOURCE NETLIST WORK_DIR [FILTER], in poppy
 NETLIST_BENCH_JOB = PIN_CPUS=$(PIN_CPUS) THREADS=$(THREADS) tools/netlist_bench.sh
-
-# measurement testbench of the interface's figures: tools/rates_check.sh WORK_DIR +PLUSARG..., in poppy
-RATES_JOB = PIN_CPUS=$(PIN_CPUS) tools/rates_check.sh
