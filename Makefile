@@ -198,6 +198,7 @@ include scripts/checks.mk
 include scripts/survivors.mk
 include scripts/reset_crossing.mk
 include scripts/status.mk
+include tools/rates.mk
 include scripts/rates.mk
 
 # CI on every landing: sign-off's function checks, the flow through placement with its own checks,

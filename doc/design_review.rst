@@ -13,6 +13,8 @@ plan and the released specification (C1 to C4), and its specification and trial 
 before its final layout (D1 onwards). Release 1.4 was then read against its records (F1 onwards).
 The change on the derivative, ``mcdi_compact_eco``, was reviewed against the requirements, its
 plan and ``mcdi_compact``'s final layout (M1 to M8), and its work added N1 onwards.
+The status return between the clocks was read again against the interface's
+rules on done, abort and resets (P1 onwards).
 Each row gives the failing case, its severity, what changed
 and the test or run that covers it. Run names are those of ``tb/runs.txt``.
 
@@ -736,3 +738,34 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        legalizer, and the ECO stage fails if any port net's wire changes.
      - ``make views-compact-eco`` (abstract compared with ``mcdi_compact``'s)
        and the stage's own check (r414, r415)
+   * - P1
+     - A core reset 0 to 4 core cycles after a field's last transfer read
+       STATUS 0x200 (abort) or 0x000 (neither) in place of done, and BLOCKS
+       kept its old count. The done toggle changed a cycle after the core
+       went idle, the core reset cleared it, and the fabric masked its edge.
+     - serious
+     - The toggle and a copy of the block count change at the edge that takes
+       the last transfer, and only the fabric reset clears them. The fabric
+       judges a running field one cycle after it sees the core reset, so a
+       completed field shows done first and gets no abort.
+     - ``make status-bench`` (k = 0 to 12 at four phases, and a sweep of the
+       reset over a START's life) and ``status-bench-bad`` on release 1.4.1's
+       RTL (r416)
+   * - P2
+     - The fabric's copy of the core reset rose at any instant against fab_clk
+       and fed ``request``, ``pending``, ``abort``, ``start_error``, ``done``,
+       ``blocks`` and the shadow gate's enable at once, so near an edge they
+       could disagree (pending cleared with no abort). The core's copy of the
+       fabric reset fed its handshake registers the same way.
+     - serious
+     - Each domain samples the other's reset level through a two-stage
+       synchronizer, so every register sees it in the same cycle.
+     - ``make reset-crossing`` (0 violations; 12 on release 1.4.1's RTL with
+       ``reset-crossing-released``) and sign-off's crossings check (r416)
+   * - P3
+     - The core's synchronizer of the fabric reset sampled the pin, so the
+       crossing carried the 7.6 ns input budget and the reset's buffer tree,
+       and missed the one-period bound by 0.541 ns at ss in ``mcdi_compact``.
+     - moderate
+     - It samples a fab_clk register that the fabric reset clears.
+     - sign-off's slack check of every revision (r416, r417)
