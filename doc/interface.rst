@@ -199,8 +199,9 @@ word-aligned addresses are accepted.
 
 Bits not listed read as 0 and ignore writes. Writes to ID and BLOCKS, and to
 the RO bits of STATUS, are ignored with an OKAY response. Writing 1 to a W1C
-bit clears it. A read that follows a write to the same register returns the
-written value.
+bit clears it. A bit that is set in the cycle in which a write of 1 to it
+completes stays set. A read that follows a write to the same register returns
+the written value.
 
 STATUS bits:
 
@@ -235,7 +236,8 @@ A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
 * A write completes with zero wait states. The register takes ``ahb_hwdata`` at
   the end of the data phase.
 * A read has one wait state. In the first data-phase cycle ``ahb_hreadyout`` is
-  low. In the second it is high and ``ahb_hrdata`` holds the register.
+  low. In the second it is high and ``ahb_hrdata`` holds the register as it
+  stood in the first.
 * An address above 0x01C, an address with ``[1:0]`` not zero, or ``hsize`` other
   than 2 gets the two-cycle ERROR response: ``ahb_hresp`` high with
   ``ahb_hreadyout`` low, then ``ahb_hresp`` high with ``ahb_hreadyout`` high.
@@ -332,6 +334,14 @@ code. The vector word is ``{F, B}``, the block's forward and backward winners.
 The two streams are independent: a stall on one does not reorder the other,
 and the block may run ahead on one stream by a few blocks. A long stall on
 either stream stops the search.
+
+A sink may couple the streams, as a DMA that writes both may do. It may take a
+block's vector word only after the block's pixel pairs, or hold a block's
+pixel pairs until its vector word has been taken. Neither deadlocks the block.
+A block's vector word always leaves before its first pixel pair, since its
+label waits for its right neighbour's winners, so the second coupling never
+holds anything. The first costs up to 7.3% of throughput at 90 x 60 and
+90 x 72 (run r418).
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +598,11 @@ fab_rst_n. The data is not, and reads as unknown until the first beat arrives.
 Throughput
 ----------
 
-With an always-valid upstream and always-ready sinks, a field takes at most
-231 core cycles a block, measured from the first fetch beat taken to the last
-pixel pair sent, divided by ``W * H``. That is the budget for 480i60
-(75 MHz / (5,400 blocks x 59.94 Hz)) and 576i50.
+With an always-valid upstream and always-ready sinks, a field of two or more
+blocks takes at most 231 core cycles a block, measured from the first fetch
+beat taken to the last pixel pair sent, divided by ``W * H``. That is the
+budget for 480i60 (75 MHz / (5,400 blocks x 59.94 Hz)) and 576i50. The real-time
+sizes 90 x 60 and 90 x 72 take 107.3 cycles a block, and 2 x 1, the slowest
+field of two blocks, takes 229. A field of one block cannot overlap the fill
+before its search with the interpolation after it, and takes 247 cycles (run
+r418).
