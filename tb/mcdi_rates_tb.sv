@@ -1,4 +1,4 @@
-// Throughput, interpolator rate, coupled sinks and status timing of mcdi
+// Throughput, interpolator rate, coupled sinks, status timing and reset timing of mcdi
 `timescale 1ns/1ps
 module mcdi_rates_tb;
   import mcdi_model_pkg::*;
@@ -22,6 +22,7 @@ module mcdi_rates_tb;
   localparam int SINK_VEC_AFTER_PIX = 1;
   localparam int SINK_PIX_AFTER_VEC = 2;
   localparam int SINK_BACKLOG = 3;
+  localparam int SINK_HOLD_VEC = 4;
 
   // ports
   logic core_clk;
@@ -98,7 +99,11 @@ module mcdi_rates_tb;
   assign ahb_hready = ahb_hreadyout;
 
   // clocks
+  // An alignment request stretches one low phase of fab_clk, so that its next rising
+  // edge comes a set time after a core_clk rising edge and a case repeats exactly.
   real core_period;
+  real fab_offset;
+  bit fab_align = 0;
 
   initial begin
     core_period = 13.333;
@@ -111,7 +116,15 @@ module mcdi_rates_tb;
   initial begin
     fab_clk = 1'b0;
     #(1.7);
-    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+    forever begin
+      #(FAB_PERIOD / 2.0) fab_clk = 1'b1;
+      #(FAB_PERIOD / 2.0) fab_clk = 1'b0;
+      if (fab_align) begin
+        @(posedge core_clk);
+        #(fab_offset);
+        fab_align = 0;
+      end
+    end
   end
 
   longint core_cycle;
@@ -187,6 +200,7 @@ module mcdi_rates_tb;
       SINK_VEC_AFTER_PIX: return "vec_after_pix";
       SINK_PIX_AFTER_VEC: return "pix_after_vec";
       SINK_BACKLOG: return "backlog";
+      SINK_HOLD_VEC: return "hold_vec";
       default: return "free";
     endcase
   endfunction
@@ -251,6 +265,9 @@ module mcdi_rates_tb;
     vec_ready = 1'b1;
   endfunction
 
+  // the held vector sink takes its word at this core edge
+  longint vec_release_cycle;
+
   // inputs for the next edge
   function automatic void drive_core_inputs();
     beat_t beat;
@@ -276,6 +293,10 @@ module mcdi_rates_tb;
           vec_ready = 1'b1;
         end
         SINK_BACKLOG: drive_backlog_sink();
+        SINK_HOLD_VEC: begin
+          pix_ready = 1'b1;
+          vec_ready = core_cycle + 1 >= vec_release_cycle;
+        end
         default: begin
           pix_ready = 1'b1;
           vec_ready = 1'b1;
@@ -448,9 +469,8 @@ module mcdi_rates_tb;
     return field;
   endfunction
 
-  // present the stream, program and START
-  task automatic start_field(mcdi_job field, int sink);
-    logic [31:0] status;
+  // present the stream on the core side
+  task automatic present_field(mcdi_job field, int sink);
     if (check_outputs) begin
       field.model.first_field = first_field_flag;
       field.model.run();
@@ -477,11 +497,21 @@ module mcdi_rates_tb;
     stall_block = -1;
     end_stall = 0;
     probe_reset(field.model.blocks());
-    fab_step();
+  endtask
+
+  task automatic program_field(mcdi_job field);
     ahb_write(REG_FIELD, {15'd0, field.model.parity, 1'b0, 7'(field.model.height), 1'b0, 7'(field.model.width)});
     ahb_write(REG_GLOBAL, {16'd0, field.model.global_vector});
     ahb_write(REG_THRESH, {16'd0, 8'(field.model.agree_threshold), 8'(field.model.still_threshold)});
     ahb_write(REG_COST, {16'd0, 16'(field.model.cost_threshold)});
+  endtask
+
+  // present the stream, program and START
+  task automatic start_field(mcdi_job field, int sink);
+    logic [31:0] status;
+    present_field(field, sink);
+    fab_step();
+    program_field(field);
     ahb_write(REG_CTRL, 32'h1);
     ahb_read(REG_STATUS, status);
     if (status[8]) fail("START refused");
@@ -730,6 +760,797 @@ module mcdi_rates_tb;
       end
   endtask
 
+  // STATUS and reset timing over phases of fab_clk against core_clk
+  localparam real RESET_NS = 64.0;
+  localparam int WAIT_LIMIT = 4000;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam logic [31:0] QUIET_BITS = 32'h0000_0403;
+  localparam logic [31:0] FIELD_1X1 = 32'h0000_0101;
+
+  int phases;
+
+  // probe records of one case: edge times, changes, and STATUS and BLOCKS after each fab_clk edge
+  typedef struct {
+    string name;
+    logic value;
+    longint cycle;
+  } change_t;
+
+  bit record_on = 0;
+  realtime core_time[longint];
+  realtime fab_time[longint];
+  change_t core_changes[$];
+  change_t fab_changes[$];
+  logic [31:0] status_at[longint];
+  logic [31:0] blocks_at[longint];
+  logic running_last;
+  logic acknowledge_last;
+  logic seen_last;
+  logic [31:0] status_last;
+  logic [31:0] blocks_last;
+
+  // reads and START writes as the master sees them
+  bit read_open;
+  bit write_open;
+  longint read_edge;
+  logic [11:0] read_address;
+  logic [11:0] write_address;
+  longint read_edges[$];
+  logic [11:0] read_addresses[$];
+  logic [31:0] read_values[$];
+  longint start_end_edge;
+  logic start_taken;
+  int reads_checked;
+
+  realtime core_fall_time;
+  realtime core_rise_time;
+  realtime fab_release_time;
+
+  function automatic string bit_name(int index);
+    case (index)
+      0: return "busy";
+      1: return "pending";
+      8: return "start_error";
+      9: return "abort";
+      default: return "done";
+    endcase
+  endfunction
+
+  function automatic string edge_text(longint count);
+    return count < 0 ? "none" : $sformatf("%0d", count);
+  endfunction
+
+  function automatic logic [31:0] status_probe();
+    return {21'd0, dut.u_ahb_regs.done, dut.u_ahb_regs.abort, dut.u_ahb_regs.start_error, 6'd0,
+            dut.u_cfg_cdc.pending, dut.u_cfg_cdc.busy};
+  endfunction
+
+  function automatic void clear_records();
+    core_time.delete();
+    fab_time.delete();
+    core_changes.delete();
+    fab_changes.delete();
+    status_at.delete();
+    blocks_at.delete();
+    read_edges.delete();
+    read_addresses.delete();
+    read_values.delete();
+    running_last = dut.u_core.running;
+    acknowledge_last = dut.u_cfg_cdc.acknowledge;
+    seen_last = dut.u_cfg_cdc.core_in_reset;
+    status_last = status_probe();
+    blocks_last = {18'd0, dut.u_cfg_cdc.blocks};
+    read_open = 0;
+    write_open = 0;
+    start_end_edge = -1;
+    start_taken = 1'bx;
+    core_fall_time = -1.0;
+    core_rise_time = -1.0;
+    fab_release_time = -1.0;
+    record_on = 1;
+  endfunction
+
+  // edge times, taken before the counters move on
+  // Edges of both clocks closer than 5 ps are counted. At such an edge a synchronizer takes
+  // the other domain's value from before its edge, one of the two outcomes of the hardware.
+  realtime core_rise_last = -1.0;
+  realtime fab_rise_last = -1.0;
+  int coincident_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (record_on) begin
+      core_time[core_cycle + 1] = $realtime;
+      if ($realtime - fab_rise_last < 0.005) coincident_edges++;
+    end
+    core_rise_last = $realtime;
+  end
+
+  always @(posedge fab_clk) begin
+    if (record_on) begin
+      fab_time[fab_cycle + 1] = $realtime;
+      if ($realtime - core_rise_last < 0.005) coincident_edges++;
+    end
+    fab_rise_last = $realtime;
+  end
+
+  // Core probes are taken at the falling edge, where they hold what the last rising edge
+  // set, and field_ending already holds what the next one will take.
+  always @(negedge core_clk) begin
+    if (record_on) begin
+      if (dut.u_core.running !== running_last) core_changes.push_back('{"running", dut.u_core.running, core_cycle});
+      if (dut.u_cfg_cdc.acknowledge !== acknowledge_last)
+        core_changes.push_back('{"acknowledge", dut.u_cfg_cdc.acknowledge, core_cycle});
+      if (dut.u_core.field_ending === 1'b1) core_changes.push_back('{"ending", 1'b1, core_cycle + 1});
+      running_last = dut.u_core.running;
+      acknowledge_last = dut.u_cfg_cdc.acknowledge;
+    end
+  end
+
+  // fabric probes and the bus, at the falling edge of fab_clk
+  int status_bits[5] = '{0, 1, 8, 9, 10};
+
+  always @(negedge fab_clk) begin
+    logic [31:0] status;
+    logic [31:0] blocks;
+    logic [31:0] expected;
+    if (record_on) begin
+      status = status_probe();
+      blocks = {18'd0, dut.u_cfg_cdc.blocks};
+      status_at[fab_cycle] = status;
+      blocks_at[fab_cycle] = blocks;
+      foreach (status_bits[i])
+        if (status[status_bits[i]] !== status_last[status_bits[i]])
+          fab_changes.push_back('{bit_name(status_bits[i]), status[status_bits[i]], fab_cycle});
+      if (blocks !== blocks_last) fab_changes.push_back('{"blocks", 1'b1, fab_cycle});
+      if (dut.u_cfg_cdc.core_in_reset !== seen_last)
+        fab_changes.push_back('{"core_in_reset", dut.u_cfg_cdc.core_in_reset, fab_cycle});
+      status_last = status;
+      blocks_last = blocks;
+      seen_last = dut.u_cfg_cdc.core_in_reset;
+
+      // A read returns the register as it stood after its address phase.
+      if (fab_rst_n !== 1'b1) begin
+        read_open = 0;
+        write_open = 0;
+      end
+      if (read_open && ahb_hreadyout === 1'b1) begin
+        read_open = 0;
+        if (read_address == REG_STATUS || read_address == REG_BLOCKS) begin
+          expected = read_address == REG_STATUS ? status_at[read_edge] : blocks_at[read_edge];
+          reads_checked++;
+          read_edges.push_back(read_edge);
+          read_addresses.push_back(read_address);
+          read_values.push_back(ahb_hrdata);
+          if (!status_at.exists(read_edge))
+            fail($sformatf("read of %h at fab edge %0d has no probe record", read_address, read_edge));
+          else if (ahb_hrdata !== expected)
+            fail($sformatf("read of %h with its address phase at fab edge %0d returned %h, the registers held %h",
+                           read_address, read_edge, ahb_hrdata, expected));
+        end
+      end
+      if (write_open) begin
+        write_open = 0;
+        if (write_address == REG_CTRL && ahb_hwdata[0] === 1'b1) begin
+          start_end_edge = fab_cycle + 1;
+          start_taken = dut.u_ahb_regs.start_request;
+        end
+      end
+      if (fab_rst_n === 1'b1 && ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1) begin
+        if (ahb_hwrite === 1'b1) begin
+          write_open = 1;
+          write_address = ahb_haddr;
+        end else begin
+          read_open = 1;
+          read_edge = fab_cycle + 1;
+          read_address = ahb_haddr;
+        end
+      end
+    end
+  end
+
+  // back-to-back reads, one every two fab_clk edges
+  bit poll_on = 0;
+  bit poll_both = 0;
+  bit polling = 0;
+  logic [11:0] poll_address;
+
+  always @(posedge fab_clk) begin
+    #2;
+    if (poll_on) begin
+      if (polling && poll_both && ahb_hreadyout === 1'b0)
+        poll_address = poll_address == REG_STATUS ? REG_BLOCKS : REG_STATUS;
+      ahb_address(1'b0, poll_address);
+      polling = 1;
+    end else if (polling) begin
+      ahb_idle();
+      polling = 0;
+    end
+  end
+
+  // record lookups
+  function automatic longint fab_change(string name, logic value, longint after);
+    foreach (fab_changes[i])
+      if (fab_changes[i].name == name && fab_changes[i].value === value && fab_changes[i].cycle > after)
+        return fab_changes[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic longint core_change(string name, logic value, longint after);
+    foreach (core_changes[i])
+      if (core_changes[i].name == name && core_changes[i].value === value && core_changes[i].cycle > after)
+        return core_changes[i].cycle;
+    return -1;
+  endfunction
+
+  // edges in (from, to]
+  function automatic int fab_edges(realtime from, realtime to);
+    int count;
+    count = 0;
+    foreach (fab_time[i]) if (fab_time[i] > from && fab_time[i] <= to) count++;
+    return count;
+  endfunction
+
+  function automatic int core_edges(realtime from, realtime to);
+    int count;
+    count = 0;
+    foreach (core_time[i]) if (core_time[i] > from && core_time[i] <= to) count++;
+    return count;
+  endfunction
+
+  function automatic real fab_lead(realtime from);
+    real lead;
+    lead = -1.0;
+    foreach (fab_time[i])
+      if (fab_time[i] > from && (lead < 0.0 || fab_time[i] - from < lead)) lead = fab_time[i] - from;
+    return lead;
+  endfunction
+
+  function automatic real core_lead(realtime from);
+    real lead;
+    lead = -1.0;
+    foreach (core_time[i])
+      if (core_time[i] > from && (lead < 0.0 || core_time[i] - from < lead)) lead = core_time[i] - from;
+    return lead;
+  endfunction
+
+  function automatic longint last_core_edge(realtime at);
+    longint latest;
+    latest = -1;
+    foreach (core_time[i]) if (core_time[i] <= at && i > latest) latest = i;
+    return latest;
+  endfunction
+
+  // figures, min and max over the cases
+  int figure_low[string];
+  int figure_high[string];
+  int figure_count[string];
+  string figure_names[$];
+  real lead_samples[string][$];
+  real lead_period[string];
+  string lead_names[$];
+
+  // widest stretch of the other clock's period that no origin of a latency fell in
+  function automatic real widest_gap(real leads[$], real period);
+    real sorted[$];
+    real gap;
+    sorted = leads;
+    sorted.sort();
+    gap = sorted[0] + period - sorted[sorted.size() - 1];
+    for (int i = 1; i < sorted.size(); i++) if (sorted[i] - sorted[i - 1] > gap) gap = sorted[i] - sorted[i - 1];
+    return gap;
+  endfunction
+
+  function automatic void figure(string name, int value);
+    if (!figure_count.exists(name)) begin
+      figure_names.push_back(name);
+      figure_low[name] = value;
+      figure_high[name] = value;
+      figure_count[name] = 0;
+    end
+    if (value < figure_low[name]) figure_low[name] = value;
+    if (value > figure_high[name]) figure_high[name] = value;
+    figure_count[name]++;
+  endfunction
+
+  function automatic void figure_summary();
+    foreach (figure_names[i])
+      $display("mcdi_rates_tb: summary %s: min %0d max %0d over %0d cases", figure_names[i],
+               figure_low[figure_names[i]], figure_high[figure_names[i]], figure_count[figure_names[i]]);
+    foreach (lead_names[i])
+      $display("mcdi_rates_tb: summary %s: %0d origins over the %s period, widest gap %0.3f ns", lead_names[i],
+               lead_samples[lead_names[i]].size(), lead_period[lead_names[i]] == FAB_PERIOD ? "fab_clk" : "core_clk",
+               widest_gap(lead_samples[lead_names[i]], lead_period[lead_names[i]]));
+    $display("mcdi_rates_tb: summary %0d STATUS and BLOCKS reads, each equal to the probed registers after its address phase",
+             reads_checked);
+    $display("mcdi_rates_tb: summary %0d rising edges of core_clk and fab_clk closer than 5 ps", coincident_edges);
+    if (reads_checked == 0) fail("no read was checked against the probes");
+  endfunction
+
+  // latency from a time to the fab_clk edge that changed a register, counted in edges of both clocks
+  function automatic void latency(int phase, string name, realtime from, longint target, bit fab_origin);
+    realtime to;
+    int fab, core;
+    if (target < 0 || !fab_time.exists(target)) begin
+      fail($sformatf("phase %0d %s: the change was not seen", phase, name));
+      return;
+    end
+    to = fab_time[target];
+    fab = fab_edges(from, to);
+    core = core_edges(from, to);
+    figure({name, ", fab_clk edges"}, fab);
+    figure({name, ", core_clk edges"}, core);
+    if (!lead_samples.exists(name)) lead_names.push_back(name);
+    lead_samples[name].push_back(fab_origin ? core_lead(from) : fab_lead(from));
+    lead_period[name] = fab_origin ? core_period : FAB_PERIOD;
+    $display("mcdi_rates_tb: phase %0d %s: %0d fab_clk edges, %0d core_clk edges, %0.3f ns (next edges after the origin: fab_clk %0.3f ns, core_clk %0.3f ns)",
+             phase, name, fab, core, to - from, fab_lead(from), core_lead(from));
+  endfunction
+
+  // fab_clk rises this long after a core_clk rising edge once aligned
+  function automatic real phase_rise(int phase);
+    return 0.37 + phase * core_period / phases;
+  endfunction
+
+  // a reset edge this long after a fab_clk rising edge
+  function automatic real phase_delay(int phase);
+    return 1.0 + phase * (FAB_PERIOD - 2.0) / phases;
+  endfunction
+
+  // both resets, fab_clk aligned for the phase, the fabric's released just after a fab_clk edge
+  task automatic fresh_start(int phase);
+    job = null;
+    poll_on = 0;
+    fab_step(2);
+    record_on = 0;
+    ahb_idle();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    vec_release_cycle = NEVER;
+    fab_offset = phase_rise(phase) + core_period - FAB_PERIOD / 2.0;
+    fab_align = 1;
+    wait (!fab_align);
+    #(RESET_NS);
+    @(posedge fab_clk);
+    #0.5;
+    fab_rst_n = 1'b1;
+    #4.3;
+    core_rst_n = 1'b1;
+    first_field_flag = 1;
+    fab_step(12);
+    clear_records();
+  endtask
+
+  // core_rst_n low from a time after one fab_clk edge to a time after a later one
+  task automatic core_reset_window(longint fall_edge, real fall_delay, longint rise_edge, real rise_delay);
+    wait (fab_cycle >= fall_edge);
+    #(fall_delay);
+    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    wait (fab_cycle >= rise_edge);
+    #(rise_delay);
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
+  task automatic wait_running();
+    int count;
+    count = 0;
+    while (!(dut.u_cfg_cdc.busy === 1'b1 && dut.u_cfg_cdc.pending === 1'b0) && count < WAIT_LIMIT) begin
+      fab_step();
+      count++;
+    end
+    if (count >= WAIT_LIMIT) fail("the field never showed busy with pending clear");
+  endtask
+
+  // a field with no fetch stream, which runs until a core reset
+  task automatic start_idle_field();
+    ahb_write(REG_FIELD, FIELD_1X1);
+    ahb_write(REG_CTRL, 32'h1);
+    if (start_taken !== 1'b1) fail("START refused");
+    wait_running();
+  endtask
+
+  task automatic poll_off();
+    poll_on = 0;
+    fab_step(4);
+  endtask
+
+  // start and end of a field, read by polling STATUS, or STATUS and BLOCKS in turn (mode 2)
+  task automatic timing_case(int phase, int mode);
+    mcdi_job field;
+    longint write_end, pending_rise, pending_fall, busy_rise, busy_fall, done_rise, blocks_load;
+    longint acknowledge_rise, acknowledge_fall, running_rise, last_edge, ending_edge;
+    int quiet_states, quiet_reads, end_states, end_reads, order, spacing;
+    string place;
+
+    // Idle cycles before START move it against core_clk, so the seed reaches phases that
+    // the fixed steps from the alignment skip.
+    field = new_field(1, 1, phase % 2);
+    spacing = random_range(0, 7);
+    fresh_start(phase);
+    present_field(field, SINK_FREE);
+    fab_step();
+    program_field(field);
+    fab_step(spacing);
+    ahb_write(REG_CTRL, 32'h1);
+    if (mode == 1) fab_step();
+    poll_address = REG_STATUS;
+    poll_both = mode == 2;
+    poll_on = 1;
+    finish_field();
+    fab_step(10);
+    poll_off();
+    poll_both = 0;
+    if (deadlock) begin
+      fail("deadlock in a status timing case");
+      return;
+    end
+
+    write_end = start_end_edge;
+    if (write_end < 0 || start_taken !== 1'b1) begin
+      fail($sformatf("phase %0d: START not seen or refused", phase));
+      return;
+    end
+    pending_rise = fab_change("pending", 1'b1, write_end - 1);
+    pending_fall = fab_change("pending", 1'b0, pending_rise);
+    busy_rise = fab_change("busy", 1'b1, write_end - 1);
+    busy_fall = fab_change("busy", 1'b0, busy_rise);
+    done_rise = fab_change("done", 1'b1, write_end);
+    blocks_load = fab_change("blocks", 1'b1, write_end);
+    acknowledge_rise = core_change("acknowledge", 1'b1, -1);
+    acknowledge_fall = core_change("acknowledge", 1'b0, acknowledge_rise);
+    running_rise = core_change("running", 1'b1, -1);
+    last_edge = last_pix_cycle > last_vec_cycle ? last_pix_cycle : last_vec_cycle;
+    ending_edge = core_change("ending", 1'b1, -1);
+    if (acknowledge_rise < 0 || acknowledge_fall < 0 || running_rise < 0) begin
+      fail($sformatf("phase %0d: acknowledge or running not seen", phase));
+      return;
+    end
+    if (ending_edge != last_edge || core_change("ending", 1'b1, ending_edge) >= 0)
+      fail($sformatf("phase %0d: field_ending at core edge %0d, last transfer at %0d", phase, ending_edge, last_edge));
+
+    $display("mcdi_rates_tb: phase %0d poll %0d: fab_clk rises %0.2f ns after core_clk, %0d idle cycles, START data phase ends at fab edge %0d, acknowledge %0d-%0d and running %0d (core edges), last transfer at core edge %0d (%s)",
+             phase, mode, phase_rise(phase), spacing, write_end, acknowledge_rise, acknowledge_fall, running_rise, last_edge,
+             last_pix_cycle > last_vec_cycle ? "pixel pair" : last_pix_cycle == last_vec_cycle ? "both" : "vector word");
+    latency(phase, "busy rise after running rise", core_time[running_rise], busy_rise, 0);
+    latency(phase, "busy rise after the START data phase", fab_time[write_end], busy_rise, 1);
+    latency(phase, "pending rise after the START data phase", fab_time[write_end], pending_rise, 1);
+    latency(phase, "pending fall after acknowledge rise", core_time[acknowledge_rise], pending_fall, 0);
+    latency(phase, "pending fall after acknowledge fall", core_time[acknowledge_fall], pending_fall, 0);
+    latency(phase, "busy fall after the last transfer", core_time[last_edge], busy_fall, 0);
+    latency(phase, "done rise after the last transfer", core_time[last_edge], done_rise, 0);
+    latency(phase, "BLOCKS load after the last transfer", core_time[last_edge], blocks_load, 0);
+    if (blocks_load >= 0 && blocks_at[blocks_load] !== 32'(field.model.blocks()))
+      fail($sformatf("phase %0d: BLOCKS loaded %0d", phase, blocks_at[blocks_load]));
+
+    // fab_clk edges after which a read shows busy, pending and done all 0 before the field starts
+    quiet_states = 0;
+    for (longint cycle = write_end; cycle < busy_rise; cycle++)
+      if ((status_at[cycle] & QUIET_BITS) == 0) quiet_states++;
+    quiet_reads = 0;
+    foreach (read_edges[i])
+      if (read_addresses[i] == REG_STATUS && read_edges[i] >= write_end && read_edges[i] < busy_rise &&
+          (read_values[i] & QUIET_BITS) == 0) quiet_reads++;
+    figure("start: fab_clk edges after pending falls and before busy rises, busy pending done all 0", quiet_states);
+    figure("start: STATUS reads of the poll showing busy pending done all 0", quiet_reads);
+
+    // done against busy at the end, in fab_clk edges
+    order = int'(done_rise - busy_fall);
+    place = order < 0 ? "before" : order == 0 ? "with" : "after";
+    end_states = 0;
+    for (longint cycle = busy_fall; cycle < done_rise; cycle++)
+      if ((status_at[cycle] & QUIET_BITS) == 0) end_states++;
+    end_reads = 0;
+    foreach (read_edges[i])
+      if (read_addresses[i] == REG_STATUS && read_edges[i] >= busy_fall && read_edges[i] < done_rise &&
+          (read_values[i] & QUIET_BITS) == 0) end_reads++;
+    figure("end: done rise minus busy fall, fab_clk edges", order);
+    figure("end: fab_clk edges after busy falls and before done rises, busy pending done all 0", end_states);
+    figure("end: STATUS reads of the poll showing busy pending done all 0", end_reads);
+    $display("mcdi_rates_tb: phase %0d poll %0d: %0d edges with busy pending done 0 at the start (%0d poll reads show it), done rises %s busy falls (%0d fab_clk edges, %0d poll reads show all 0)",
+             phase, mode, quiet_states, quiet_reads, place, order, end_reads);
+  endtask
+
+  task automatic measure_status_timing();
+    for (int phase = 0; phase < phases; phase++)
+      for (int mode = 0; mode < 3; mode++) timing_case(phase, mode);
+    figure_summary();
+  endtask
+
+  // START with its data phase ending at fab_clk edge `target` counted from core_rst_n falling
+  task automatic start_near_fall(int phase, int target, output bit accepted);
+    logic [31:0] status;
+    longint anchor, abort_rise, seen_rise;
+    int write_count, abort_count, seen_count;
+    real delay;
+    fresh_start(phase);
+    ahb_write(REG_FIELD, FIELD_1X1);
+    delay = phase_delay(phase);
+    anchor = fab_cycle + 3;
+    fork
+      core_reset_window(anchor, delay, anchor + 8, delay);
+    join_none
+    fab_step(int'(anchor + target - 2 - fab_cycle));
+    ahb_write(REG_CTRL, 32'h1);
+    fab_step(int'(anchor + 20 - fab_cycle));
+    ahb_read(REG_STATUS, status);
+
+    accepted = start_taken === 1'b1;
+    write_count = start_end_edge <= anchor ? -int'(fab_edges(fab_time[start_end_edge], core_fall_time))
+                                           : fab_edges(core_fall_time, fab_time[start_end_edge]);
+    seen_rise = fab_change("core_in_reset", 1'b1, anchor);
+    abort_rise = fab_change("abort", 1'b1, anchor);
+    seen_count = seen_rise < 0 ? -1 : fab_edges(core_fall_time, fab_time[seen_rise]);
+    abort_count = abort_rise < 0 ? -1 : fab_edges(core_fall_time, fab_time[abort_rise]);
+    if (write_count != target) fail($sformatf("START meant for edge %0d ended at edge %0d", target, write_count));
+    if (accepted && (abort_rise < 0 || status[9] !== 1'b1 || status[8] !== 1'b0))
+      fail($sformatf("phase %0d: START accepted at edge %0d, STATUS %h with no abort", phase, target, status));
+    if (!accepted && (status[8] !== 1'b1 || status[9] !== 1'b0))
+      fail($sformatf("phase %0d: START refused at edge %0d, STATUS %h", phase, target, status));
+    figure("fabric sees the core reset, fab_clk edges after the fall", seen_count);
+    if (accepted && target > 0) figure($sformatf("abort rise after the fall, START accepted at edge %0d", target), abort_count);
+    $display("mcdi_rates_tb: phase %0d core_rst_n falls %0.2f ns after a fab_clk edge, START data phase ends at edge %0d: %s, fabric sees the reset at edge %s, abort at edge %s, STATUS read after %h",
+             phase, delay, target, accepted ? "accepted" : "refused", edge_text(seen_count), edge_text(abort_count),
+             status);
+  endtask
+
+  // START with its data phase ending at fab_clk edge `target` counted from core_rst_n rising
+  task automatic start_near_rise(int phase, int target, output bit accepted);
+    logic [31:0] status;
+    longint anchor, seen_fall;
+    int write_count, seen_count;
+    real delay;
+    fresh_start(phase);
+    ahb_write(REG_FIELD, FIELD_1X1);
+    delay = phase_delay(phase);
+    anchor = fab_cycle + 2;
+    fork
+      core_reset_window(anchor, delay, anchor + 6, delay);
+    join_none
+    fab_step(int'(anchor + 6 + target - 2 - fab_cycle));
+    ahb_write(REG_CTRL, 32'h1);
+    fab_step(12);
+    ahb_read(REG_STATUS, status);
+
+    accepted = start_taken === 1'b1;
+    write_count = fab_edges(core_rise_time, fab_time[start_end_edge]);
+    seen_fall = fab_change("core_in_reset", 1'b0, anchor + 6);
+    seen_count = seen_fall < 0 ? -1 : fab_edges(core_rise_time, fab_time[seen_fall]);
+    if (write_count != target) fail($sformatf("START meant for edge %0d ended at edge %0d", target, write_count));
+    if (accepted && (status[8] !== 1'b0 || status[1:0] == 2'b00))
+      fail($sformatf("phase %0d: START accepted at edge %0d after the rise, STATUS %h", phase, target, status));
+    if (!accepted && status[8] !== 1'b1)
+      fail($sformatf("phase %0d: START refused at edge %0d after the rise, STATUS %h", phase, target, status));
+    figure("fabric sees the core out of reset, fab_clk edges after the rise", seen_count);
+    $display("mcdi_rates_tb: phase %0d core_rst_n rises %0.2f ns after a fab_clk edge, START data phase ends at edge %0d: %s, fabric sees the core out of reset at edge %s, STATUS read after %h",
+             phase, delay, target, accepted ? "accepted" : "refused", edge_text(seen_count), status);
+  endtask
+
+  // abort after a core reset of a running field, alone or with a START queued behind it
+  task automatic abort_case(int phase, bit queued);
+    logic [31:0] status;
+    longint anchor, abort_rise, seen_rise;
+    int abort_count;
+    real delay;
+    string what;
+    fresh_start(phase);
+    start_idle_field();
+    if (queued) begin
+      ahb_write(REG_CTRL, 32'h1);
+      if (start_taken !== 1'b1 || dut.u_cfg_cdc.pending !== 1'b1) fail("queued START not pending");
+    end
+    delay = phase_delay(phase);
+    anchor = fab_cycle + 3;
+    fork
+      core_reset_window(anchor, delay, anchor + 8, delay);
+    join_none
+    if (phase % 2 == 1) fab_step();
+    poll_address = REG_STATUS;
+    poll_on = 1;
+    fab_step(int'(anchor + 20 - fab_cycle));
+    poll_off();
+    ahb_read(REG_STATUS, status);
+
+    what = queued ? "pending handshake" : "running field";
+    seen_rise = fab_change("core_in_reset", 1'b1, anchor);
+    abort_rise = fab_change("abort", 1'b1, anchor);
+    if (abort_rise < 0 || seen_rise < 0 || status[9] !== 1'b1) begin
+      fail($sformatf("phase %0d %s: no abort after a core reset, STATUS %h", phase, what, status));
+      return;
+    end
+    abort_count = fab_edges(core_fall_time, fab_time[abort_rise]);
+    figure({"abort rise after the fall, ", what, ", fab_clk edges"}, abort_count);
+    figure({"abort rise after the fabric sees the reset, ", what, ", fab_clk edges"}, int'(abort_rise - seen_rise));
+    $display("mcdi_rates_tb: phase %0d %s: core_rst_n falls %0.2f ns after a fab_clk edge, fabric sees it at edge %0d, abort at edge %0d, STATUS read after %h",
+             phase, what, delay, fab_edges(core_fall_time, fab_time[seen_rise]), abort_count, status);
+  endtask
+
+  task automatic measure_core_reset();
+    bit accepted;
+    int last_accepted, first_refused, first_accepted;
+    for (int phase = 0; phase < phases; phase++) begin
+      last_accepted = -1;
+      first_refused = -1;
+      for (int target = 0; target <= 5; target++) begin
+        start_near_fall(phase, target, accepted);
+        if (accepted) last_accepted = target;
+        else if (first_refused < 0) first_refused = target;
+      end
+      if (first_refused < 0 || last_accepted > first_refused)
+        $display("mcdi_rates_tb: phase %0d: START acceptance near the fall is not one run of edges", phase);
+      figure("START near the fall: first fab_clk edge refused", first_refused);
+      figure("START near the fall: last fab_clk edge accepted", last_accepted);
+
+      first_accepted = -1;
+      for (int target = 1; target <= 5; target++) begin
+        start_near_rise(phase, target, accepted);
+        if (accepted && first_accepted < 0) first_accepted = target;
+        else if (!accepted && first_accepted > 0)
+          $display("mcdi_rates_tb: phase %0d: START refused at edge %0d after the rise, later than an accepted one", phase, target);
+      end
+      figure("START after the rise: first fab_clk edge accepted", first_accepted);
+
+      abort_case(phase, 0);
+      abort_case(phase, 1);
+    end
+    figure_summary();
+  endtask
+
+  // fabric reset across a running field, with a core reset after fab_clk edge `offset` from the release
+  task automatic fabric_cut_case(int phase, int offset, bit core_cut, int parity);
+    logic [31:0] status, blocks;
+    longint release_edge, busy_rise, abort_rise, seen_rise, first_busy_read;
+    int fall_count, busy_count, abort_count;
+    real delay;
+    fresh_start(phase);
+    start_idle_field();
+    fab_step(2);
+    fab_rst_n = 1'b0;
+    release_edge = fab_cycle + 6;
+    delay = phase_delay(phase);
+    if (core_cut) begin
+      fork
+        core_reset_window(release_edge + offset, delay, release_edge + offset + 6, delay);
+      join_none
+    end
+    fab_step(int'(release_edge - 1 - fab_cycle));
+    @(posedge fab_clk);
+    #0.5;
+    fab_rst_n = 1'b1;
+    fab_release_time = $realtime;
+    #0.5;
+    if (parity == 1) fab_step();
+    poll_address = REG_STATUS;
+    poll_on = 1;
+    fab_step(offset > 0 ? offset + 24 : 24);
+    poll_off();
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_BLOCKS, blocks);
+
+    busy_rise = fab_change("busy", 1'b1, release_edge);
+    abort_rise = fab_change("abort", 1'b1, release_edge);
+    busy_count = busy_rise < 0 ? -1 : fab_edges(fab_release_time, fab_time[busy_rise]);
+    abort_count = abort_rise < 0 ? -1 : fab_edges(fab_release_time, fab_time[abort_rise]);
+    first_busy_read = -1;
+    foreach (read_edges[i])
+      if (first_busy_read < 0 && read_addresses[i] == REG_STATUS && read_values[i][0] === 1'b1)
+        first_busy_read = fab_edges(fab_release_time, fab_time[read_edges[i]]);
+    if (status[9] !== (abort_rise >= 0)) fail($sformatf("phase %0d: abort probe and STATUS %h differ", phase, status));
+
+    if (!core_cut) begin
+      if (busy_rise < 0) fail($sformatf("phase %0d: busy not seen after the fabric reset", phase));
+      figure("busy rise after the fabric reset release, fab_clk edges", busy_count);
+      figure($sformatf("first poll read showing busy after the release, reads from edge %0d", parity + 1),
+             int'(first_busy_read));
+      $display("mcdi_rates_tb: phase %0d fabric reset released, reads from edge %0d: busy rises at edge %s, first read showing it at edge %s, STATUS read after %h",
+               phase, parity + 1, edge_text(busy_count), edge_text(first_busy_read), status);
+      return;
+    end
+
+    seen_rise = fab_change("core_in_reset", 1'b1, release_edge);
+    fall_count = core_fall_time > fab_release_time ? fab_edges(fab_release_time, core_fall_time)
+                                                   : -fab_edges(core_fall_time, fab_release_time);
+    if (fall_count != offset) fail($sformatf("core reset meant after edge %0d fell after edge %0d", offset, fall_count));
+    figure($sformatf("core reset after release edge %0d: abort set (1) or not (0)", offset), abort_rise >= 0);
+    if (abort_rise >= 0)
+      figure($sformatf("core reset after release edge %0d: abort rise, fab_clk edges after the release", offset),
+             abort_count);
+    $display("mcdi_rates_tb: phase %0d core_rst_n falls %0.2f ns after release edge %0d: busy rises at edge %s, fabric sees the reset at edge %s, abort at edge %s, STATUS read after %h BLOCKS %h",
+             phase, delay, offset, edge_text(busy_count),
+             edge_text(seen_rise < 0 ? -1 : fab_edges(fab_release_time, fab_time[seen_rise])), edge_text(abort_count),
+             status, blocks);
+  endtask
+
+  // a field whose vector word, its last transfer, is taken at core edge `offset` from the fabric release
+  task automatic fabric_end_case(int phase, int offset, output int measured, output bit done_set);
+    mcdi_job field;
+    logic [31:0] status, blocks;
+    longint release_edge, before_release, done_rise, busy_rise, busy_fall, last_edge;
+    realtime release_at;
+    int count;
+    field = new_field(1, 1, phase % 2);
+    fresh_start(phase);
+    present_field(field, SINK_HOLD_VEC);
+    fab_step();
+    program_field(field);
+    ahb_write(REG_CTRL, 32'h1);
+    count = 0;
+    while (!(pix_sent == 32 && vec_valid === 1'b1) && count < WAIT_LIMIT) begin
+      fab_step();
+      count++;
+    end
+    if (count >= WAIT_LIMIT) begin
+      fail($sformatf("phase %0d: the held vector word never came", phase));
+      return;
+    end
+    fab_step(2);
+    fab_rst_n = 1'b0;
+    release_edge = fab_cycle + 6;
+
+    // The core edges run on evenly, so the edge before the release is known ahead.
+    release_at = fab_time[fab_cycle] + (release_edge - fab_cycle) * FAB_PERIOD + 0.5;
+    before_release = core_cycle + longint'($floor((release_at - core_time[core_cycle]) / core_period));
+    vec_release_cycle = before_release + offset;
+    fab_step(int'(release_edge - 1 - fab_cycle));
+    @(posedge fab_clk);
+    #0.5;
+    fab_rst_n = 1'b1;
+    fab_release_time = $realtime;
+    #0.5;
+    if (phase % 2 == 1) fab_step();
+    poll_address = REG_STATUS;
+    poll_on = 1;
+    finish_field();
+    fab_step(16);
+    poll_off();
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_BLOCKS, blocks);
+
+    last_edge = last_vec_cycle;
+    measured = int'(last_edge - last_core_edge(fab_release_time));
+    if (last_pix_cycle > last_vec_cycle) fail($sformatf("phase %0d: the vector word was not the last transfer", phase));
+    if (core_change("ending", 1'b1, -1) != last_edge)
+      fail($sformatf("phase %0d: field_ending not at the last transfer, core edge %0d", phase, last_edge));
+    done_rise = fab_change("done", 1'b1, release_edge);
+    busy_rise = fab_change("busy", 1'b1, release_edge);
+    busy_fall = fab_change("busy", 1'b0, release_edge);
+    done_set = done_rise >= 0;
+    if (status[10] !== done_set || (done_set && blocks !== 32'd1) || (!done_set && blocks !== 32'd0))
+      fail($sformatf("phase %0d: done probe %0d, STATUS %h BLOCKS %h", phase, done_set, status, blocks));
+    $display("mcdi_rates_tb: phase %0d last transfer at core edge %0d from the fabric release (%0.2f ns after it): busy rises at fab edge %s and falls at %s, done rises at %s, STATUS read after %h BLOCKS %h",
+             phase, measured, core_time[last_edge] - fab_release_time,
+             edge_text(busy_rise < 0 ? -1 : fab_edges(fab_release_time, fab_time[busy_rise])),
+             edge_text(busy_fall < 0 ? -1 : fab_edges(fab_release_time, fab_time[busy_fall])),
+             edge_text(done_set ? fab_edges(fab_release_time, fab_time[done_rise]) : -1), status, blocks);
+    if (measured != offset)
+      $display("mcdi_rates_tb: phase %0d last transfer meant for core edge %0d came at %0d", phase, offset, measured);
+  endtask
+
+  int cut_offsets[9] = '{-3, -1, 0, 1, 2, 3, 4, 5, 7};
+  int end_offsets[10] = '{-4, -2, -1, 0, 1, 2, 3, 4, 5, 6};
+
+  task automatic measure_fab_reset();
+    int measured, last_lost, first_kept;
+    bit done_set;
+    for (int phase = 0; phase < phases; phase++) begin
+      foreach (cut_offsets[i]) fabric_cut_case(phase, cut_offsets[i], 1, phase % 2);
+      fabric_cut_case(phase, 0, 0, 0);
+      fabric_cut_case(phase, 0, 0, 1);
+      last_lost = -100;
+      first_kept = 100;
+      foreach (end_offsets[i]) begin
+        fabric_end_case(phase, end_offsets[i], measured, done_set);
+        if (!done_set && measured > last_lost) last_lost = measured;
+        if (done_set && measured < first_kept) first_kept = measured;
+      end
+      if (last_lost > first_kept)
+        $display("mcdi_rates_tb: phase %0d: done kept at core edge %0d but lost at %0d", phase, first_kept, last_lost);
+      figure("last transfer after the fabric release: last core_clk edge without done", last_lost);
+      figure("last transfer after the fabric release: first core_clk edge with done", first_kept);
+    end
+    figure_summary();
+  endtask
+
   // main
   initial begin
     string measure;
@@ -767,6 +1588,8 @@ module mcdi_rates_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("check=%d", check_outputs)) check_outputs = 1;
     if (!$value$plusargs("interleave=%d", interleave)) interleave = 0;
+    if (!$value$plusargs("phases=%d", phases)) phases = 16;
+    vec_release_cycle = NEVER;
     random_seed(seed);
     $display("mcdi_rates_tb: measure %s seed %0d check %0d interleave %0d core period %0.3f ns", measure, seed,
              check_outputs, interleave, core_period);
@@ -780,12 +1603,16 @@ module mcdi_rates_tb;
     core_rst_n = 1'b1;
     fab_step(12);
 
+    if (phases < 1) fail($sformatf("phases %0d, at least 1", phases));
     case (measure)
       "throughput": measure_fields(SINK_FREE);
       "vec_after_pix": measure_fields(SINK_VEC_AFTER_PIX);
       "pix_after_vec": measure_fields(SINK_PIX_AFTER_VEC);
       "rate": measure_rate();
       "status": measure_status();
+      "status_timing": measure_status_timing();
+      "core_reset": measure_core_reset();
+      "fab_reset": measure_fab_reset();
       default: fail($sformatf("unknown measurement %s", measure));
     endcase
 
