@@ -13,10 +13,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
+# bound on core_rst_n's wire, unless the mode has set one
+# In shift, test_mode hands the pin to every clear of the core, so the shift constraints set a bound
+# of their own before this file.
+if {![info exists reset_bound]} {
+    set reset_bound 6.0
+}
+
 # core_rst_n asserts at any time. It clears the core's reset synchronizer and is sampled by the
 # fabric's synchronizer of its level, so its wire to both is bounded, with no hold check. The zero
 # input delay on core_clk only gives the pin an arrival, without which the synchronizer's data pin
 # would be an unconstrained endpoint.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

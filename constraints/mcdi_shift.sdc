@@ -22,4 +22,6 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max $scan_enable_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0.0 -add_delay [get_ports scan_en]
 
+# The tester drives core_rst_n like scan_en, and through test_mode it reaches every clear of the core.
+set reset_bound $scan_enable_delay
 source constraints/crossings.sdc

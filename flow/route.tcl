@@ -36,7 +36,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports
+# Sign-off's extraction reads some nets a few percent slower than the global routes do, so data
+# nets are repaired to within 90% of their transition limit.
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin 0.05
 # Where the settings ask for it, the nets between the port buffers and the pins are held during hold
 # repair, because a hold cell there drives the whole wire to a pin over a macro gap.
