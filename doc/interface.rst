@@ -227,6 +227,47 @@ STATUS bits:
   and vector words, so a core reset after that edge leaves done set, BLOCKS
   loaded and abort clear.
 
+The bits follow the core through two-stage synchronizers. The table gives each
+change in fab_clk edges, the first edge after the event counting 1, as
+simulated at every phase of the two clocks (run r418). A synchronizer that
+samples its input late adds one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - STATUS
+     - fab_clk edges
+   * - the data phase of an accepted START ends
+     - pending rises
+     - at that edge
+   * - the core's acknowledge falls
+     - pending falls
+     - 3
+   * - the field starts (the core leaves idle)
+     - busy rises
+     - 2, which is 9 to 11 after the START
+   * - the core edge that takes the field's last transfer
+     - busy falls
+     - 2 or 3
+   * - the core edge that takes the field's last transfer
+     - done rises, BLOCKS loads
+     - 3
+   * - core_rst_n falls
+     - a START is refused
+     - from 3
+   * - core_rst_n falls
+     - abort, for a pending handshake or for a field
+     - 3 or 4
+   * - core_rst_n rises
+     - a START is accepted
+     - from 3
+
+At a field's start pending can fall a cycle before busy rises, and at its end
+busy can fall a cycle before done rises, so a read can show busy, pending and
+done all 0 for one or two fab_clk cycles at either end. Software therefore waits
+for done or abort, not for busy to fall.
+
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
 
@@ -564,7 +605,7 @@ Resets
      - fetch_ready, pix_valid and vec_valid low
    * - fab_rst_n
      - registers, shadow request, status, pass-through valid bits (the shadow data and pass-through data registers have no reset)
-     - A handshake in progress is abandoned by the core, which stays idle. A running field continues to its end.
+     - A handshake in progress is abandoned by the core, which stays idle. A running field continues to its end (see below for its done).
      - ahb_hreadyout high, ahb_hresp low, ahb_hrdata 0, pt_out_valid low
 
 core_rst_n is asserted asynchronously and released through a two-stage
@@ -579,6 +620,15 @@ other's reset through a two-stage synchronizer.
 Each reset must be held for at least 64 ns, four fab_clk periods, with both
 clocks running. That covers the other domain's synchronizer of the reset and
 the two-stage synchronizers of the start handshake.
+
+A field that runs on through a fabric reset sets done only if it completes
+from the third core_clk edge after fab_rst_n rises. One that completes while
+fab_rst_n is low, or at either of the first two core_clk edges after it rises,
+sets no done. busy reads 0 until the second fab_clk edge after the release, so
+a START written before then is queued behind the field that survived the
+reset. A core reset while fab_rst_n is low, or before the second fab_clk edge
+after it rises, may leave abort clear, because the fabric has not yet seen the
+core busy.
 
 After a core reset the upstream restarts the fetch stream at the preamble of a
 new field, and software writes START again. The first field after a core reset
