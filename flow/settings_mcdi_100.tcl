@@ -5,6 +5,10 @@
 # reset's copy on core_clk, where the released layout's reset tree takes 2.8 ns.
 set reset_copies_at_pin {fab_rst_n u_cfg_cdc.u_fab_reset_copy.stage*}
 
+# The constant upper bits of hrdata share one tie net, whose far pins saw 1.19 ns at ss against the
+# 1.0 ns limit, so each load gets a tie cell of its own.
+set split_tie_nets 1
+
 # Synthesis at 10 ns gives 36,503 cells against the released 34,653 (5.3% more), and at the released
 # density of 0.30 one global-route edge over the region buffer's row multiplexers went over its
 # reserve. The target density drops by 5% (0.30 to 0.285); with 5.3% more cells the band then
