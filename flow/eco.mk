@@ -23,7 +23,7 @@ eco-measure: $(B)/finish.done
 
 # the ECO stage
 $(B_ECO)/eco.inputs: FORCE $(B)/finish.done
-	$(call record_inputs,$@,flow/eco.tcl flow/eco_measure.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/9_final.odb $(ECO_SPEFS),$(ECO_SPEF_DIR) $(THREADS))
+	$(call record_inputs,$@,flow/eco.tcl flow/eco_procs.tcl flow/eco_measure.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/9_final.odb $(ECO_SPEFS),$(ECO_SPEF_DIR) $(THREADS))
 $(B_ECO)/eco.done: $(B_ECO)/eco.inputs
 	$(call run_stage,9_eco,ECO_DIR=$(B_ECO) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ROUTER_RUN) flow/eco.tcl)
 	@grep -E '^eco: (round [0-9]+:|.* extracted:|[0-9]+ router|summary)' $(ECO_LOGS)/9_eco.log
