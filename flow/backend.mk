@@ -18,11 +18,16 @@ $(B)/cts.done: $(B)/cts.inputs
 	@grep -E '^cts:' $(LOGS)/7_cts.log
 
 # routing
+# mcdi_compact's route stage ends with a repair on extracted wires, which its settings ask for.
+ROUTE_REPAIR := $(if $(filter mcdi_compact,$(CONFIG)),flow/route_repair.tcl flow/eco_procs.tcl flow/eco_measure.tcl flow/extract.tcl)
 $(B)/route.inputs: FORCE $(B)/cts.done
-	$(call record_inputs,$@,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(B)/7_cts.odb)
+	$(call record_inputs,$@,flow/route.tcl $(ROUTE_REPAIR) $(FLOW_COMMON) $(SDC_FILES) $(B)/7_cts.odb)
 $(B)/route.done: $(B)/route.inputs
-	$(call run_stage,8_route,$(ROUTER_RUN) flow/route.tcl)
+	$(call run_step,8_route,$(ROUTER_RUN) flow/route.tcl)
+	$(if $(ROUTE_REPAIR),$(call run_step,8_route_repair,$(ROUTER_RUN) flow/route_repair.tcl))
+	@touch $@
 	@grep -E '^route:' $(LOGS)/8_route.log
+	$(if $(ROUTE_REPAIR),@grep -E '^route_repair:' $(LOGS)/8_route_repair.log)
 
 # fill cells and the final netlist
 $(B)/finish.inputs: FORCE $(B)/route.done

@@ -55,6 +55,13 @@ set place_routability_check_overflow 0.6
 # The constant upper bits of hrdata stand along gap 2 on one tie net, whose far pins saw 1.49 ns at ss.
 set split_tie_nets 1
 
+# routing
+# One address net from the interpolator across the band came out at 1.004 ns against 1.0 at sign-off,
+# where the global routes had read it under 0.9, so the route stage ends with a repair on extracted
+# wires (flow/route_repair.tcl) that aims 5% under the limit.
+set route_repair_slew_limit 1.0
+set route_repair_slew_aim 0.95
+
 # spare cells
 # The gaps of 45 um and the row ends leave strips of 17 to 25 um beside the halos, too narrow for a
 # module with a scan flop. Their modules hold gates alone, two a strip, and are numbered from 900.
