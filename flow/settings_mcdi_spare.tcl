@@ -19,6 +19,11 @@ set spare_margin 14.0
 # share of the standard cells, taps and fill aside
 set spare_share_pct {1.0 2.0}
 
+# placement
+# The constant upper bits of hrdata share one tie net, whose far pins saw 1.2 ns at ss against the
+# 1.0 ns limit in mcdi_meco's first layout, so each load gets a tie cell of its own.
+set split_tie_nets 1
+
 # routing
 # Hold repair on global routes put a buf_1 between the port buffer of vec_data[19] and its pin, 530 um
 # away over a macro gap (1.92 ns and 105 fF at ss in sign-off), so port nets are held during it.
