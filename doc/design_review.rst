@@ -769,3 +769,13 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - moderate
      - It samples a fab_clk register that the fabric reset clears.
      - sign-off's slack check of every revision (r416, r417)
+   * - P4
+     - With the done toggle cleared by the fabric reset alone, a copy of the
+       fabric reset whose second stage the reset does not clear keeps the
+       toggle through a fabric reset that follows an odd number of fields, and
+       a release late in the fab_clk cycle then reads a false done. The locked
+       bench does not catch it (mutant survivor 20 of sign-off's run).
+     - moderate
+     - A part of the status testbench with fabric resets after one to three
+       fields, across a running field and across a field's last transfer.
+     - ``make status-bench`` and ``status-bench-survivor20`` (r416)

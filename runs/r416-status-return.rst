@@ -94,8 +94,23 @@ and passed once the entry named the first stage alone.
 
 The mutant check left one survivor that the released RTL did not have:
 ``u_cfg_cdc.u_fab_reset_copy.stage2`` never reset, which would keep the done
-toggle through a fabric reset. The status testbench gains a part with fabric
-resets to catch it (below).
+toggle through a fabric reset. The status testbench gained a part with fabric
+resets to catch it (``+part=fabric``, 132 cases): STATUS and BLOCKS must read 0
+for 40 fab_clk cycles after a fabric reset that follows one to three fields,
+with the release 0.5 to 7.1 ns after a fab_clk edge; a field running across a
+fabric reset must read busy from the second edge after the release and end
+with done and BLOCKS; and a field whose last transfer falls inside a fabric
+reset must set no done. ``tests/survivors/survivor20_fab_copy_unreset.patch``
+gives ``u_fab_reset_copy`` a synchronizer whose second stage the reset does
+not clear, and ``make status-bench-survivor20`` fails it::
+
+    mcdi_status_tb: CHECK FAIL at 2967667.372 ns: fabric reset after 1 field (done set) delay 1
+        phase 0: STATUS 00000400 at fab_clk edge 9 after the release, expected 0
+
+(16 of the 48 cases after an odd number of fields fail, those whose release
+falls late in the cycle.) The whole status testbench, 868 cases, passes on
+this RTL. Sign-off's mutant check runs the locked bench alone, so it still
+counts the mutant as a survivor.
 
 Not checked here: a gate-level simulation with delays of the crossing, and the
 layouts, which run r417 rebuilds.
