@@ -427,70 +427,23 @@ scale.
 Labelling change mcdi_meco
 --------------------------
 
-``mcdi_meco`` is ``mcdi_spare`` with a changed labelling rule, made as a
-change of the metal layers alone. Rule 2 of the labels (``doc/interface.rst``,
-section Labels) now calls a block consistent only when its forward and
-backward winners agree and both costs are at most ``C``. A block that agrees
-but has one cost above ``C`` goes to the neighbour vote of rule 3. Ports,
-registers seen by software, latency and the block's cycles are unchanged, so
-the chip's software and its tests of the other units need no change. The new
-label can differ from the released one on any block whose costs straddle ``C``,
-so a chip-level test that compares output pixels against the released block's
-must take its expected frames from the changed model.
+``mcdi_meco`` is ``mcdi_spare`` with a changed labelling rule. Rule 2 of the
+labels (``doc/interface.rst``, section Labels) calls a block consistent only
+when its forward and backward winners agree and both costs are at most ``C``.
+A block that agrees but has one cost above ``C`` goes to the neighbour vote of
+rule 3. Ports, registers seen by software, latency and the block's cycles are
+unchanged, so the chip's software and its tests of the other units need no
+change. The new label can differ from ``mcdi_spare``'s on any block whose costs
+straddle ``C``, so a chip-level test that compares output pixels must take its
+expected frames from the changed model.
 
-The change reuses 15 spare cells of modules 53 to 60 and one pin of an existing
-gate, and routes 31 nets again with every other wire held
-(``runs/r202-meco-eco.rst``). No cell is added, removed, moved or resized.
-
-=======================================  ==========================================
-item                                     mcdi_meco against mcdi_spare
-=======================================  ==========================================
-masks changed                            mcon, met1, via, met2, via2, met3
-masks kept                               every base layer, li1, via3, met4, via4, met5
-outline, pins, supply pins, abstract     unchanged (the LEF is the same file)
-scan chains, clock tree                  unchanged; the reused spare flop stays in
-                                         its chain
-netlist, SPEF, Liberty                   new (the changed nets and cells)
-stand-alone SDC                          ``mcdi_spare``'s at tt; at ss and ff the
-                                         same budgets from another reference
-                                         register
-=======================================  ==========================================
-
-For the chip, the release of ``mcdi_meco`` replaces the block's GDS, netlists,
-SPEF, Liberty views and SDC. Its LEF, pin places and supply connections stay
-those of ``mcdi_spare``, so the chip's floorplan, power grid and block-level
-routing are kept, and only the chip's own masks mcon to met3 over the block
-change with it. Scan patterns must be made again from this revision's netlist,
-because the reused flop now captures ``parts_either_over``. Timing at the
-chip level must be run again with the new views, although no table value of
-the Liberty views moved by more than 9.6 ps at ss, 4.9 ps at tt and 2.5 ps at
-ff (run r204; run r304 found the same three figures).
-Its stand-alone SDC at tt is ``mcdi_spare``'s, byte for byte. At ss and ff it
-sets the same port budgets, but from another reference register (run r304):
-the reused spare flop adds a register to the core domain, which moves the mean
-clock arrival, and the register nearest that mean changes. Take each
-revision's SDC with its other views.
-
-The largest of these moves is on ``fetch_data[39]``, and it was traced in
-the r204 views with OpenSTA at ss. No cell, route or constraint on its path
-was changed by the ECO. The new net ``meco_relay_3`` runs beside ``net9630``,
-which joins two repair buffers on the way to
-``u_core.u_filler.hold_data[39]``. The extracted capacitance of ``net9630``
-rose from 70.29 to 71.33 fF, of which 2.50 fF is new coupling to
-``meco_relay_3``. The data therefore arrives 10.0 ps later for a falling input
-and 6.0 ps later for a rising one, and the capture clock 0.3 ps later, so the
-setup values rose by up to 9.64 ps and the hold values fell by up to 8.67 ps.
-Of the 521 pins, 190 have a table value that moved at all and 11 one that
-moved by more than 1 ps at ss, the next largest being ``ahb_hwdata[14]`` at
-6.5 ps. The traced path keeps 3.28 ns of setup slack inside the block at ss.
-
-.. image:: meco_layout.png
-   :width: 600
-   :alt: mcdi_meco's final layout with the 31 nets that the change routed again marked in yellow
-
-The picture (``make meco-picture``) marks in yellow the 31 nets that the
-change routed again. Most of them run along the row of spare modules at
-y 1,305 um, from the compares near x 2,065 um to the checker near x 450 um.
+It is laid out from its patched copy of the sources with ``mcdi_spare``'s
+settings, constraints, outline, pin and macro placement, grid and spare plan,
+so it fits ``mcdi_spare``'s socket, and it is a new full-layer hand-off. It is
+built with ``make meco-layout`` into ``build/mcdi_meco``, and ``make
+views-meco-layout`` makes its views. For the chip it replaces every view of the
+block, and scan patterns must be made from its own netlist. Its figures are in
+the table at the end of this page.
 
 Power-recovered revision mcdi_lp
 --------------------------------
@@ -644,44 +597,12 @@ the latency (``doc/interface.rst``, Interpolation). On the workload run the
 change moves the code of still pixels in unreliable blocks with both winners
 zero, which occur in every released test.
 
-It is made on ``mcdi_compact``'s routed layout as an all-layer ECO (runs r413
-and r414), because the spare cells lie too far from the change's drivers. The
-outline, pins, pin order, ports, macros, power grid and the place of every
-``mcdi_compact`` cell are unchanged, and sign-off's frozen check holds them.
-The ECO adds 27 cells (21 for the change, 6 buffers on its own nets) on free
-sites, keeps every port net's wires and routes 93 nets again. Every mask from
-the diffusion to met4 changes
-in small windows at those cells and wires; met5 and via4 do not change. No
-spare cell is used, so all 719 stay tied for a later change. Near each unit,
-within 150 um of its registers, these idle modules remain:
-
-======================  ========  ===========  ==================
-unit                    modules   idle cells   with a spare flop
-======================  ========  ===========  ==================
-filler                  16        138          15
-candidate generator     21        185          19
-lanes                   19        168          17
-region buffers          31        274          28
-winner                  11        97           10
-search control          17        144          17
-checker                 13        114          12
-interpolator            32        293          26
-pixel output            2         18           2
-vector output           3         29           2
-AHB-Lite slave          8         75           6
-configuration crossing  4         34           4
-pass-through            10        86           10
-======================  ========  ===========  ==================
-
-For the chip, the abstract is ``mcdi_compact``'s byte for byte
-(``make views-compact-eco`` compares it), so the floorplan, grid connection and
-routing to the block stay. The netlist, SPEF, Liberty models and scan chains
-are new: chains 1, 4 and 6 are five, one and one flops longer (1,315, 1,311 and
-1,311), so scan patterns must be made from its own netlist. The clock-pin slew
-at tt is 146 ps, at the clock pin of entry 3's flag flop, against
-``mcdi_compact``'s 129 ps and the 150 ps that sign-off allows, and the timing
-budgets and power are ``mcdi_compact``'s (figures in the table below, run
-r415).
+It is laid out from its patched copy of the sources with ``mcdi_compact``'s
+settings, constraints, slot, outline, pin and macro placement, grid and spare
+plan, so it fits ``mcdi_compact``'s slot, and it is a new full-layer hand-off.
+It is built with ``make compact-eco-layout`` into ``build/mcdi_compact_eco``,
+and ``make views-compact-eco-layout`` makes its views. For the chip it replaces
+every view of the block, and scan patterns must be made from its own netlist.
 
 Revisions compared
 ------------------
