@@ -165,6 +165,8 @@ if {$step eq "ports"} {
     # port delays from the clock's edge at its port (no -reference_pin), no driving cells, and
     # false paths between the clocks in place of the bounds that ignore clock latency (the
     # crossings and core_rst_n's), which no model can carry; those stay sign-off's to judge.
+    # A hold false path from a port stays, since the model, written from the same SDC, has no
+    # hold arc there either.
     # Each port's worst setup and hold slack must agree; an input that the netlist leaves
     # without a load must have no arc in the model. The clock ports, which time the paths inside,
     # are left out.
@@ -180,7 +182,7 @@ if {$step eq "ports"} {
         foreach line [split $text \n] {
             if {[regexp {^\s*set_driving_cell\s} $line]} continue
             if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency} $line]} continue
-            if {[regexp {^\s*set_false_path\s+-hold\s} $line]} continue
+            if {[regexp {^\s*set_false_path\s+-hold\s} $line] && ![regexp {^\s*set_false_path\s+-hold\s+-from \[get_ports} $line]} continue
             if {[regexp {^\s*create_clock\s.*get_ports \{?([^\]\}]+)\}?\]} $line -> clock_port]} {
                 lappend clocks [string trim $clock_port]
             }
