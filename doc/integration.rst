@@ -33,10 +33,10 @@ abstract LEF.
 =============================  ====================================  ============
 item                           value                                 source
 =============================  ====================================  ============
-die area                       5,495,980 um2 (5.50 mm2)              run r108
-core rows                      2,844 x 1,896 um, 5,392,110 um2       run r108
+die area                       5,495,984 um2 (5.50 mm2)              run r417
+core rows                      2,844 x 1,896 um, 5,392,110 um2       run r417
 core margin                    10 um on every side                   settings
-utilization                    46% at the start, 49.3% placed        run r108
+utilization                    46% at the start, 49.2% placed        run r417
 =============================  ====================================  ============
 
 The central band between the two macro rows is about 900 um tall, and the
@@ -95,8 +95,8 @@ only at the met5 pins on its west and east edges.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's
 supply to a cell in the block. The chip's drop up to the block's pins and the
-block's own drop add, so the limit is shared. Run r108 measured 0.33% per rail
-(5.9 mV) inside the block at the typical corner, on the workload's power with
+block's own drop add, so the limit is shared. Run r417 measured 0.32% per rail
+(5.8 mV) inside the block at the typical corner, on the workload's power with
 4 mW on each SRAM, and with the supply at the strap ends. That figure is an
 estimate, because the SRAM power is the plan's and not a measurement. We give
 the block 1.0% per rail, nearly three times the measured drop, to cover the
@@ -104,7 +104,7 @@ stepping's added cells, the assumed SRAM power and workloads heavier than the
 testbench's. That leaves 2.0% per rail to the chip, from its supply to each
 strap end. The measurement assumed that every strap end on both edges is fed,
 so the chip must connect all of them. A block fed from one edge only must be
-measured again. The block drew 123.6 mW at tt on the workload in run r108 (an
+measured again. The block drew 123.4 mW at tt on the workload in run r417 (an
 estimate).
 
 Clocks and resets
@@ -131,24 +131,24 @@ latency.
 ==================================================  ===========================  =========
 figure                                              base                         stepping
 ==================================================  ===========================  =========
-core_clk latency at ss, tree builder                2.71 to 2.83 ns (run r104)   tree frozen
-core-domain skew with the 16 SRAM clock pins        0.366 ns ss, 0.149 ns ff     0.378, 0.152 ns
-clock skew, sign-off                                0.303 ns                     0.315 ns
-port skew, sign-off                                 0.179 ns                     0.187 ns
-clock-net transition at ss                          0.504 ns                     0.503 ns
+core_clk latency at ss, sign-off                    2.995 ns                     3.002 ns
+core-domain skew with the 16 SRAM clock pins        0.313 ns ss, 0.115 ns ff     0.313, 0.115 ns
+clock skew, sign-off                                0.296 ns                     0.295 ns
+port skew, sign-off                                 0.179 ns                     0.179 ns
+clock-net transition at ss                          0.471 ns                     0.473 ns
 ==================================================  ===========================  =========
 
-The skew and clock-net transition are the clock check's at max-RC parasitics
-(ss) and min-RC (ff) on OpenROAD's extraction in run r412, the other figures from run r108, repeated
-exactly by run r112. Sign-off's mean clock arrival at the port
-registers in r112 was 3.224 ns (ss) and 1.209 ns (ff) on core_clk, and 2.075 ns
-(ss) and 0.765 ns (ff) on fab_clk, for the base; the stepping's differ by at
-most 1 ps.
+The figures are run r417's. The skew and clock-net transition are the clock
+check's at max-RC parasitics (ss) and min-RC (ff) on OpenROAD's extraction, the
+others sign-off's. Sign-off's mean clock arrival at the port registers was
+2.995 ns (ss) and 1.121 ns (ff) on core_clk, and 2.162 ns (ss) and 0.807 ns
+(ff) on fab_clk, for the base; the stepping's differ by at most 7 ps.
 
 ===========  ============  ======================================  =====================================
 reset        asserted      released                                timing at the pin
 ===========  ============  ======================================  =====================================
-core_rst_n   at any time   at any time, synchronized inside        6.0 ns to the synchronizers, no hold
+core_rst_n   at any time   at any time, synchronized inside        6.0 ns to the synchronizers (16 ns in
+                                                                   shift), no hold
                            (two core_clk edges)
 fab_rst_n    at any time   synchronous to fab_clk, by the chip     input budget 7.6 ns on fab_clk
 ===========  ============  ======================================  =====================================
@@ -192,9 +192,9 @@ about a third of the width from the west edge and stage 2 a third from the east
 edge. The segment from the west pins to stage 1 and the segment from stage 2 to
 the east pins are each about 950 um long inside the block. At the west edge the
 chip may use 8.3 ns of the 15.151 ns period before the pins, and at the east
-edge 8.3 ns after them. On the base layout of run r108 the router's extraction gave
-a worst fab_clk setup slack of 3.736 ns at ss, and sign-off a worst hold slack
-of 0.103 ns at ff over both clocks.
+edge 8.3 ns after them. On the base layout of run r417 the router's extraction gave
+a worst fab_clk setup slack of 2.861 ns at ss, and sign-off a worst hold slack
+of 0.107 ns at ff over both clocks.
 
 Scan
 ----
@@ -204,10 +204,10 @@ clock domain, so none has a lockup latch. Chains are ordered by placement, so
 patterns must be made from the final netlist of the revision in use.
 
 ======  ========  =====================  ===========================
-chain   clock     flops (run r108)       ports
+chain   clock     flops (run r417)       ports
 ======  ========  =====================  ===========================
 0 to 6  core_clk  1,299 or 1,300 each    scan_in[0:6], scan_out[0:6]
-7       fab_clk   483                    scan_in[7], scan_out[7]
+7       fab_clk   487                    scan_in[7], scan_out[7]
 ======  ========  =====================  ===========================
 
 Shift runs at 25 MHz on both clocks with test_mode at 1. test_mode bypasses the
@@ -216,7 +216,7 @@ selects the scan input of every flop and forces every clock gate open. It is
 timed in shift mode on both clocks with a budget of 40% of the period, as are
 scan_in and scan_out (16 ns at 40 ns). In functional operation scan_en and
 test_mode must be held at 0. The shift through all eight chains of the final
-netlist passed in run r108, for both revisions. No other test patterns are part of the hand-off.
+netlist passed in run r417, for every revision. No other test patterns are part of the hand-off.
 
 Fill and antennas
 -----------------
@@ -316,19 +316,20 @@ item                                   base                    stepping
 outline, pins, supply pins             as above                unchanged
 hold uncertainty                       0.04 ns                 0.06 ns
 data-net transition limit              1.5 ns                  1.0 ns
-setup slack, worst                     1.014 ns (r108)         1.012 ns (r108)
-hold slack, worst (ff)                 0.103 ns (r108)         0.103 ns (r108)
-static IR drop per rail                0.33% (r108)            0.33% (r108)
-standard cells moved by the ECO        none                    0.090% (r108)
+setup slack, worst                     0.510 ns (r417)         0.510 ns (r417)
+hold slack, worst (ff)                 0.107 ns (r417)         0.089 ns (r417)
+static IR drop per rail                0.32% (r417)            0.32% (r417)
+standard cells moved by the ECO        none                    0.034% (r417)
 netlist, GDS, Liberty, SPEF, SDC       base                    rebuilt
 =====================================  ======================  =================
 
 The chip keeps its floorplan and supply connections for the stepping, and
 replaces the netlist, GDS, Liberty, SPEF and SDC together.
 
-``make views CONFIG=mcdi_100``, ``make views CONFIG=mcdi_spare``, ``make
-views-meco`` and ``make views CONFIG=mcdi_lp`` build the other four revisions'
-hand-off in the same way, and run r304 made and read back all six. Each views
+``make views`` with ``CONFIG=mcdi_100``, ``mcdi_spare``, ``mcdi_lp`` and
+``mcdi_compact``, ``make views-meco-layout`` and ``make
+views-compact-eco-layout`` build the other six revisions' hand-off in the same
+way, and run r417 made and read back all eight. Each views
 target then compares the read-back's worst setup and hold slack of every mode
 and corner with sign-off's report of the same layout
 (``scripts/compare_readback.py``, 5 ps allowed).
