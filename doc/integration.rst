@@ -394,22 +394,22 @@ its own: 98 modules of spare gates, scan flops and antenna diodes lie over the
 standard-cell area (``doc/specification.rst``, section Spare cells). Spare
 instances are named ``spare_<module>_<cell>``, and each module's tie cell
 ``spare_<module>_tie``. It is built with ``make gds CONFIG=mcdi_spare`` into
-``build/mcdi_spare``.
+``build/mcdi_spare``. The figures below are run r417's.
 
 =======================================  ===================  ===================
 item                                     stepping             mcdi_spare
 =======================================  ===================  ===================
 outline, pins, supply pins               as above             unchanged
 hold uncertainty, data-net transition    0.06 ns, 1.0 ns      unchanged
-spare cells, share of standard cells     none                 833, 1.74% (r201)
-setup slack, worst                       1.012 ns (r108)      0.333 ns (r201)
-hold slack, worst (ff)                   0.103 ns (r108)      0.092 ns (r201)
-port skew (sign-off)                     0.187 ns (r112)      0.233 ns (r201)
-mean core_clk arrival at port registers  \-                   3.271 ns ss (r201)
-mean fab_clk arrival at port registers   \-                   2.277 ns ss (r201)
-chains 0 to 6, chain 7                   1,299 or 1,300, 483  1,312 each, 491
-power at tt on the workload (estimate)   123.6 mW (r112)      125.9 mW (r201)
-static IR drop per rail (estimate)       0.33%                0.33%, 5.9 mV (r201)
+spare cells, share of standard cells     none                 833, 1.72%
+setup slack, worst                       0.510 ns             0.876 ns
+hold slack, worst (ff)                   0.089 ns             0.090 ns
+port skew (sign-off)                     0.179 ns             0.292 ns
+mean core_clk arrival at port registers  3.002 ns ss          3.774 ns ss
+mean fab_clk arrival at port registers   2.157 ns ss          2.172 ns ss
+chains 0 to 6, chain 7                   1,299 or 1,300, 487  1,312 or 1,313, 494
+power at tt on the workload (estimate)   123.4 mW             126.7 mW
+static IR drop per rail (estimate)       0.32%                0.33%, 5.9 mV
 =======================================  ===================  ===================
 
 The spare flops are in the scan chains, so the chains are longer, and patterns
