@@ -31,6 +31,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 # constraints belong to the ECO alone.
 SDC_FILES := $(sort $(filter-out constraints/mcdi_%,$(wildcard constraints/*.sdc)) $(SDC_FUNC) $(SDC_SHIFT))
 FLOW_COMMON = flow/settings.tcl $(wildcard flow/settings_$(CONFIG).tcl) $(if $(filter mcdi_lp mcdi_compact,$(CONFIG)),flow/settings_mcdi_spare.tcl) \
+    $(if $(filter-out $(CONFIG),$(FLOW_CONFIG)),flow/settings_$(FLOW_CONFIG).tcl) \
     $(if $(filter mcdi_compact,$(CONFIG)),flow/settings_mcdi_lp.tcl) flow/load.tcl $(SYNTH_LEFS) $(SRAMS:%=$(B)/views/%_ss.lib) $(SRAMS:%=$(B)/views/%_ff.lib)
 
 .PHONY: all synth floorplan taps pdn scan place check-placed check-placed-bad check-gate-cases \

@@ -119,7 +119,7 @@ RESERVE_KEY ?= $(CONFIG)
 # settings, constraints and own checks of mcdi_compact and mcdi_spare, in build folders of their own.
 COMPACT_ECO_LAYOUT = CONFIG=mcdi_compact B=build/mcdi_compact_eco DESIGN_JSON=build/mcdi_compact_eco/design_compact_eco.json \
     SIGNOFF_CONFIG=signoff/mcdi_compact_eco.toml RESERVE_KEY=mcdi_compact_eco
-MECO_LAYOUT = CONFIG=mcdi_spare B=build/mcdi_meco DESIGN_JSON=build/mcdi_meco/design_meco.json \
+MECO_LAYOUT = CONFIG=mcdi_spare FLOW_CONFIG=mcdi_meco B=build/mcdi_meco DESIGN_JSON=build/mcdi_meco/design_meco.json \
     SIGNOFF_CONFIG=signoff/mcdi_meco.toml
 
 # Every revision: the derivative in the smaller slot first, as the newest layout, and its still-source
