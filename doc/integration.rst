@@ -459,17 +459,17 @@ CONFIG=mcdi_lp`` into ``build/mcdi_lp``, and ``make views CONFIG=mcdi_lp``
 makes its views.
 
 =======================================  ===================  ===================
-item                                     mcdi_spare (r304)    mcdi_lp (r304)
+item                                     mcdi_spare (r417)    mcdi_lp (r417)
 =======================================  ===================  ===================
-power at tt on the workload (estimate)   125.9 mW             93.2 mW
+power at tt on the workload (estimate)   126.7 mW             93.4 mW
 of it SRAMs, fixed 4 mW each included    62.8 mW              41.4 mW
-of it clock group                        14.5 mW              11.5 mW
+of it clock group                        14.5 mW              11.3 mW
 static IR drop per rail (estimate)       0.33%                0.29%, 5.2 mV
-setup slack, worst (ss)                  +0.333 ns            +0.287 ns
-hold slack, worst (ff)                   +0.092 ns            +0.074 ns
-clock-pin slew at tt                     \-                   121 ps
-port skew (sign-off)                     0.233 ns             0.389 ns
-cells at synthesis                       34,645               31,489
+setup slack, worst (ss)                  +0.876 ns            +0.805 ns
+hold slack, worst (ff)                   +0.090 ns            +0.073 ns
+clock-pin slew at tt                     143 ps               125 ps
+port skew (sign-off)                     0.292 ns             0.256 ns
+cells at synthesis                       34,590               31,379
 clock gates                              44                   129
 =======================================  ===================  ===================
 
@@ -478,7 +478,7 @@ and supply connections stay, so the chip's floorplan and grid are kept. Scan
 patterns must be made from its own netlist, since the chains hold the gates'
 registers and their order follows the new placement. A new chip should take
 ``mcdi_lp`` unless it needs ``mcdi_meco``'s labelling rule, which ``mcdi_lp``
-does not have. Its views were made and read back in run r304 like the
+does not have. Its views were made and read back in run r417 like the
 others'. Its power, like every revision's, rests on the SRAMs' typical views
 and on the fixed 4 mW a macro.
 
