@@ -6,22 +6,32 @@ SoC, a flat hard block in sky130hd with eight SRAM macros and about 35,000
 cells. It runs on a 75 MHz core clock and on a 66 MHz fabric clock for
 AHB-Lite and a 144-bit pass-through bus.
 
-The block comes in seven revisions, all signed off together at one commit in
-run r411 (release 1.4.1). The six released before ``mcdi_compact`` keep the
-layouts of run r304 (release 1.3) byte for byte. The base is the first stepping. The stepping is an
-ECO of the base with a hold uncertainty of 60 ps at both corners and a 1.0 ns
-transition limit on data nets. Its logic, macros, pins, power grid and clock
-tree are those of the base, cells are only added or resized, and at most 3% of
-the standard cells move. Figures on this page are the base's unless a column
-names another revision. The speed grade ``mcdi_100`` (core_clk at 100 MHz, same
-RTL and socket), the block with spare cells ``mcdi_spare`` and the labelling
-change made on it in the metal layers alone, ``mcdi_meco``, and the
-power-recovered revision ``mcdi_lp`` and its derivative in a smaller slot,
-``mcdi_compact``, have sections of their own near the end, and the last
-section compares them. The change made on ``mcdi_compact``'s layout,
-``mcdi_compact_eco``, is signed off (run r415) but not yet released with the
-others, and has a section of its own too. The base's layout is release 1.0's
-(run r108), and runs r112, r113, r204 and r304 repeated it.
+The block comes in eight revisions, all laid out again with the status return
+of run r416 and signed off in run r417 (release 1.5). The base is the first
+stepping. The stepping is an ECO of the base with a hold uncertainty of 60 ps
+at both corners and a 1.0 ns transition limit on data nets. Its logic, macros,
+pins, power grid and clock tree are those of the base, cells are only added or
+resized, and at most 3% of the standard cells move. Figures on this page are
+the base's unless a column names another revision. The speed grade
+``mcdi_100`` (core_clk at 100 MHz, same RTL and outline), the block with spare
+cells ``mcdi_spare`` and its labelling change ``mcdi_meco``, the
+power-recovered revision ``mcdi_lp``, its derivative in a smaller slot
+``mcdi_compact`` and that derivative's still-source change
+``mcdi_compact_eco`` have sections of their own near the end, and the last
+section compares them. ``mcdi_compact`` and ``mcdi_compact_eco`` miss two own
+targets, the global-route reserve and the core-domain skew with the SRAM clock
+pins, so they are signed off by the sign-off command but not against every
+target (``signoff/pending``).
+
+Pins are placed by the floorplan script within fixed regions of each edge,
+with the pass-through pins in bit order, and the placer puts each pin within
+its region from the revision's own netlist. Revisions with the same netlist
+share every pin place: ``mcdi``, ``mcdi_eco`` and ``mcdi_spare``. In
+``mcdi_100``, ``mcdi_meco`` and ``mcdi_lp`` 330, 181 and 219 of the 521 signal
+pins stand elsewhere in their regions (run r417), and in ``mcdi_compact_eco``
+378 against ``mcdi_compact``. The outline, macro rows and supply pins of the
+full-size revisions are the base's, so each fits the same outline, but a chip
+routes to each from its own abstract.
 
 Outline and pins
 ----------------
@@ -345,9 +355,9 @@ the core's copy of the fabric reset 7.4 ps (``mcdi_lp``, ss) to 15 ps
 Speed grade mcdi_100
 --------------------
 
-``mcdi_100`` is the same block with core_clk at 100 MHz. Its RTL, ports, pin
-places and order, outline, macro rows and supply pins are the base's, so it
-fits the same socket. Every port sees the same cycles as in the base, so the
+``mcdi_100`` is the same block with core_clk at 100 MHz. Its RTL, ports,
+outline, macro rows and supply pins are the base's, and its pins stand in the
+base's regions, 330 of them elsewhere within them. Every port sees the same cycles as in the base, so the
 interface specification holds unchanged; only the time of a cycle is shorter.
 It is built with ``make gds CONFIG=mcdi_100`` into ``build/mcdi_100`` and
 handed off with ``make views CONFIG=mcdi_100``.
@@ -388,8 +398,8 @@ Block with spare cells mcdi_spare
 ---------------------------------
 
 ``mcdi_spare`` is the block with spare cells for a change in the metal layers
-alone. Its RTL, ports, pin places and order, outline, macro rows and supply pins
-are the base's, and its timing constraints are the stepping's. The layout is
+alone. Its RTL, ports, pin places, outline, macro rows and supply pins are
+the base's, and its timing constraints are the stepping's. The layout is
 its own: 98 modules of spare gates, scan flops and antenna diodes lie over the
 standard-cell area (``doc/specification.rst``, section Spare cells). Spare
 instances are named ``spare_<module>_<cell>``, and each module's tie cell
@@ -439,8 +449,9 @@ straddle ``C``, so a chip-level test that compares output pixels must take its
 expected frames from the changed model.
 
 It is laid out from its patched copy of the sources with ``mcdi_spare``'s
-settings, constraints, outline, pin and macro placement, grid and spare plan,
-so it fits ``mcdi_spare``'s socket, and it is a new full-layer hand-off. It is
+settings, constraints, outline, pin regions, macro rows, grid and spare plan,
+and it is a new full-layer hand-off with its own abstract (181 pins stand
+elsewhere in their regions than ``mcdi_spare``'s). It is
 built with ``make meco-layout`` into ``build/mcdi_meco``, and ``make
 views-meco-layout`` makes its views. For the chip it replaces every view of the
 block, and scan patterns must be made from its own netlist. Its figures are in
@@ -449,9 +460,9 @@ the table at the end of this page.
 Power-recovered revision mcdi_lp
 --------------------------------
 
-``mcdi_lp`` is ``mcdi_spare`` at lower power. Its function, ports, pin places
-and order, outline, macro rows, supply pins, timing constraints and spare plan
-are ``mcdi_spare``'s, and the labelling change of ``mcdi_meco`` is not in it.
+``mcdi_lp`` is ``mcdi_spare`` at lower power. Its function, ports, outline,
+macro rows, supply pins, pin regions, timing constraints and spare plan are
+``mcdi_spare``'s, and the labelling change of ``mcdi_meco`` is not in it.
 Each SRAM port and 129 register banks in all run on clock gates
 (``doc/specification.rst``, section Power-recovered revision). Its layout is
 its own, so it is a new full-layer hand-off. It is built with ``make gds
@@ -473,8 +484,9 @@ cells at synthesis                       34,590               31,379
 clock gates                              44                   129
 =======================================  ===================  ===================
 
-For the chip, ``mcdi_lp`` replaces every view of the block. The outline, pins
-and supply connections stay, so the chip's floorplan and grid are kept. Scan
+For the chip, ``mcdi_lp`` replaces every view of the block, the abstract
+included. The outline and supply connections stay, so the chip's floorplan and
+grid are kept, and the routing to its pins follows its own abstract. Scan
 patterns must be made from its own netlist, since the chains hold the gates'
 registers and their order follows the new placement. A new chip should take
 ``mcdi_lp`` unless it needs ``mcdi_meco``'s labelling rule, which ``mcdi_lp``
@@ -599,8 +611,9 @@ change moves the code of still pixels in unreliable blocks with both winners
 zero, which occur in every released test.
 
 It is laid out from its patched copy of the sources with ``mcdi_compact``'s
-settings, constraints, slot, outline, pin and macro placement, grid and spare
-plan, so it fits ``mcdi_compact``'s slot, and it is a new full-layer hand-off.
+settings, constraints, slot, outline, pin regions, macro rows, grid and spare
+plan, and it is a new full-layer hand-off with its own abstract (378 pins
+stand elsewhere in their regions than ``mcdi_compact``'s).
 It is built with ``make compact-eco-layout`` into ``build/mcdi_compact_eco``,
 and ``make views-compact-eco-layout`` makes its views. For the chip it replaces
 every view of the block, and scan patterns must be made from its own netlist.
@@ -608,11 +621,11 @@ every view of the block, and scan patterns must be made from its own netlist.
 Revisions compared
 ------------------
 
-The six released revisions share the ports, the pin places and order, the
-outline, the macro rows and the supply pins, so each fits the same socket.
-``mcdi_compact`` shares the ports and pin sides alone, in the smaller slot.
-They differ in these items. The first seven's figures are from run r411,
-which signed off them at one commit, and ``mcdi_compact_eco``'s from run r415.
+The six full-size revisions share the ports, the pin regions, the outline,
+the macro rows and the supply pins (pin places as the first section of this
+page gives them). ``mcdi_compact`` and ``mcdi_compact_eco`` share the ports and
+pin sides alone, in the smaller slot. They differ in these items, all from run
+r417.
 
 =====================  ==========  ==========  ==========  ============  ============  ============  ============  ================
 item                   mcdi        mcdi_eco    mcdi_100    mcdi_spare    mcdi_meco     mcdi_lp       mcdi_compact  mcdi_compact_eco
