@@ -534,11 +534,11 @@ Pins keep their edge, layer and order, but not their places:
 ================================  =====  =====  ======================  ======================
 ports                             count  edge   mcdi_lp                 mcdi_compact
 ================================  =====  =====  ======================  ======================
-fetch_*                           69     west   y 549.8 to 1,353.5      y 532.8 to 1,002.0
+fetch_*                           69     west   y 556.6 to 1,364.4      y 540.9 to 1,004.0
 pt_in_valid, pt_in_data           145    west   y 844.9 to 1,040.7      y 511.7 to 1,006.1
-pix_*                             20     east   y 1,194.4 to 1,227.1    y 832.7 to 855.8
+pix_*                             20     east   y 1,214.8 to 1,327.7    y 866.7 to 908.8
 pt_out_valid, pt_out_data         145    east   y 844.9 to 1,040.7      y 511.7 to 1,006.1
-vec_*                             34     north  x 544.4 to 607.0        x 21.9 to 37.0
+vec_*                             34     north  x 566.5 to 607.0        x 21.9 to 37.0
 AHB-Lite inputs                   52     north  x 1,290.5 to 1,366.9    x 517.3 to 576.1
 AHB-Lite outputs                  34     north  x 2,050.4 to 2,118.5    x 1,987.9 to 2,032.5
 clocks, resets, scan_*,           22     south  x 1,290.5 to 1,366.0    x 1,259.7 to 1,304.3
@@ -546,7 +546,7 @@ test_mode
 ================================  =====  =====  ======================  ======================
 
 Coordinates are the pin centres from the die's lower-left corner, taken from
-the final DEF of each (runs r304 and r411); the abstract LEF of each revision
+the final DEF of each (run r417); the abstract LEF of each revision
 gives the exact shapes. In ``mcdi_compact`` the pass-through pins stand one
 for each bit, about 3.45 um apart in bit order, so bit n of pt_in and of pt_out sit at
 the same height and the bus still runs straight across the chip. The vector
@@ -554,17 +554,17 @@ pins stand one met2 track (0.46 um) apart over the west row end, and every
 other signal pin at least one track apart.
 
 =======================================  ===================  ===================
-item                                     mcdi_lp (r304)       mcdi_compact (r411)
+item                                     mcdi_lp (r417)       mcdi_compact (r417)
 =======================================  ===================  ===================
-power at tt on the workload (estimate)   93.2 mW              92.5 mW
+power at tt on the workload (estimate)   93.4 mW              97.5 mW
 of it SRAMs, fixed 4 mW each included    41.4 mW              41.4 mW
-of it clock group                        11.5 mW              10.0 mW
-static IR drop per rail (estimate)       0.29%, 5.2 mV        0.36%, 6.4 mV
-setup slack, worst (ss)                  +0.287 ns            +0.552 ns
-hold slack, worst (ff)                   +0.074 ns            +0.058 ns
-clock insertion (sign-off)               4.20 ns              3.92 ns
-clock-pin slew at tt                     121 ps               129 ps
-port skew (sign-off)                     0.389 ns             0.256 ns
+of it clock group                        11.3 mW              11.0 mW
+static IR drop per rail (estimate)       0.29%, 5.2 mV        0.34%, 6.2 mV
+setup slack, worst (ss)                  +0.805 ns            +0.418 ns
+hold slack, worst (ff)                   +0.073 ns            +0.068 ns
+clock insertion (sign-off)               3.67 ns              4.24 ns
+clock-pin slew at tt                     125 ps               128 ps
+port skew (sign-off)                     0.256 ns             0.332 ns
 port budgets                             those of mcdi_lp     unchanged
 =======================================  ===================  ===================
 
@@ -572,7 +572,7 @@ The port budgets, clocks and constraints are ``mcdi_lp``'s
 (``signoff/mcdi_compact.limits.toml`` holds the same figures), so the chip's
 budgets stay as they are. The grid is fed at the met5 strap ends on the west
 and east edges as before, 110 pins a rail; with the IR-drop limit of 3% per
-rail shared between block and chip, the block's own drop is 0.36% at 4 mW a
+rail shared between block and chip, the block's own drop is 0.34% at 4 mW a
 macro.
 
 For the chip, ``mcdi_compact`` replaces every view of the block, the abstract
@@ -582,9 +582,10 @@ timing budgets, clocks, resets, scan ports and power are those of
 ``mcdi_lp``. Scan patterns must be made from its own netlist. A new chip with
 the smaller slot takes ``mcdi_compact``; a chip that keeps the released socket
 keeps ``mcdi_lp``, which stays released in its own outline. Its views were
-made and read back in run r411 as the others', within 0.5 ps of sign-off. Its
-global route keeps the block's routing reserve but for three gcell edges, which
-concern the block alone.
+made and read back in run r417 as the others'. Its global route is 74 gcell
+edges over the block's routing reserve and its core-domain skew with the SRAM
+clock pins is 0.682 ns at ss on max-RC parasitics, over the 0.6 ns target. Both
+concern the block alone and stand in ``signoff/pending``.
 
 
 .. image:: compact_layout.png
