@@ -373,19 +373,19 @@ fetch budget, in and out                 6.0 ns               4.5 ns
 pixel budget                             5.3 ns               3.975 ns
 vector budget                            6.7 ns               5.025 ns
 AHB-Lite, pass-through, scan budgets     unchanged            unchanged
-logic cells                              34,635               36,485
-setup slack, worst                       1.014 ns (r108)      0.309 ns (r112)
-hold slack, worst (ff)                   0.103 ns (r108)      0.071 ns (r112)
-clock skew, port skew (sign-off)         0.303, 0.179 ns      0.393, 0.207 ns
-mean core_clk arrival at port registers  3.224 ns ss          3.348 ns ss (r112)
-mean fab_clk arrival at port registers   2.075 ns ss          2.074 ns ss (r112)
-power at tt on the workload (estimate)   123.6 mW             160.5 mW (r112)
-static IR drop per rail (estimate)       0.33%                0.45%, 8.2 mV (r112)
+logic cells                              34,580               36,297
+setup slack, worst                       0.510 ns             0.482 ns
+hold slack, worst (ff)                   0.107 ns             0.084 ns
+clock skew, port skew (sign-off)         0.296, 0.179 ns      0.330, 0.188 ns
+mean core_clk arrival at port registers  2.995 ns ss          2.829 ns ss
+mean fab_clk arrival at port registers   2.162 ns ss          1.992 ns ss
+power at tt on the workload (estimate)   123.4 mW             156.3 mW
+static IR drop per rail (estimate)       0.32%                0.43%, 7.7 mV
 =======================================  ===================  ===================
 
 The core_clk budgets keep the base's share of the period, so the chip's side of
 each core_clk port has less time at 100 MHz. In scan shift the speed grade has
-the base's figures. The drop of 0.45% per rail stays inside the 1.0% given to
+the base's figures. The figures are run r417's. The drop of 0.43% per rail stays inside the 1.0% given to
 the block, so the chip's share of 2.0% is unchanged, with every strap end fed
 as for the base.
 

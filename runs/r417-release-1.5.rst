@@ -49,3 +49,86 @@ round-4 layouts the repair on extracted wires found no net over its aim of
 (``u_core.u_interp.prev_odd_addr[2]``, the net of round 3), which got one
 buffer; two nets were routed again with no router violation, and no net was
 left over 1.0 ns.
+
+Verdicts
+--------
+
+The recipe lines ran in this order, the base and its stepping first::
+
+    SIGNOFF PASS mcdi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mcdi_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS mcdi_spare: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL mcdi_meco (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mcdi_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mcdi_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mcdi_compact_eco: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+@@VERDICTS@@
+
+The lock check passed in each. ``mcdi_meco``'s first whole sign-off failed
+DRC on one marker::
+
+    fail rule/npc.2: 1 of 'npc.2 : min. npc spacing, should be manually merged if less
+        than : 0.27um' at (2464.14, 1059.18) in mcdi
+
+Detailed placement had flipped 37 ``and2_0`` cells of that layout, which puts
+their npc shape on the east side, and one (``_29837_``) abutted an
+``o21ai_0``. ``mcdi_lp`` has kept a free site on both sides of ``and2_0`` since
+release 1.3 for the same cause, and the other configurations keep it on the
+west side alone. ``mcdi_meco`` now has settings of its own with both sides
+(``flow/settings_mcdi_meco.tcl``, built with ``FLOW_CONFIG=mcdi_meco``). Its new
+layout has 42 flipped ``and2_0`` cells and none abuts a cell other than fill
+or a tap. Slack, electrical and DRC each passed alone on it before its whole
+sign-off ran again last. Of the other layouts only ``mcdi_compact`` has
+flipped ``and2_0`` cells (5), and it has both sides free through ``mcdi_lp``'s
+settings.
+
+The ECO of the stepping::
+
+    eco: round 1: 69 nets over 0.9 ns, 48 size steps on their drivers (other 47, sram_addr_mask 1)
+    eco: summary: 1 rounds, 241 added, 55 resized, 14 moved, 0 removed, 0 router violations,
+        0 antenna nets, 0 failing hold ends, 0 nets over the transition limit
+    eqcheck eco: equivalent
+    check_eco: cells_moved_pct 0.034 3.0 PASS
+
+Own checks
+----------
+
+``check-clocks`` extracts the final layout with OpenROAD at the kit's max-RC
+rules (ss) and min-RC rules (ff). A failing line of ``signoff-config`` ends the
+recipe, so after ``mcdi_compact``'s clock check failed, its scan shift, reset X
+check, spare checks, placed-design check and reserve check were run one by one
+with the same make targets.
+
+@@OWNTABLE@@
+
+Every scan shift passed through all eight chains, every reset X check and
+every spare check passed, ``check-placed`` held both slot revisions to their
+slot, and the spare-flop capture passed in the four spare revisions.
+
+Two targets are missed:
+
+* ``mcdi_compact``'s core-domain skew with the SRAM clock pins is 0.682 ns at
+  ss, from ``u_core.u_interp.pixel[4]`` at 3.908 ns to the clock pin
+  ``u_core.u_win_next_even.u_sram/clk1`` at 4.589 ns. Sign-off's clock check
+  passes it (clock skew 0.577 ns on its own extraction and sinks). The tree
+  builder aims at 0.6 ns with no margin, and release 1.4.1's layout read
+  0.487 ns.
+* The global-route reserve: ``mcdi_compact`` 74 gcell edges over (36 on met1,
+  2 on met2, 42 on met3, each by one track), where release 1.4.1's layout had
+  3; ``mcdi_compact_eco`` 3; ``mcdi_spare`` 1. The detailed routes are clean.
+
+Neither was worked on in this release. Both stand in ``signoff/pending`` with
+these figures.
+
+Views
+-----
+
+@@VIEWS@@
+
+Not checked
+-----------
+
+The release 1.4.1 layouts were not compared with these, since every one
+changed. Pin places of revisions with another netlist differ within their
+regions (``doc/integration.rst``). The ECO flows of ``mcdi_meco`` and
+``mcdi_compact_eco`` were not run.
