@@ -18,10 +18,11 @@ cells ``mcdi_spare`` and its labelling change ``mcdi_meco``, the
 power-recovered revision ``mcdi_lp``, its derivative in a smaller slot
 ``mcdi_compact`` and that derivative's still-source change
 ``mcdi_compact_eco`` have sections of their own near the end, and the last
-section compares them. ``mcdi_compact`` misses two own targets, the
-global-route reserve and the core-domain skew with the SRAM clock pins, and
-``mcdi_compact_eco`` the reserve, so the sign-off command passes them but they
-are not signed off against every target (``signoff/pending``).
+section compares them. ``mcdi_compact`` misses two targets that the project's
+own checks measure, the global-route reserve and the core-domain skew with the
+SRAM clock pins, and ``mcdi_compact_eco`` the reserve, so the sign-off command
+passes them but they are not signed off against every target
+(``signoff/pending``).
 
 Pins are placed by the floorplan script within fixed regions of each edge,
 with the pass-through pins in bit order, and the placer puts each pin within
