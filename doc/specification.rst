@@ -569,12 +569,15 @@ edge, where the AHB-Lite slave's registers are. No module beside the
 pass-through stages took fab_clk, because core_clk flops are the majority
 around them. Their SCE pins are on
 scan_en, and the stitching by location puts them into the chains of their clock
-(seven core_clk chains of 1,312 flops and a fab_clk chain of 491). A change that
+(seven core_clk chains of 1,312 or 1,313 flops and a fab_clk chain of 494 in
+run r417). A change that
 uses a spare flop rewires D and takes Q, which still drives the next scan
 input, so the block keeps full scan and needs no edit of the clock tree.
 
-**First use.** Revision ``mcdi_meco`` (``runs/r202-meco-eco.rst``) took 15
-spares from modules 53 to 60 for a register and its cone. The two compares
+**First use.** On release 1.4.1's layout of ``mcdi_spare``, revision
+``mcdi_meco`` (``runs/r202-meco-eco.rst``) took 15 spares from modules 53 to 60
+for a register and its cone. Since release 1.5 it is laid out in full from its
+patched sources, and the notes below are that ECO's. The two compares
 that it needs were found inside the released cone of ``parts_unreliable`` at
 x 2,065 um, beside the checker's 64 cost registers (x 2,004 to 2,136 um), while
 its test and label registers lie near x 400 um, so one inverter a module
@@ -584,8 +587,8 @@ apart should therefore look for modules along the row between them first.
 Modules 54 to 59 have no inverter left, so a second relay along that row must
 use their ``buf_2`` or a NAND or NOR gate with its inputs joined.
 
-The spares in use are listed in ``eco/meco_spares_used.txt``, and the ECO
-stage fails if its own list differs. The spare check takes such a list
+The spares that ECO used are listed in ``eco/meco_spares_used.txt``, and the
+ECO stage fails if its own list differs. The spare check takes such a list
 (``SPARE_USED``), reports the spares on it and fails on any other spare that is
 no longer tied, so a later change adds its spares to the same list.
 ``scripts/spare_budget.tcl`` reports the idle spares of each module near a
@@ -978,9 +981,9 @@ Change on the derivative
 
 Revision ``mcdi_compact_eco`` sends code 1 in place of 3 for a still pixel of
 an unreliable block whose backward winner is zero (``doc/interface.rst``,
-Interpolation). It is made on ``mcdi_compact``'s routed layout, with
-``mcdi_compact``'s limits, and the layout's ports, pins and outline, and the
-place of every cell, stay as they are.
+Interpolation). It is laid out from its patched copy of the sources with
+``mcdi_compact``'s settings, limits, slot and outline (``make
+compact-eco-layout``).
 
 **RTL.** The patch ``eco/compact_eco_rtl.patch`` adds a flag "B is zero" for
 each of the four queue entries, written at the queue's write from ``label_bwd``,
@@ -988,42 +991,23 @@ selected at the pop and carried through the settings, stage and measure
 registers beside the label. Each flag is a register of its own on the ungated
 clock, with exactly the enable of the clock gate of the register beside it
 (the entry's write enable, ``queue_pop``, and the stage and measure advance
-terms), so that the proof pairs it with a plain flop and a hold multiplexer.
-The term sits on code bit 1 where it leaves the interpolator, ahead of both the
-pixel output register and its skid register, and the interpolated-pixel select
-keeps the label. The winners lie in -64..64 (dx) and -6..6 (dy), so the zero
-test reads the low 7 bits of dx and 4 of dy, and an assertion holds the range.
-A zero test after the pop is not possible: synthesis folds the forcing of an
-unreliable block's n-1 offsets into the queue's read select, and no net of
-the final netlist carries the popped winner (run r413).
+terms). The term sits on code bit 1 where it leaves the interpolator, ahead of
+both the pixel output register and its skid register, and the
+interpolated-pixel select keeps the label. The winners lie in -64..64 (dx) and
+-6..6 (dy), so the zero test reads the low 7 bits of dx and 4 of dy, and an
+assertion holds the range. A zero test after the pop is not possible:
+synthesis folds the forcing of an unreliable block's n-1 offsets into the
+queue's read select (run r413).
 
-**Layout.** The spare cells of ``mcdi_compact`` cannot carry the change: none
-of its 23 released drivers has a spare gate within 50 um, and the four entry
-flags need four core_clk spare flops where two lie within 150 um of the queue
-(run r413). The change is therefore an all-layer ECO (``flow/compact_eco.tcl``)
-that places 21 new cells on free sites beside their drivers with every cell of
-``mcdi_compact`` locked, buffers the new nets alone (the flag crosses about
-2.2 mm of the band from the queue to the measure stage), and routes again every
-net whose pins changed. The pass-through bus crosses the band at the queue and
-at the measure stage, so the met1 and met2 wires of port nets near the change
-block the legalizer, and the stage fails if the wire of any port net changes:
-the abstract, with the antenna figures of its pins, stays ``mcdi_compact``'s. The seven flag flops are scan flops. Each takes the
-ungated core_clk leaf of the nearest ungated flop and goes into the scan chain
-ahead of the nearest chain flop, whose scan enable it shares, and the stage
-prints the new chain lengths in the form that the scan shift check reads. The
-ECO starts only from the netlist whose SHA-256 is in
-``eco/compact_eco_base_netlist.sha256``, and no spare cell is used.
+**Layout.** ``mcdi_compact``'s spare cells could not carry the change: on
+release 1.4.1's layout none of its 23 released drivers had a spare gate within
+50 um (run r413). The revision is therefore a full layout of its own. The ECO
+flow that made it on that layout (``flow/compact_eco.tcl``) stays in the tree
+and runs at commit ``79452fb``.
 
-**Checks.** The ECO's netlist is proved equal to the synthesized patched RTL,
-register by register, and the same proof fails against ``mcdi_compact``'s
-synthesized RTL, where the seven flags have no partner, and with the hold
-inputs of one flag swapped. Sign-off's frozen check holds the placement of
-every ``mcdi_compact`` cell, the ports, pins, pin order and outline.
-``make compact-eco-timing`` times every path through the new nets and the
-seven gate enables at ss and ff in both modes on sign-off's parasitics, and
-reports the transition and antenna state of each released net that gained a
-pin. The patched bench adds its scenes after ``test=stalls`` seed 7
-(``+still_source``).
+**Checks.** Sign-off checks it as any revision, against its patched RTL. The
+patched bench adds its scenes after ``test=stalls`` seed 7
+(``+still_source``), and the released RTL fails them.
 
 Verification
 ------------
