@@ -236,7 +236,8 @@ The block places plain fill cells but no decap cells and no metal fill, so
 metal density was not checked (runs r103 and r108). The chip's fill must cover
 the block's outline, and density must be checked there with the chip. The
 router inserted antenna diodes (sky130_fd_sc_hd__diode_2) with a 30% ratio
-margin, the SRAM inputs included, and run r108 found no antenna violation in either revision.
+margin, the SRAM inputs included, and sign-off found no antenna violation in
+any revision in run r417.
 
 SRAM views
 ----------
@@ -261,8 +262,8 @@ with and without supply pins, the abstract LEF, Liberty views at ss, tt and ff,
 SPEF at each corner and a stand-alone SDC for each mode (func and shift) and
 corner (``mcdi_func_ss.sdc`` and so on).
 The SPEF comes from the same extraction as sign-off's, and the read-back of the
-netlist with it gave sign-off's slack within 4 ps at every mode and corner (run
-r112). The Liberty models are written from the functional mode, one corner a
+netlist with it gave sign-off's slack within 0.5 ps at every mode and corner
+(run r417). The Liberty models are written from the functional mode, one corner a
 session. Against the netlist, port by port, no model reads a slack more than
 3.7 ps above the netlist's, and the section below gives how far one may read it
 below. The inputs ``ahb_hwdata[31:17]`` and ``ahb_htrans[0]`` have no load
@@ -639,29 +640,27 @@ labelling rule 2       released    released    released    released      both co
                                                                          at most C
 still pixel code in    3           3           3           3             3             3             3             1 where B is
 an unreliable block                                                                                                zero, else 3
-spare cells            none        none        none        833 in 98     818 idle,     833 in 98     719 in 78     719 in 78
-                                                           modules       15 in use     modules       modules       modules, idle
+spare cells            none        none        none        833 in 98     833 in 98     833 in 98     719 in 78     719 in 78
+                                                           modules       modules       modules       modules       modules
 clock gates            44          44          44          44            44            129           129           129
-masks, against         first set   every       own         own layout    mcon to       own layout    own layout,   every
-                                   layer, ECO  layout                    met3, on                    new outline   layer, ECO
-                                   on mcdi                               mcdi_spare                                on mcdi_compact
-cells at synthesis     34,645      34,645      36,495      34,645        34,627        31,489        31,489        31,340
-cell area, um2         519,269     520,973     555,589     545,498       545,498       525,647       530,952       531,307
-worst setup, ss        +1.014 ns   +1.012 ns   +0.309 ns   +0.333 ns     +0.333 ns     +0.287 ns     +0.552 ns     +0.555 ns
-worst hold, ff         +0.103 ns   +0.103 ns   +0.071 ns   +0.092 ns     +0.091 ns     +0.074 ns     +0.058 ns     +0.056 ns
-power, tt, workload    123.6 mW    123.6 mW    160.5 mW    125.9 mW      125.9 mW      93.2 mW       92.5 mW       92.5 mW
+layout                 own         ECO on      own         own           own           own           own, slot     own, slot
+                                   mcdi
+cells at synthesis     34,590      34,590      36,307      34,590        34,531        31,379        31,379        31,585
+cell area, um2         512,293     513,439     548,285     551,185       547,011       522,735       538,734       552,561
+worst setup, ss        +0.510 ns   +0.510 ns   +0.482 ns   +0.876 ns     +0.497 ns     +0.805 ns     +0.418 ns     +0.660 ns
+worst hold, ff         +0.107 ns   +0.089 ns   +0.084 ns   +0.090 ns     +0.072 ns     +0.073 ns     +0.068 ns     +0.041 ns
+power, tt, workload    123.4 mW    123.4 mW    156.3 mW    126.7 mW      127.8 mW      93.4 mW       97.5 mW       94.4 mW
 of it SRAMs            62.8 mW     62.8 mW     73.0 mW     62.8 mW       62.8 mW       41.4 mW       41.4 mW       41.4 mW
-of it clock            13.0 mW     13.0 mW     19.7 mW     14.5 mW       14.5 mW       11.5 mW       10.0 mW       10.0 mW
-of it registers        22.5 mW     22.5 mW     29.3 mW     22.4 mW       22.4 mW       15.0 mW       14.8 mW       14.8 mW
-of it logic            25.3 mW     25.3 mW     38.5 mW     26.2 mW       26.2 mW       25.3 mW       26.4 mW       26.4 mW
-static IR drop         0.33%       0.33%       0.45%       0.33%         0.33%         0.29%         0.36%         0.36%
+of it clock            13.1 mW     13.1 mW     17.7 mW     14.5 mW       15.8 mW       11.3 mW       11.0 mW       10.5 mW
+of it registers        22.5 mW     22.5 mW     29.2 mW     22.3 mW       22.4 mW       15.0 mW       14.8 mW       14.7 mW
+of it logic            25.1 mW     25.1 mW     36.4 mW     27.0 mW       26.8 mW       25.8 mW       30.4 mW       27.8 mW
+static IR drop         0.32%       0.32%       0.43%       0.33%         0.33%         0.29%         0.34%         0.36%
 =====================  ==========  ==========  ==========  ============  ============  ============  ============  ================
 
 Power is sign-off's at tt on the workload run, split by the timer's groups:
 the SRAMs with their fixed 4 mW each, the clock tree and gates, the registers,
 and the other logic. It is an estimate, because the SRAMs' views are typical
 only. Cells at synthesis are sign-off's count of the synthesized netlist, so
-the stepping's 348 added and 106 resized cells show only in its area, and
+the stepping's 241 added and 55 resized cells show only in its area, and
 ``mcdi_meco``'s and ``mcdi_compact_eco``'s counts are those of their patched
-RTL, while ``mcdi_meco``'s layout keeps
-``mcdi_spare``'s cells. Clock gates are counted in the final netlist.
+RTL. Clock gates are counted in the final netlist.

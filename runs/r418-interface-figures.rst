@@ -64,14 +64,14 @@ pairs, ``+measure=pix_after_vec`` holds a block's pixel pairs until its vector
 word is taken. Over the sizes above (``+seed=1``) and the 282-size sweep
 (``+seed=5``), both parities, no run stalled for 20,000 cycles.
 
-=======  ============  ======================  ======================
-size     free sinks    vector word after pairs  pairs after vector word
-=======  ============  ======================  ======================
-8 x 4    161.59        167.59                   161.59
-90 x 2   108.37        116.19                   108.37
-90 x 60  107.25        115.07                   107.25
-90 x 72  107.24        115.07                   107.24
-=======  ============  ======================  ======================
+=======  ============  =========================  =========================
+size     free sinks    vector word after pairs    pairs after vector word
+=======  ============  =========================  =========================
+8 x 4    161.59        167.59                     161.59
+90 x 2   108.37        116.19                     108.37
+90 x 60  107.25        115.07                     107.25
+90 x 72  107.24        115.07                     107.24
+=======  ============  =========================  =========================
 
 The second coupling never holds a pair, because a block's vector word always
 leaves before its first pair.

@@ -47,3 +47,4 @@ r414-compact-eco,mcdi_compact_eco: all-layer ECO on mcdi_compact's final layout 
 r415-release-1.5,all eight revisions (release 1.5),stopped in mcdi_eco's sign-off (disk full),0.555,0.00,n/a,n/a,0.056,n/a,0,31340,64.7,"make signoff at a52a4b5 in a clean clone: SIGNOFF PASS for mcdi_compact, mcdi_compact_eco and mcdi with the lock check, own checks pass but the slot revisions' reserve (3 and 4 edges, pending); mcdi_eco's ECO rebuilt byte-equal, its sign-off stopped by a full disk after 6832 s; views of the three read back within 0.5 ps, mcdi_compact_eco's abstract equal to mcdi_compact's; figures are mcdi_compact_eco's"
 r416-status-return,RTL of every revision: status return across a core reset,RTL checks only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"status testbench 736 cases: release 1.4.1's RTL 49 wrong (k 0 to 4 after the last transfer), this RTL 0; with the fabric-reset part 868 cases, 0 wrong, survivor 20 copy fails; reset-crossing check 12 violations on release 1.4.1's RTL, 0 on this RTL (mcdi and mcdi_lp); four-state bench 12 of 12 at 13.333 and 10.0 ns and on design_lp.json; sign-off lock, design, bench, coverage, mutants pass (new survivor 20)"
 r418-interface-figures,mcdi RTL: figures of the interface specification,RTL measurements only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"cycles a block at full rate: 1x1 247, 2x1 229, 90x60 107.25, 90x72 107.24, 282-size sweep only 1x1 over 231; interpolator 57 cycles a block with the search idle, 57 to 69 while it runs; coupled sinks never deadlock, up to +7.3%; STATUS latencies in fab_clk edges (done and BLOCKS 3 after the last transfer, busy 2 after the core leaves idle, START refused from edge 3 after core_rst_n falls)"
+r417-release-1.5,all eight revisions (release 1.5) with the status return of r416,sign-off (whole) and views of all eight,0.510,0.00,n/a,n/a,0.107,n/a,0,34590,49.2,"layouts in four rounds (fixes: fab_running register, shift reset bound 16 ns, route slew margin 10%, split ties for mcdi_100 and the spare family, repair on extracted wires for mcdi_compact, and2_0 padding for mcdi_meco); make signoff's recipe lines in a clean clone: SIGNOFF PASS for all eight with the lock check (mcdi_meco on its second layout after npc.2 on the first); own checks pass but mcdi_compact core skew 0.682 ns and reserve 74 edges, mcdi_compact_eco reserve 3, mcdi_spare reserve 1 (pending); views of all eight read back within 0.5 ps, handoff-bad 7 of 7 on each; at 685f652 no stage reran; figures are mcdi's"
