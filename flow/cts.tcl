@@ -80,8 +80,10 @@ foreach inst $macro_clock_drivers { $inst setPlacementStatus FIRM }
 # there, so the aim is 0.2 ns.
 set clock_max_skew 0.6
 set clock_max_slew 0.2
+set tree_options {}
+if {[info exists clock_sink_max_diameter]} { lappend tree_options -sink_clustering_max_diameter $clock_sink_max_diameter }
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none {*}$tree_options
 foreach inst $macro_clock_drivers { $inst setPlacementStatus PLACED }
 foreach inst $macro_clock_drivers {
     set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]

@@ -55,6 +55,12 @@ set place_routability_check_overflow 0.6
 # The constant upper bits of hrdata stand along gap 2 on one tie net, whose far pins saw 1.49 ns at ss.
 set split_tie_nets 1
 
+# clock tree
+# Without a limit the tree's sink clusters drew SRAM clock gates 600 um away, whose edges came in at
+# 0.49 ns, so four window SRAMs' gated clock pins were the latest sinks. Clusters of at most 100 um
+# keep every gate near its driver.
+set clock_sink_max_diameter 100
+
 # routing
 # One address net from the interpolator across the band came out at 1.004 ns against 1.0 at sign-off,
 # where the global routes had read it under 0.9, so the route stage ends with a repair on extracted
