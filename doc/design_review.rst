@@ -761,7 +761,10 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
      - Each domain samples the other's reset level through a two-stage
        synchronizer, so every register sees it in the same cycle.
      - ``make reset-crossing`` (0 violations; 12 on release 1.4.1's RTL with
-       ``reset-crossing-released``) and sign-off's crossings check (r416)
+       ``reset-crossing-released``) and sign-off's crossings check (r416);
+       ``make crossing-bench`` with one net 0.3 or 1.0 ns late (0 of 168
+       cases wrong; 10 on release 1.4.1's RTL with ``crossing-bench-bad``,
+       r419)
    * - P3
      - The core's synchronizer of the fabric reset sampled the pin, so the
        crossing carried the 7.6 ns input budget and the reset's buffer tree,

@@ -1,9 +1,11 @@
-# STATUS and BLOCKS after core and fabric resets, in the status testbench, and the reset-domain
-# crossings, each also on a copy of the RTL with the status return of release 1.4.1
-# (tests/cases/status_released.patch), which both must fail. The testbench must also fail survivor 20,
-# whose copy of the fabric reset on core_clk never clears its second stage.
+# STATUS and BLOCKS after core and fabric resets, in the status testbench, the status registers with
+# one net from the crossing arriving late, and the reset-domain crossings, each also on a copy of the
+# RTL with the status return of release 1.4.1 (tests/cases/status_released.patch), which all three
+# must fail. The status testbench must also fail survivor 20, whose copy of the fabric reset on
+# core_clk never clears its second stage.
 
-.PHONY: status-bench status-bench-bad status-bench-survivor20 reset-crossing-released ci-status
+.PHONY: status-bench status-bench-bad status-bench-survivor20 crossing-bench crossing-bench-bad reset-crossing-released \
+        ci-status
 
 STATUS_DIR := $(B)/status
 STATUS_RELEASED := $(STATUS_DIR)/released
@@ -47,6 +49,22 @@ status-bench-survivor20: $(STATUS_SURVIVOR20)/rtl.copied
 	@grep -m 1 '^mcdi_status_tb: CHECK FAIL at' $(STATUS_SURVIVOR20)/bench.txt
 	@echo "the status testbench failed survivor 20 as expected"
 
+# late nets of the crossing
+CROSSING_MODULES := rtl/mcdi_sync.sv rtl/mcdi_reset_sync.sv rtl/mcdi_clock_gate.sv rtl/mcdi_ahb_regs.sv rtl/mcdi_cfg_cdc.sv
+
+crossing-bench:
+	@$(MODULE_CHECK_JOB) $(STATUS_DIR)/crossing mcdi_crossing_tb $(CROSSING_MODULES) tb/mcdi_crossing_tb.sv
+
+# The released copy must lose the abort of a pending START when abort_event comes 0.3 ns late.
+crossing-bench-bad: $(STATUS_RELEASED)/rtl.copied
+	@if $(MODULE_CHECK_JOB) $(STATUS_RELEASED)/crossing mcdi_crossing_tb $(addprefix $(STATUS_RELEASED)/,$(CROSSING_MODULES)) \
+	    tb/mcdi_crossing_tb.sv > $(STATUS_RELEASED)/crossing.txt; then \
+	    cat $(STATUS_RELEASED)/crossing.txt; echo "the crossing testbench passed the released status return"; exit 1; fi
+	@grep '^mcdi_crossing_tb: [0-9]* cases' $(STATUS_RELEASED)/crossing/mcdi_crossing_tb.log
+	@grep -m 1 '^CHECK FAIL at .*pending START, abort_event 0.30 ns late' $(STATUS_RELEASED)/crossing/mcdi_crossing_tb.log || \
+	    { cat $(STATUS_RELEASED)/crossing.txt; echo "the crossing testbench failed the released copy, but not on the late abort"; exit 1; }
+	@echo "the crossing testbench failed the released status return as expected"
+
 reset-crossing-released: $(STATUS_RELEASED)/rtl.copied
 	@if $(MAKE) --no-print-directory reset-crossing RESET_CROSSING_ROOT=$(STATUS_RELEASED) \
 	    RESET_CROSSING=$(STATUS_RELEASED)/reset_crossing > $(STATUS_RELEASED)/reset_crossing.txt 2>&1; then \
@@ -56,4 +74,4 @@ reset-crossing-released: $(STATUS_RELEASED)/rtl.copied
 	@grep 'reset crossing FAIL' $(STATUS_RELEASED)/reset_crossing.txt
 	@echo "reset crossing failed the released status return as expected"
 
-ci-status: status-bench status-bench-bad status-bench-survivor20 reset-crossing reset-crossing-cases reset-crossing-released
+ci-status: status-bench status-bench-bad status-bench-survivor20 crossing-bench crossing-bench-bad reset-crossing reset-crossing-cases reset-crossing-released
