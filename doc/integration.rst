@@ -7,7 +7,9 @@ cells. It runs on a 75 MHz core clock and on a 66 MHz fabric clock for
 AHB-Lite and a 144-bit pass-through bus.
 
 The block comes in eight revisions, all laid out again with the status return
-of run r416 and signed off in run r417 (release 1.5). The base is the first
+of run r416 and signed off in run r417 (release 1.5). Release 1.5.1 lays out
+``mcdi_compact`` and ``mcdi_compact_eco`` again with a new clock tree and signs
+them off in run r419; the other six are release 1.5's. The base is the first
 stepping. The stepping is an ECO of the base with a hold uncertainty of 60 ps
 at both corners and a 1.0 ns transition limit on data nets. Its logic, macros,
 pins, power grid and clock tree are those of the base, cells are only added or
@@ -18,11 +20,10 @@ cells ``mcdi_spare`` and its labelling change ``mcdi_meco``, the
 power-recovered revision ``mcdi_lp``, its derivative in a smaller slot
 ``mcdi_compact`` and that derivative's still-source change
 ``mcdi_compact_eco`` have sections of their own near the end, and the last
-section compares them. ``mcdi_compact`` misses two targets that the project's
-own checks measure, the global-route reserve and the core-domain skew with the
-SRAM clock pins, and ``mcdi_compact_eco`` the reserve, so the sign-off command
-passes them but they are not signed off against every target
-(``signoff/pending``).
+section compares them. ``mcdi_compact``, ``mcdi_compact_eco`` and
+``mcdi_spare`` miss the global-route reserve, an own target that the
+project's check measures, so the sign-off command passes them but they are not
+signed off against every target (``signoff/pending``).
 
 Pins are placed by the floorplan script within fixed regions of each edge,
 with the pass-through pins in bit order, and the placer puts each pin within
@@ -556,17 +557,18 @@ pins stand one met2 track (0.46 um) apart over the west row end, and every
 other signal pin at least one track apart.
 
 =======================================  ===================  ===================
-item                                     mcdi_lp (r417)       mcdi_compact (r417)
+item                                     mcdi_lp (r417)       mcdi_compact (r419)
 =======================================  ===================  ===================
-power at tt on the workload (estimate)   93.4 mW              97.5 mW
+power at tt on the workload (estimate)   93.4 mW              98.3 mW
 of it SRAMs, fixed 4 mW each included    41.4 mW              41.4 mW
-of it clock group                        11.3 mW              11.0 mW
+of it clock group                        11.3 mW              11.6 mW
 static IR drop per rail (estimate)       0.29%, 5.2 mV        0.34%, 6.2 mV
-setup slack, worst (ss)                  +0.805 ns            +0.418 ns
-hold slack, worst (ff)                   +0.073 ns            +0.068 ns
-clock insertion (sign-off)               3.67 ns              4.24 ns
-clock-pin slew at tt                     125 ps               128 ps
-port skew (sign-off)                     0.256 ns             0.332 ns
+setup slack, worst (ss)                  +0.805 ns            +0.731 ns
+hold slack, worst (ff)                   +0.073 ns            +0.069 ns
+clock insertion (sign-off)               3.67 ns              3.77 ns
+clock-pin slew at tt                     125 ps               134 ps
+core-domain skew with the SRAM pins, ss  0.469 ns             0.490 ns
+port skew (sign-off)                     0.256 ns             0.260 ns
 port budgets                             those of mcdi_lp     unchanged
 =======================================  ===================  ===================
 
@@ -584,10 +586,11 @@ timing budgets, clocks, resets, scan ports and power are those of
 ``mcdi_lp``. Scan patterns must be made from its own netlist. A new chip with
 the smaller slot takes ``mcdi_compact``; a chip that keeps the released socket
 keeps ``mcdi_lp``, which stays released in its own outline. Its views were
-made and read back in run r417 as the others'. Its global route is 74 gcell
-edges over the block's routing reserve and its core-domain skew with the SRAM
-clock pins is 0.682 ns at ss on max-RC parasitics, over the 0.6 ns target. Both
-concern the block alone and stand in ``signoff/pending``.
+made and read back in run r419 as the others' in run r417. Its clock tree is
+built from sink clusters of at most 100 um, so that no SRAM port clock gate
+hangs on a far leaf. Its global route is 100 gcell edges over the block's
+routing reserve, which concerns the block alone and stands in
+``signoff/pending``.
 
 
 .. image:: compact_layout.png
@@ -627,8 +630,8 @@ Revisions compared
 The six full-size revisions share the ports, the pin regions, the outline,
 the macro rows and the supply pins (pin places as the first section of this
 page gives them). ``mcdi_compact`` and ``mcdi_compact_eco`` share the ports and
-pin sides alone, in the smaller slot. They differ in these items, all from run
-r417.
+pin sides alone, in the smaller slot. They differ in these items, from run
+r417 and, for the two slot revisions, run r419.
 
 =====================  ==========  ==========  ==========  ============  ============  ============  ============  ================
 item                   mcdi        mcdi_eco    mcdi_100    mcdi_spare    mcdi_meco     mcdi_lp       mcdi_compact  mcdi_compact_eco
@@ -646,14 +649,14 @@ clock gates            44          44          44          44            44     
 layout                 own         ECO on      own         own           own           own           own, slot     own, slot
                                    mcdi
 cells at synthesis     34,590      34,590      36,307      34,590        34,531        31,379        31,379        31,585
-cell area, um2         512,293     513,439     548,285     551,185       547,011       522,735       538,734       552,561
-worst setup, ss        +0.510 ns   +0.510 ns   +0.482 ns   +0.876 ns     +0.497 ns     +0.805 ns     +0.418 ns     +0.660 ns
-worst hold, ff         +0.107 ns   +0.089 ns   +0.084 ns   +0.090 ns     +0.072 ns     +0.073 ns     +0.068 ns     +0.041 ns
-power, tt, workload    123.4 mW    123.4 mW    156.3 mW    126.7 mW      127.8 mW      93.4 mW       97.5 mW       94.4 mW
+cell area, um2         512,293     513,439     548,285     551,185       547,011       522,735       546,474       533,280
+worst setup, ss        +0.510 ns   +0.510 ns   +0.482 ns   +0.876 ns     +0.497 ns     +0.805 ns     +0.731 ns     +0.878 ns
+worst hold, ff         +0.107 ns   +0.089 ns   +0.084 ns   +0.090 ns     +0.072 ns     +0.073 ns     +0.069 ns     +0.061 ns
+power, tt, workload    123.4 mW    123.4 mW    156.3 mW    126.7 mW      127.8 mW      93.4 mW       98.3 mW       93.3 mW
 of it SRAMs            62.8 mW     62.8 mW     73.0 mW     62.8 mW       62.8 mW       41.4 mW       41.4 mW       41.4 mW
-of it clock            13.1 mW     13.1 mW     17.7 mW     14.5 mW       15.8 mW       11.3 mW       11.0 mW       10.5 mW
-of it registers        22.5 mW     22.5 mW     29.2 mW     22.3 mW       22.4 mW       15.0 mW       14.8 mW       14.7 mW
-of it logic            25.1 mW     25.1 mW     36.4 mW     27.0 mW       26.8 mW       25.8 mW       30.4 mW       27.8 mW
+of it clock            13.1 mW     13.1 mW     17.7 mW     14.5 mW       15.8 mW       11.3 mW       11.6 mW       10.4 mW
+of it registers        22.5 mW     22.5 mW     29.2 mW     22.3 mW       22.4 mW       15.0 mW       14.7 mW       14.7 mW
+of it logic            25.1 mW     25.1 mW     36.4 mW     27.0 mW       26.8 mW       25.8 mW       30.6 mW       26.8 mW
 static IR drop         0.32%       0.32%       0.43%       0.33%         0.33%         0.29%         0.34%         0.36%
 =====================  ==========  ==========  ==========  ============  ============  ============  ============  ================
 

@@ -944,14 +944,24 @@ three edges of the reserve, but at max-RC parasitics their long met5 runs gave
 0.66 to 0.72 ns of clock transition and up to 0.68 ns of skew, over the 0.6 ns
 limits (runs r406 to r409).
 
+The tree is built from sink clusters of at most 100 um across
+(``clock_sink_max_diameter``). Without that limit the tree builder hung the
+SRAM port clock gates of the window memories on leaves up to 630 um away,
+whose edges reached the gates at 0.44 ns, so the gate and the SRAM's clock
+driver took 0.6 ns behind the leaf and the SRAM clock pins came 0.1 ns after
+the latest register: 0.682 ns of core-domain skew at ss with the SRAM pins
+(run r417). With the limit the skew is 0.490 ns, and the tree takes 7% more
+clock wire (run r419).
+
 Each constant load gets a tie cell of its own (``split_tie_nets``), because
 the constant upper bits of ``hrdata`` stand along gap 2 and one tie net to all
 of them had a 1.49 ns edge at ss (run r406). The split comes ahead of global
-placement, so that the placer sees the new cells (run r407). The final layout
-has three edges over the reserve by one track each in the lanes, two on met1
-and one on met3, which stand in ``signoff/pending`` (run r409). The one layout
-of runs r407 to r410 that met the reserve failed the shift-mode reset recovery
-and the clock transition limit (run r408).
+placement, so that the placer sees the new cells (run r407). Release 1.4.1's
+layout had three edges over the reserve by one track each in the lanes (run
+r409). The one layout of runs r407 to r410 that met the reserve failed the
+shift-mode reset recovery and the clock transition limit (run r408). Release
+1.5.1's layout, with the smaller sink clusters, has 100 edges over, which
+stand in ``signoff/pending`` (run r419).
 
 **Power grid.** The met4 straps follow the 26.97 um pitch, 13.485 um from the
 core edge, and the met5 straps keep 27.2 um. The shorter die has 110 met5

@@ -28,33 +28,33 @@ mcdi_100,synth_cells,36307
 mcdi_100,timed_endpoints,50367
 mcdi_100,wire_length_um,4.6097e+06
 mcdi_compact,bench_block_cycles,109
-mcdi_compact,cell_area_um2,538734
+mcdi_compact,cell_area_um2,546474
 mcdi_compact,core_area_um2,4.09799e+06
 mcdi_compact,die_area_um2,4.18832e+06
 mcdi_compact,excepted_endpoints,20712
 mcdi_compact,exceptions,9
-mcdi_compact,hold_slack_ns,0.068376
+mcdi_compact,hold_slack_ns,0.069455
 mcdi_compact,max_delays_ns,75.333
 mcdi_compact,period_ns,13.333
-mcdi_compact,power_mw,97.4809
-mcdi_compact,setup_slack_ns,0.418338
+mcdi_compact,power_mw,98.29
+mcdi_compact,setup_slack_ns,0.731271
 mcdi_compact,synth_cells,31379
 mcdi_compact,timed_endpoints,50914
-mcdi_compact,wire_length_um,4.59643e+06
+mcdi_compact,wire_length_um,4.6317e+06
 mcdi_compact_eco,bench_block_cycles,109
-mcdi_compact_eco,cell_area_um2,552561
+mcdi_compact_eco,cell_area_um2,533280
 mcdi_compact_eco,core_area_um2,4.09799e+06
 mcdi_compact_eco,die_area_um2,4.18832e+06
 mcdi_compact_eco,excepted_endpoints,20726
 mcdi_compact_eco,exceptions,9
-mcdi_compact_eco,hold_slack_ns,0.040702
+mcdi_compact_eco,hold_slack_ns,0.061441
 mcdi_compact_eco,max_delays_ns,75.333
 mcdi_compact_eco,period_ns,13.333
-mcdi_compact_eco,power_mw,94.4261
-mcdi_compact_eco,setup_slack_ns,0.660389
+mcdi_compact_eco,power_mw,93.2963
+mcdi_compact_eco,setup_slack_ns,0.878117
 mcdi_compact_eco,synth_cells,31585
 mcdi_compact_eco,timed_endpoints,50949
-mcdi_compact_eco,wire_length_um,4.25324e+06
+mcdi_compact_eco,wire_length_um,4.20999e+06
 mcdi_eco,bench_block_cycles,109
 mcdi_eco,cell_area_um2,513439
 mcdi_eco,cells_moved_pct,0.0334017
