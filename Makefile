@@ -261,7 +261,25 @@ ci-compact:
 	$(MAKE) --no-print-directory CONFIG=mcdi_compact place check-placed check-placed-bad check-spares \
 	    check-spares-strip-bad equivalence early
 
-ci: ci-function ci-flow ci-checks ci-status ci-grade ci-spare ci-meco ci-lp ci-compact ci-compact-eco ci-survivors
+# CI runs in two lanes where the machine has 15 CPUs or more, each lane in its own build folders:
+# the base's checks and the labelling change on CPUs 0-7, the other revisions on 8-14. Elsewhere
+# they run one after the other on the default CPUs.
+.PHONY: ci ci-lanes ci-lane-first ci-lane-second ci-lane-first-pinned ci-lane-second-pinned
+ci-lane-first: ci-function ci-flow ci-checks ci-status ci-survivors ci-meco
+ci-lane-second: ci-grade ci-spare ci-lp ci-compact ci-compact-eco
+
+ci-lanes:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-lane-first-pinned ci-lane-second-pinned
+ci-lane-first-pinned:
+	$(MAKE) --no-print-directory -j1 PIN_CPUS=0-7 THREADS=8 ci-lane-first
+ci-lane-second-pinned:
+	$(MAKE) --no-print-directory -j1 PIN_CPUS=8-14 THREADS=7 ci-lane-second
+
+ifeq ($(shell test "$$(nproc)" -ge 15 && echo lanes),lanes)
+ci: ci-lanes
+else
+ci: ci-lane-first ci-lane-second
+endif
 
 # the stepping's ECO and the hand-off views of both revisions
 include flow/eco.mk
