@@ -160,5 +160,24 @@ neither. This RTL passed all 168 cases. Release 1.4.1's RTL
 The bench delays the nets between the two modules, not the synchronizers'
 inputs, so a synchronizer that samples late is still not simulated.
 
+CI
+--
+
 CI passed on ``281287d`` in 2,234 s, beside the two sign-off runs on the other
-CPUs.
+CPUs, over the aim of 20 minutes. ``make ci`` now runs in two lanes where the
+machine has 15 CPUs or more, each pinned to its own CPUs and build folders.
+On clean clones with the machine otherwise idle:
+
+==============================================  =========  =========  =======
+split                                           lane 1     lane 2     CI
+==============================================  =========  =========  =======
+base (function, flow, checks, status,           11.1 min   22.7 min   1,365 s
+survivors) against the other revisions
+the same, with ``mcdi_meco`` in lane 1          18.9 min   18.8 min   1,135 s
+==============================================  =========  =========  =======
+
+Lane 2 of the first split took 3.5 minutes for the speed grade, 2.2 for
+``mcdi_spare``, 5.8 for ``mcdi_meco``, 3.2 for ``mcdi_lp``, 1.6 for
+``mcdi_compact`` and 6.4 for ``mcdi_compact_eco``, read from the times of
+their build folders. Run side by side, each lane's parts took about a tenth
+longer than those figures add up to.
