@@ -1589,10 +1589,12 @@ module mcdi_rates_tb;
     if (!$value$plusargs("check=%d", check_outputs)) check_outputs = 1;
     if (!$value$plusargs("interleave=%d", interleave)) interleave = 0;
     if (!$value$plusargs("phases=%d", phases)) phases = 16;
+    // +test_mode=1 holds test_mode at 1 (scan_en stays 0), for the reset measurements
+    if (!$value$plusargs("test_mode=%b", test_mode)) test_mode = 1'b0;
     vec_release_cycle = NEVER;
     random_seed(seed);
-    $display("mcdi_rates_tb: measure %s seed %0d check %0d interleave %0d core period %0.3f ns", measure, seed,
-             check_outputs, interleave, core_period);
+    $display("mcdi_rates_tb: measure %s seed %0d check %0d interleave %0d core period %0.3f ns test_mode %b", measure,
+             seed, check_outputs, interleave, core_period, test_mode);
 
     // resets, the fabric's released just after a fab_clk edge
     #100;

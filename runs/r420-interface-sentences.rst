@@ -1,0 +1,54 @@
+r420: START to busy at 100 MHz, and test_mode against the other domain's reset
+===============================================================================
+
+Two sentences of the interface specification are measured on the RTL with
+``tb/mcdi_rates_tb.sv`` in the four-state simulator, as in run r418, and
+``make rates RATES_ARGS="..."`` with the arguments below. Every run ended with
+PASS, and every STATUS and BLOCKS read of the bus equalled the probed registers
+after its address phase. The simulation has no delays, so every synchronizer
+takes its input at the first edge after a change; a late sample adds one edge.
+
+START to busy
+-------------
+
+``+measure=status_timing +phases=32``, 96 cases a run, fab_clk 15.151 ns,
+edges counted from the fab_clk edge at which the START's data phase ends:
+
+==================  ========  =========================  ==============
+core_clk            seeds     busy rises, fab_clk edges  core_clk edges
+==================  ========  =========================  ==============
+13.333 ns, 75 MHz   1         9 to 11                    11 to 13
+10.0 ns, 100 MHz    1 and 2   8 or 9                     12 to 14
+==================  ========  =========================  ==============
+
+The other rows of the STATUS table count fab_clk edges after one core event
+and read the same at 100 MHz (busy rise after the core leaves idle 2, pending
+fall after the acknowledge falls 3, busy fall after the last transfer 2 or 3,
+done and BLOCKS 3); pending's fall after the acknowledge rises is 7 at
+100 MHz against 7 or 8 at 75 MHz and is not in the table. The 75 MHz run
+repeats r418's figures.
+
+test_mode and the core reset
+----------------------------
+
+``+test_mode=1`` (new in this run; it holds test_mode at 1 with scan_en at 0)
+with ``+measure=core_reset +phases=32``, seeds 1 and 2, against the same run
+with test_mode at 0 (seed 1). The three logs are equal but for the header
+line: the fabric sees the core reset at edge 2 after core_rst_n falls and its
+release at edge 2 after it rises; a START whose data phase ends at edge 1 or 2
+after the rise is refused in all 32 phases and one at edge 3 is accepted. In
+the RTL the fabric's sampler of core_rst_n (``u_core_reset_level``) and the
+core's sampler of the fabric reset level (``u_fab_reset_level``) have no
+test_mode input; only ``mcdi_reset_sync`` bypasses its two stages.
+
+Vector word before pixel pairs
+------------------------------
+
+Not measured here. r418's coupled-sink runs had a vector sink that took every
+word when offered. The interface now states that condition: with a stalled
+vector sink the vector word waits while the pixel stream, which is independent,
+goes on.
+
+Documents changed: interface specification (Ports; Configuration registers,
+STATUS table; Output streams; Resets), specification (Clocks, resets and
+modes), integration notes (Scan; Speed grade mcdi_100).
