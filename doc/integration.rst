@@ -223,7 +223,8 @@ chain   clock     flops (run r417)       ports
 ======  ========  =====================  ===========================
 
 Shift runs at 25 MHz on both clocks with test_mode at 1. test_mode bypasses the
-reset synchronizers, so both resets act directly on the registers. scan_en
+reset synchronizers, so each reset acts directly on the registers it clears;
+the other domain still samples its level through a two-stage synchronizer. scan_en
 selects the scan input of every flop and forces every clock gate open. It is
 timed in shift mode on both clocks with a budget of 40% of the period, as are
 scan_in and scan_out (16 ns at 40 ns). In functional operation scan_en and
@@ -362,6 +363,9 @@ Speed grade mcdi_100
 outline, macro rows and supply pins are the base's, and its pins stand in the
 base's regions, 330 of them elsewhere within them. Every port sees the same cycles as in the base, so the
 interface specification holds unchanged; only the time of a cycle is shorter.
+One figure depends on the core clock: busy rises 8 or 9 fab_clk edges after
+the START, against 9 to 11 at 75 MHz (interface specification, Configuration
+registers; run r420).
 It is built with ``make gds CONFIG=mcdi_100`` into ``build/mcdi_100`` and
 handed off with ``make views CONFIG=mcdi_100``.
 

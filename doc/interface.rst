@@ -35,8 +35,10 @@ Ports
 Every output comes from a register, and no input reaches an output without
 passing a register. Every latency on this page counts in clock edges, so it
 holds for the speed grade ``mcdi_100`` as well, whose ports behave cycle for
-cycle as the base's. The one figure in nanoseconds, the minimum reset length,
-is set by the fabric clock and holds for both.
+cycle as the base's. One figure depends on the core clock: busy's rise counted
+in fab_clk edges from the START (Configuration registers, STATUS table). The
+one figure in nanoseconds, the minimum reset length, is set by the fabric clock
+and holds for both.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +231,8 @@ STATUS bits:
 
 The bits follow the core through two-stage synchronizers. The table gives each
 change in fab_clk edges, the first edge after the event counting 1, as
-simulated at every phase of the two clocks (run r418). A synchronizer that
-samples its input late adds one edge.
+simulated at every phase of the two clocks (run r418; at 100 MHz run r420). A
+synchronizer that samples its input late adds one edge.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +248,7 @@ samples its input late adds one edge.
      - 3
    * - the field starts (the core leaves idle)
      - busy rises
-     - 2, which is 9 to 11 after the START
+     - 2, which is 9 to 11 after the START at 75 MHz, 8 or 9 at 100 MHz
    * - the core edge that takes the field's last transfer
      - busy falls
      - 2 or 3
@@ -379,10 +381,10 @@ either stream stops the search.
 A sink may couple the streams, as a DMA that writes both may do. It may take a
 block's vector word only after the block's pixel pairs, or hold a block's
 pixel pairs until its vector word has been taken. Neither deadlocks the block.
-A block's vector word always leaves before its first pixel pair, since its
-label waits for its right neighbour's winners, so the second coupling never
-holds anything. The first costs up to 7.3% of throughput at 90 x 60 and
-90 x 72 (run r418).
+With a vector sink that takes each word when it is offered, a block's vector
+word leaves before its first pixel pair, since its label waits for its right
+neighbour's winners, so the second coupling never holds anything. The first
+costs up to 7.3% of throughput at 90 x 60 and 90 x 72 (run r418).
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +636,11 @@ After a core reset the upstream restarts the fetch stream at the preamble of a
 new field, and software writes START again. The first field after a core reset
 ignores the last field's vectors.
 
-In test_mode the reset synchronizers are bypassed, so the resets act directly.
+In test_mode the reset synchronizers are bypassed, so each reset acts directly
+on the registers it clears; the other domain still samples its level through
+the two-stage synchronizer, so a START whose data phase ends at the first or
+second fab_clk edge after core_rst_n rises is refused as in functional mode
+(run r420).
 
 Pass-through
 ------------

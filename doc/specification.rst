@@ -44,7 +44,8 @@ only through a two-stage synchronizer, so every register of the domain sees it
 in the same cycle. The done toggle and its block count change at the edge that
 takes a field's last transfer and are cleared by the fabric reset alone, through
 a reset synchronizer, so a core reset after that edge cannot lose the field's
-done. test_mode bypasses the reset synchronizers.
+done. test_mode bypasses the reset synchronizers, not the two-stage
+synchronizers through which each domain samples the other's reset level.
 
 Scan is full scan in eight chains. Chains 0 to 6 hold the core_clk registers
 and chain 7 the fab_clk registers, so no chain needs a lockup latch. Clock gates
