@@ -28,6 +28,14 @@ done and BLOCKS 3); pending's fall after the acknowledge rises is 7 at
 100 MHz against 7 or 8 at 75 MHz and is not in the table. The 75 MHz run
 repeats r418's figures.
 
+The rest of the interface's figures were measured again at 10.0 ns, seed 1,
+against the same runs at 13.333 ns: ``+measure=core_reset +phases=32``,
+``+measure=fab_reset +phases=32``, ``+measure=status``, ``+measure=rate`` and
+``+measure=throughput +sizes=1x1,2x1,8x4,90x2``. Every summary line is equal
+at the two core clocks but the count of coincident clock edges and, for
+fab_reset, the number of bus reads (8,704 against 8,765). So busy's rise from
+the START is the one figure that depends on the core clock.
+
 test_mode and the core reset
 ----------------------------
 
