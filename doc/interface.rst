@@ -374,9 +374,11 @@ block sends 32 pixel pairs and one vector word. The pixel pairs of block
 ``x`` from ``8b`` to ``8b+7``. Each pair is ``{cur(x, y), I(x, y)}`` with its source
 code. The vector word is ``{F, B}``, the block's forward and backward winners.
 
-The two streams are independent: a stall on one does not reorder the other,
-and the block may run ahead on one stream by a few blocks. A long stall on
-either stream stops the search.
+The two streams are independent, and a stall on one does not reorder the
+other. While the pixel sink stalls, the vector stream runs on by four blocks
+(or to the field's end). While the vector sink stalls, the pixel stream runs on
+by one block, or by two where the second ends a block row. The search then
+waits until the stalled stream moves (run r420).
 
 A sink may couple the streams, as a DMA that writes both may do. It may take a
 block's vector word only after the block's pixel pairs, or hold a block's

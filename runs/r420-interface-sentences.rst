@@ -1,7 +1,7 @@
-r420: START to busy at 100 MHz, and test_mode against the other domain's reset
-===============================================================================
+r420: START to busy at 100 MHz, test_mode and the reset samplers, and the lead of one output stream
+=====================================================================================================
 
-Two sentences of the interface specification are measured on the RTL with
+Three sentences of the interface specification are measured on the RTL with
 ``tb/mcdi_rates_tb.sv`` in the four-state simulator, as in run r418, and
 ``make rates RATES_ARGS="..."`` with the arguments below. Every run ended with
 PASS, and every STATUS and BLOCKS read of the bus equalled the probed registers
@@ -49,6 +49,30 @@ the RTL the fabric's sampler of core_rst_n (``u_core_reset_level``) and the
 core's sampler of the fabric reset level (``u_fab_reset_level``) have no
 test_mode input; only ``mcdi_reset_sync`` bypasses its two stages.
 
+Lead of one output stream
+-------------------------
+
+The interface said only that the block "may run ahead on one stream by a few
+blocks". ``+measure=lead`` (new in this run) lets the held sink take the first
+k blocks of its stream and then nothing, waits until no transfer has moved for
+2,000 core cycles, counts what the other stream sent, then releases the sink
+and checks that the field completes against the model. Sizes 1x1, 2x1, 3x1,
+1x2, 2x2, 8x4, 30x3 and 90x2, both parities, k at 0, 1, 5, a row's last two
+blocks, the first row's second last, the middle and the last three: 156
+cases, no deadlock, no mismatch.
+
+================  ==========================================================
+held sink         the other stream ran on by
+================  ==========================================================
+pixel pairs       four vector words, or to the field's end (78 cases)
+vector words      one block of pixel pairs, two where the second block ends a
+                  block row (78 cases, two in the 22 where it does)
+================  ==========================================================
+
+With the vector sink held, two vector words wait in the block and the search
+has stopped, so only the first of the two blocks can be labelled, unless the
+second ends its row and needs no right neighbour.
+
 Vector word before pixel pairs
 ------------------------------
 
@@ -58,5 +82,5 @@ vector sink the vector word waits while the pixel stream, which is independent,
 goes on.
 
 Documents changed: interface specification (Ports; Configuration registers,
-STATUS table; Output streams; Resets), specification (Clocks, resets and
+STATUS table; Output streams, twice; Resets), specification (Clocks, resets and
 modes), integration notes (Scan; Speed grade mcdi_100).

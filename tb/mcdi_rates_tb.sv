@@ -23,6 +23,8 @@ module mcdi_rates_tb;
   localparam int SINK_PIX_AFTER_VEC = 2;
   localparam int SINK_BACKLOG = 3;
   localparam int SINK_HOLD_VEC = 4;
+  localparam int SINK_HOLD_PIX = 5;
+  localparam int SINK_HOLD_VEC_FROM = 6;
 
   // ports
   logic core_clk;
@@ -201,6 +203,8 @@ module mcdi_rates_tb;
       SINK_PIX_AFTER_VEC: return "pix_after_vec";
       SINK_BACKLOG: return "backlog";
       SINK_HOLD_VEC: return "hold_vec";
+      SINK_HOLD_PIX: return "hold_pix";
+      SINK_HOLD_VEC_FROM: return "hold_vec";
       default: return "free";
     endcase
   endfunction
@@ -265,8 +269,10 @@ module mcdi_rates_tb;
     vec_ready = 1'b1;
   endfunction
 
-  // the held vector sink takes its word at this core edge
+  // the held sinks take their transfers from this core edge on
   longint vec_release_cycle;
+  longint pix_release_cycle;
+  int hold_from;
 
   // inputs for the next edge
   function automatic void drive_core_inputs();
@@ -296,6 +302,14 @@ module mcdi_rates_tb;
         SINK_HOLD_VEC: begin
           pix_ready = 1'b1;
           vec_ready = core_cycle + 1 >= vec_release_cycle;
+        end
+        SINK_HOLD_PIX: begin
+          pix_ready = pix_sent < 32 * hold_from || core_cycle + 1 >= pix_release_cycle;
+          vec_ready = 1'b1;
+        end
+        SINK_HOLD_VEC_FROM: begin
+          pix_ready = 1'b1;
+          vec_ready = vec_sent < hold_from || core_cycle + 1 >= vec_release_cycle;
         end
         default: begin
           pix_ready = 1'b1;
@@ -1526,6 +1540,80 @@ module mcdi_rates_tb;
       $display("mcdi_rates_tb: phase %0d last transfer meant for core edge %0d came at %0d", phase, offset, measured);
   endtask
 
+  // lead of one output stream over the other
+  // The held sink takes the first `from` blocks of its stream, then nothing until no transfer has
+  // moved for LEAD_QUIET cycles.
+  localparam int LEAD_QUIET = 2000;
+
+  task automatic lead_case(int width, int height, bit parity, int sink, int from);
+    mcdi_job field;
+    int pairs, words, beats, lead;
+    string name;
+    vec_release_cycle = NEVER;
+    pix_release_cycle = NEVER;
+    hold_from = from;
+    field = new_field(width, height, parity);
+    start_field(field, sink);
+    while (field_open() && quiet_cycles < LEAD_QUIET && !deadlock) begin
+      @(posedge core_clk);
+      #2;
+    end
+    pairs = pix_sent;
+    words = vec_sent;
+    beats = beat_index;
+    if (sink == SINK_HOLD_PIX) pix_release_cycle = core_cycle + 1;
+    else vec_release_cycle = core_cycle + 1;
+    finish_field();
+    vec_release_cycle = NEVER;
+    pix_release_cycle = NEVER;
+    hold_from = 0;
+    if (deadlock) begin
+      fail($sformatf("deadlock at %0dx%0d parity %0d after the %s sink was released", width, height, parity,
+                     sink_text(sink)));
+      recover();
+      return;
+    end
+    if (sink == SINK_HOLD_PIX) begin
+      if (pairs != 32 * from) fail($sformatf("%0d pixel pairs taken from a sink held after %0d", pairs, 32 * from));
+      lead = words - from;
+      name = "vector words ahead of the held pixel stream";
+    end else begin
+      if (words != from) fail($sformatf("%0d vector words taken from a sink held after %0d", words, from));
+      if (pairs % 32 != 0) fail($sformatf("stopped inside a block, %0d pixel pairs", pairs));
+      lead = pairs / 32 - from;
+      name = "blocks of pixel pairs ahead of the held vector stream";
+    end
+    figure($sformatf("%s, %s", name, pairs + words == 33 * field.model.blocks() ? "to the field's end" : "inside the field"),
+           lead);
+    $display("mcdi_rates_tb: lead size %0dx%0d parity %0d sink %s after %0d blocks: stopped with %0d pixel pairs, %0d vector words and %0d of %0d beats taken, lead %0d; the field then completed",
+             width, height, parity, sink_text(sink), from, pairs, words, beats, field.total_beats(), lead);
+  endtask
+
+  task automatic measure_lead();
+    string sizes_text;
+    int widths[$];
+    int heights[$];
+    int blocks;
+    int points[9];
+    if (!$value$plusargs("sizes=%s", sizes_text)) sizes_text = "1x1,2x1,3x1,1x2,2x2,8x4,30x3,90x2";
+    parse_sizes(sizes_text, widths, heights);
+    foreach (widths[i])
+      for (int parity = 0; parity < 2; parity++) begin
+        blocks = widths[i] * heights[i];
+        points = '{0, 1, 5, widths[i] - 2, widths[i] - 1, 2 * widths[i] - 2, blocks / 2, blocks - 3, blocks - 1};
+        points.sort();
+        foreach (points[k]) begin
+          if (points[k] < 0 || points[k] >= blocks || (k > 0 && points[k] <= points[k - 1])) continue;
+          lead_case(widths[i], heights[i], parity, SINK_HOLD_PIX, points[k]);
+          lead_case(widths[i], heights[i], parity, SINK_HOLD_VEC_FROM, points[k]);
+        end
+      end
+    foreach (figure_names[i])
+      $display("mcdi_rates_tb: summary %s: min %0d max %0d over %0d cases", figure_names[i],
+               figure_low[figure_names[i]], figure_high[figure_names[i]], figure_count[figure_names[i]]);
+    if (figure_names.size() == 0) fail("no lead was measured");
+  endtask
+
   int cut_offsets[9] = '{-3, -1, 0, 1, 2, 3, 4, 5, 7};
   int end_offsets[10] = '{-4, -2, -1, 0, 1, 2, 3, 4, 5, 6};
 
@@ -1592,6 +1680,7 @@ module mcdi_rates_tb;
     // +test_mode=1 holds test_mode at 1 (scan_en stays 0), for the reset measurements
     if (!$value$plusargs("test_mode=%b", test_mode)) test_mode = 1'b0;
     vec_release_cycle = NEVER;
+    pix_release_cycle = NEVER;
     random_seed(seed);
     $display("mcdi_rates_tb: measure %s seed %0d check %0d interleave %0d core period %0.3f ns test_mode %b", measure,
              seed, check_outputs, interleave, core_period, test_mode);
@@ -1615,6 +1704,7 @@ module mcdi_rates_tb;
       "status_timing": measure_status_timing();
       "core_reset": measure_core_reset();
       "fab_reset": measure_fab_reset();
+      "lead": measure_lead();
       default: fail($sformatf("unknown measurement %s", measure));
     endcase
 
