@@ -304,8 +304,10 @@ provided that no fabric reset is seen in that time. A START written while a
 field runs is therefore queued and starts the next field when the current one
 completes. A second START while one is pending is refused (start_error).
 
-Between START and the first fetch beat being taken, at least about 10 core
-cycles pass. The upstream may present the first beat at any time.
+With the core idle, the first fetch beat is taken 12 or 13 core_clk edges
+after the fab_clk edge that ends the START's data phase (13 or 14 at 100 MHz),
+and one edge later where a synchronizer samples late (run r420). The upstream
+may present the first beat at any time.
 
 Fetch stream
 ------------

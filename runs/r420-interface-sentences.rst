@@ -1,7 +1,7 @@
 r420: START to busy at 100 MHz, test_mode and the reset samplers, and the lead of one output stream
 =====================================================================================================
 
-Three sentences of the interface specification are measured on the RTL with
+Four sentences of the interface specification are measured on the RTL with
 ``tb/mcdi_rates_tb.sv`` in the four-state simulator, as in run r418, and
 ``make rates RATES_ARGS="..."`` with the arguments below. Every run ended with
 PASS, and every STATUS and BLOCKS read of the bus equalled the probed registers
@@ -20,6 +20,11 @@ core_clk            seeds     busy rises, fab_clk edges  core_clk edges
 13.333 ns, 75 MHz   1         9 to 11                    11 to 13
 10.0 ns, 100 MHz    1 and 2   8 or 9                     12 to 14
 ==================  ========  =========================  ==============
+
+The same runs count the core_clk edges from the end of the START's data phase
+to the edge that takes the first fetch beat of the 1x1 field, upstream always
+valid: 12 or 13 at 75 MHz and 13 or 14 at 100 MHz, seeds 1 and 2 at each. The
+interface had said "at least about 10".
 
 The other rows of the STATUS table count fab_clk edges after one core event
 and read the same at 100 MHz (busy rise after the core leaves idle 2, pending

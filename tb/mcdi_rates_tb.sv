@@ -1234,6 +1234,9 @@ module mcdi_rates_tb;
     latency(phase, "busy fall after the last transfer", core_time[last_edge], busy_fall, 0);
     latency(phase, "done rise after the last transfer", core_time[last_edge], done_rise, 0);
     latency(phase, "BLOCKS load after the last transfer", core_time[last_edge], blocks_load, 0);
+    if (first_beat_cycle < 0 || !core_time.exists(first_beat_cycle)) fail($sformatf("phase %0d: no fetch beat seen", phase));
+    else figure("first fetch beat taken after the START data phase, core_clk edges",
+                core_edges(fab_time[write_end], core_time[first_beat_cycle]));
     if (blocks_load >= 0 && blocks_at[blocks_load] !== 32'(field.model.blocks()))
       fail($sformatf("phase %0d: BLOCKS loaded %0d", phase, blocks_at[blocks_load]));
 
