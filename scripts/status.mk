@@ -5,6 +5,7 @@
 # core_clk never clears its second stage.
 
 .PHONY: status-bench status-bench-bad status-bench-survivor20 crossing-bench crossing-bench-bad reset-crossing-released \
+        late-sample-bench late-sample-bench-off \
         ci-status
 
 STATUS_DIR := $(B)/status
@@ -64,6 +65,19 @@ crossing-bench-bad: $(STATUS_RELEASED)/rtl.copied
 	@grep -m 1 '^CHECK FAIL at .*pending START, abort_event 0.30 ns late' $(STATUS_RELEASED)/crossing/mcdi_crossing_tb.log || \
 	    { cat $(STATUS_RELEASED)/crossing.txt; echo "the crossing testbench failed the released copy, but not on the late abort"; exit 1; }
 	@echo "the crossing testbench failed the released status return as expected"
+
+# Late samples in the crossing's synchronizers. Injection is on unless tests/cases/late_samples_off.sv
+# comes first.
+LATE_SAMPLE_DIR := $(STATUS_DIR)/late_sample
+LATE_SAMPLE_FILES := model/mcdi_model.sv tb/mcdi_stim_pkg.sv tb/mcdi_late_sample_tb.sv
+
+late-sample-bench:
+	@$(MODULE_CHECK_JOB) $(LATE_SAMPLE_DIR)/on mcdi_late_sample_tb $(wildcard sim/*.v) $(RTL_FILES) $(LATE_SAMPLE_FILES)
+
+late-sample-bench-off:
+	@$(MODULE_CHECK_JOB) $(LATE_SAMPLE_DIR)/off mcdi_late_sample_tb $(wildcard sim/*.v) $(RTL_FILES) \
+	    tests/cases/late_samples_off.sv $(LATE_SAMPLE_FILES)
+	@grep '^mcdi_late_sample_tb: late samples off' $(LATE_SAMPLE_DIR)/off/mcdi_late_sample_tb.log
 
 reset-crossing-released: $(STATUS_RELEASED)/rtl.copied
 	@if $(MAKE) --no-print-directory reset-crossing RESET_CROSSING_ROOT=$(STATUS_RELEASED) \

@@ -1,0 +1,2 @@
+// Selects the late-sample testbench without injection unless +late= says otherwise
+`define MCDI_LATE_SAMPLES_OFF
