@@ -764,7 +764,9 @@ and the test or run that covers it. Run names are those of ``tb/runs.txt``.
        ``reset-crossing-released``) and sign-off's crossings check (r416);
        ``make crossing-bench`` with one net 0.3 or 1.0 ns late (0 of 168
        cases wrong; 10 on release 1.4.1's RTL with ``crossing-bench-bad``,
-       r419)
+       r419); ``make late-sample-bench`` with every synchronizer's first stage
+       sampling late, at random or always (1,518 cases, 0 wrong; 1,051 on
+       release 1.4.1's RTL with ``late-sample-bench-bad``, r422)
    * - P3
      - The core's synchronizer of the fabric reset sampled the pin, so the
        crossing carried the 7.6 ns input budget and the reset's buffer tree,
