@@ -105,7 +105,7 @@ $(COMPACT_ECO_DIR)/eco_equivalence.inputs: FORCE $(COMPACT_ECO_DIR)/compact_eco.
 	    $(COMPACT_ECO_DIR)/9_final.v)
 $(COMPACT_ECO_DIR)/eco_equivalence.done: $(COMPACT_ECO_DIR)/eco_equivalence.inputs
 	$(call run_stage,eco_equivalence,$(EQUIV_COMPACT_ECO_JOB) $(COMPACT_ECO_DIR)/1_synth/$(TOP).v $(COMPACT_ECO_DIR)/9_final.v \
-	    $(COMPACT_ECO_DIR)/eqcheck $(TOP) "$(COMPACT_ECO_EQUIV_LIBS)")
+	    $(COMPACT_ECO_DIR)/equivalence $(TOP) "$(COMPACT_ECO_EQUIV_LIBS)")
 	@tail -n 2 $(COMPACT_ECO_LOGS)/eco_equivalence.log
 compact-eco-equivalence: $(COMPACT_ECO_DIR)/eco_equivalence.done
 
@@ -113,14 +113,14 @@ compact-eco-equivalence: $(COMPACT_ECO_DIR)/eco_equivalence.done
 # registers have no partner, and with the settings flag's hold inputs swapped in the ECO's netlist.
 compact-eco-equivalence-bad: $(COMPACT_ECO_DIR)/compact_eco.done
 	@mkdir -p $(LOGS)
-	@if $(EQUIV_COMPACT_ECO_JOB) $(COMPACT_ECO_BASE)/1_synth/$(TOP).v $(COMPACT_ECO_DIR)/9_final.v $(COMPACT_ECO_DIR)/eqcheck_unpatched \
+	@if $(EQUIV_COMPACT_ECO_JOB) $(COMPACT_ECO_BASE)/1_synth/$(TOP).v $(COMPACT_ECO_DIR)/9_final.v $(COMPACT_ECO_DIR)/equivalence_unpatched \
 	    $(TOP) "$(COMPACT_ECO_EQUIV_LIBS)" > $(LOGS)/eco_equivalence_unpatched.log 2>&1; then \
 	    cat $(LOGS)/eco_equivalence_unpatched.log; echo "equivalence passed the ECO against the unpatched RTL"; exit 1; fi
 	@tail -n 1 $(LOGS)/eco_equivalence_unpatched.log
-	@grep -q 'rest on registers without partner' $(COMPACT_ECO_DIR)/eqcheck_unpatched/meco.log || \
+	@$(call EQUIV_UNPAIRED_TEST,$(COMPACT_ECO_DIR)/equivalence_unpatched) || \
 	    { echo "equivalence failed against the unpatched RTL, but not on the flag registers"; exit 1; }
 	@if ECO_CANDIDATE_EDIT=tests/cases/compact_eco_hold_swapped.sed $(EQUIV_COMPACT_ECO_JOB) $(COMPACT_ECO_DIR)/1_synth/$(TOP).v \
-	    $(COMPACT_ECO_DIR)/9_final.v $(COMPACT_ECO_DIR)/eqcheck_fault $(TOP) "$(COMPACT_ECO_EQUIV_LIBS)" \
+	    $(COMPACT_ECO_DIR)/9_final.v $(COMPACT_ECO_DIR)/equivalence_fault $(TOP) "$(COMPACT_ECO_EQUIV_LIBS)" \
 	    > $(LOGS)/eco_equivalence_fault.log 2>&1; then \
 	    cat $(LOGS)/eco_equivalence_fault.log; echo "equivalence passed a netlist with the hold inputs swapped"; exit 1; fi
 	@tail -n 1 $(LOGS)/eco_equivalence_fault.log

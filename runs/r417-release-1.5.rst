@@ -111,8 +111,10 @@ The ECO of the stepping::
     eco: round 1: 69 nets over 0.9 ns, 48 size steps on their drivers (other 47, sram_addr_mask 1)
     eco: summary: 1 rounds, 241 added, 55 resized, 14 moved, 0 removed, 0 router violations,
         0 antenna nets, 0 failing hold ends, 0 nets over the transition limit
-    eqcheck eco: equivalent
     check_eco: cells_moved_pct 0.034 3.0 PASS
+
+The equivalence job of the ECO's netlist against the frozen design's RTL
+passed.
 
 Own checks
 ----------
