@@ -50,4 +50,5 @@ r418-interface-figures,mcdi RTL: figures of the interface specification,RTL meas
 r417-release-1.5,all eight revisions (release 1.5) with the status return of r416,sign-off (whole) and views of all eight,0.510,0.00,n/a,n/a,0.107,n/a,0,34590,49.2,"layouts in four rounds (fixes: fab_running register, shift reset bound 16 ns, route slew margin 10%, split ties for mcdi_100 and the spare family, repair on extracted wires for mcdi_compact, and2_0 padding for mcdi_meco); make signoff's recipe lines in a clean clone: SIGNOFF PASS for all eight with the lock check (mcdi_meco on its second layout after npc.2 on the first); own checks pass but mcdi_compact core skew 0.682 ns and reserve 74 edges, mcdi_compact_eco reserve 3, mcdi_spare reserve 1 (pending); views of all eight read back within 0.5 ps, handoff-bad 7 of 7 on each; at 685f652 no stage reran; figures are mcdi's"
 r419-compact-clock-tree,mcdi_compact and mcdi_compact_eco (release 1.5.1): clock tree from sink clusters of at most 100 um,sign-off (whole) of both and their views,0.731,0.00,n/a,n/a,0.069,n/a,0,31379,65.0,"core skew with the SRAM clock pins at ss 0.682 to 0.490 ns (mcdi_compact) and 0.570 to 0.555 ns (mcdi_compact_eco); SIGNOFF PASS for both with the lock check; reserve 100 edges over (was 74) and 2 (was 3), pending; tried and not kept: tree skew limit 0.4 ns (same tree), larger SRAM clock drivers and gates (later), gates moved up the tree or given own taps (estimates), clusters of 200 um (0.518 ns, 115 edges), scan chains walked by clock leaf (hold share 3.18 to 1.41%, 267 edges); other six revisions' tree stages wrote DEFs equal to release 1.5's; crossing testbench 168 cases, 0 wrong, release 1.4.1's RTL 10 wrong; figures are mcdi_compact's"
 r420-interface-sentences,"mcdi RTL: START to busy at 100 MHz, test_mode against the core reset, lead of one output stream",RTL measurements only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"busy rises 8 or 9 fab_clk edges after the START at 100 MHz (9 to 11 at 75 MHz); with test_mode at 1 a START at edge 1 or 2 after core_rst_n rises is refused in 32 of 32 phases, as with test_mode at 0; with the pixel sink held the vector stream runs on by 4 words (or to the field end), with the vector sink held the pixel stream by 1 block or 2 where the second ends a row (156 cases)"
+r421-release-1.5.1-signoff,all eight revisions (release 1.5.1) in one make signoff at 10f9311,sign-off (whole) of all eight and their views,0.510,0.00,n/a,n/a,0.107,n/a,0,34590,49.2,"one make signoff in a clean clone, 14,049 s, exit 0: SIGNOFF PASS for all eight with the lock check; own checks pass but the reserve (mcdi_compact 100 edges, mcdi_compact_eco 2, pending); every final DEF and netlist equal to r417 and r419, no mask changed; views read back within 0.5 ps, handoff-bad 7 of 7 on each (mcdi_meco after its layout was made again with its own settings); route-stage global route of mcdi_compact 120 edges over before hold repair, 143 after; figures are mcdi's"
 r422-late-samples,mcdi RTL: STATUS and BLOCKS with the crossing's synchronizers sampling late,RTL testbench only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"1518 cases and 9576 checks pass with late samples (112 to 537 on each of 8 synchronizers, random seeds 1 and 2 and each synchronizer always late; seeds 3 to 14 by hand also pass) and 9710 without; every latency within the STATUS table plus one edge a late sample, no outcome outside the interface; release 1.4.1's status return fails 1051 of 1380 cases, and a copy without ~done_event in the field abort passes without late samples and fails with them (done and abort together), which the status and crossing testbenches pass"
