@@ -35,8 +35,9 @@ Ports
 Every output comes from a register, and no input reaches an output without
 passing a register. Every latency on this page counts in clock edges, so it
 holds for the speed grade ``mcdi_100`` as well, whose ports behave cycle for
-cycle as the base's. One figure depends on the core clock: busy's rise counted
-in fab_clk edges from the START (Configuration registers, STATUS table). The
+cycle as the base's. Two figures depend on the core clock: busy's rise counted
+in fab_clk edges from the START (STATUS table) and the first fetch beat counted
+in core_clk edges from it (Configuration registers). The
 one figure in nanoseconds, the minimum reset length, is set by the fabric clock
 and holds for both.
 
