@@ -4,9 +4,16 @@
 // block it reads what the missing pixels can need into local buffers: the four
 // n-1 and n+1 rows displaced by the winners (undisplaced n-1 in an unreliable
 // block, for the still case), the five field n lines of the group with one
-// pixel either side, and the five n-2 lines. It then sends the block's 32 pixel
+// pixel either side, and the five n-2 lines. It sends the block's 32 pixel
 // pairs, one a cycle, through two register stages into the pixel output, and
 // reads only when the search leaves a port free.
+//
+// The loads and the send overlap. The buffers are kept by line: line k holds
+// window row k (k < 4), field n line k and field n-2 line k. Output row r reads
+// lines r and r+1, so line k is free for the next block once the send has
+// passed output row k (line 4 with row 3). The loader reads a block line by
+// line, each line once it is free, and marks it full when its last read has
+// been written; the send of a row waits for its two lines to be full.
 module mcdi_interp (
   input  logic        clk,
   input  logic        rst_n,
@@ -131,14 +138,19 @@ module mcdi_interp (
   assign last_col = (block_col == width - 7'd1);
   assign last_row = (block_row == height - 7'd1);
 
-  // block state
-  typedef enum logic [1:0] {
-    IDLE,
-    LOAD,
-    SEND
-  } state_t;
+  // loader state
+  logic        load_active;
+  logic        handed;
+  logic [2:0]  win_line;
+  logic        win_part;
+  logic [2:0]  cur_line;
+  logic [1:0]  cur_part;
+  logic [2:0]  old_line;
+  logic        old_part;
+  logic [2:0]  lines_done;
+  logic [4:0]  line_full;
 
-  state_t      state;
+  // settings of the popped block that the send needs
   logic [1:0]  block_label;
   logic signed [5:0] prev_group_offset;
   logic signed [5:0] next_group_offset;
@@ -146,11 +158,23 @@ module mcdi_interp (
   logic [1:0]  next_phase;
   logic [3:0]  prev_line_base;
   logic [3:0]  next_line_base;
-  logic [3:0]  win_count;
-  logic [4:0]  cur_count;
-  logic [3:0]  old_count;
+  logic        block_first_col;
+  logic        block_last_col;
+  logic        block_last;
+
+  // send state and the settings of the block being sent
+  logic        send_active;
   logic [4:0]  pixel;
+  logic        row_ready;
+  logic        send_fire;
   logic        block_done;
+  logic        take;
+  logic [1:0]  send_label;
+  logic [1:0]  send_prev_phase;
+  logic [1:0]  send_next_phase;
+  logic        send_first_col;
+  logic        send_last_col;
+  logic        send_last;
 
   // vectors of the popped block
   logic [1:0]  pop_label;
@@ -169,22 +193,52 @@ module mcdi_interp (
   assign next_dy = pop_fwd[15:8];
   assign prev_shift = -prev_dx;
 
-  assign queue_pop = (state == IDLE) && (queue_count != 3'd0);
+  // A block is popped when the loader is free and the block before has passed to the send.
+  assign queue_pop = !load_active && handed && (queue_count != 3'd0);
 
-  // read issue
+  // Each port reads the block line by line, each line once it is free: the window rows 0 to 3 (two
+  // words, then the third), field n lines 0 to 4 (four reads) and field n-2 lines 0 to 4 (two
+  // words). A line is complete when every port has passed it, one line a cycle at most, since
+  // each port passes at most one line a cycle.
   logic        win_issue;
   logic        cur_issue;
   logic        old_issue;
+  logic [2:0]  win_line_next;
+  logic [2:0]  win_passed;
+  logic [2:0]  cur_line_next;
+  logic [2:0]  old_line_next;
+  logic [2:0]  lines_passed;
+  logic        line_end;
   logic        load_end;
-  logic        tags_empty;
 
-  assign win_issue = (state == LOAD) && (win_count != 4'd8) && !win_busy_next;
-  assign cur_issue = (state == LOAD) && (cur_count != 5'd20) && !cur_busy_next;
-  assign old_issue = (state == LOAD) && (old_count != 4'd10);
+  assign win_issue = load_active && (win_line != 3'd4) && !line_full[win_line] && !win_busy_next;
+  assign cur_issue = load_active && (cur_line != 3'd5) && !line_full[cur_line] && !cur_busy_next;
+  assign old_issue = load_active && (old_line != 3'd5) && !line_full[old_line];
+  assign win_line_next = win_line + {2'b00, win_issue && win_part};
+  assign cur_line_next = cur_line + {2'b00, cur_issue && (cur_part == 2'd3)};
+  assign old_line_next = old_line + {2'b00, old_issue && old_part};
+  // the window has no line 4
+  assign win_passed = (win_line_next == 3'd4) ? 3'd5 : win_line_next;
+
+  always_comb begin
+    lines_passed = win_passed;
+    if (cur_line_next < lines_passed) begin
+      lines_passed = cur_line_next;
+    end
+    if (old_line_next < lines_passed) begin
+      lines_passed = old_line_next;
+    end
+  end
+
+  assign line_end = load_active && (lines_passed != lines_done);
+  assign load_end = line_end && (lines_done == 3'd4);
 
   // return tags
   logic        win_tag_d1;
   logic        win_tag_d2;
+  logic [1:0]  win_swap_d0;
+  logic [1:0]  win_swap_d1;
+  logic [1:0]  win_swap_d2;
   logic [2:0]  win_index_d0;
   logic [2:0]  win_index_d1;
   logic [2:0]  win_index_d2;
@@ -199,88 +253,184 @@ module mcdi_interp (
   logic [3:0]  old_index_d1;
   logic [3:0]  old_index_d2;
 
-  assign tags_empty = !win_read && !win_tag_d1 && !win_tag_d2 && !cur_read && !cur_tag_d1 && !cur_tag_d2 &&
-                      !old_read && !old_tag_d1 && !old_tag_d2;
-  assign load_end = (state == LOAD) && (win_count == 4'd8) && (cur_count == 5'd20) && (old_count == 4'd10) && tags_empty;
+  // A line is full at the edge that writes its last read, three edges after that read issued.
+  logic        line_done_d0;
+  logic        line_done_d1;
+  logic        line_done_d2;
+  logic [2:0]  line_index_d0;
+  logic [2:0]  line_index_d1;
+  logic [2:0]  line_index_d2;
 
   // output pipeline
   logic        stage_valid;
   logic        measure_valid;
   logic        advance;
+  logic [1:0]  pixel_row;
+  logic        row_end;
 
   assign advance = !measure_valid || out_ready;
-  assign block_done = (state == SEND) && advance && (pixel == 5'd31);
+  assign pixel_row = pixel[4:3];
+  assign row_ready = line_full[{1'b0, pixel_row}] && line_full[{1'b0, pixel_row} + 3'd1];
+  assign send_fire = send_active && row_ready && advance;
+  assign row_end = send_fire && (pixel[2:0] == 3'd7);
+  assign block_done = send_fire && (pixel == 5'd31);
+  assign take = !handed && (!send_active || block_done);
 
+  // loader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      win_count <= 4'd0;
-      cur_count <= 5'd0;
-      old_count <= 4'd0;
-      pixel <= 5'd0;
+      load_active <= 1'b0;
+      handed <= 1'b1;
+      win_line <= 3'd0;
+      win_part <= 1'b0;
+      cur_line <= 3'd0;
+      cur_part <= 2'd0;
+      old_line <= 3'd0;
+      old_part <= 1'b0;
+      lines_done <= 3'd0;
       block_row <= 7'd0;
       block_col <= 7'd0;
       row_base <= 13'd0;
+    end else if (start) begin
+      load_active <= 1'b0;
+      handed <= 1'b1;
+      win_line <= 3'd0;
+      win_part <= 1'b0;
+      cur_line <= 3'd0;
+      cur_part <= 2'd0;
+      old_line <= 3'd0;
+      old_part <= 1'b0;
+      lines_done <= 3'd0;
+      block_row <= 7'd0;
+      block_col <= 7'd0;
+      row_base <= 13'd0;
+    end else begin
+      if (queue_pop) begin
+        load_active <= 1'b1;
+        handed <= 1'b0;
+        win_line <= 3'd0;
+        win_part <= 1'b0;
+        cur_line <= 3'd0;
+        cur_part <= 2'd0;
+        old_line <= 3'd0;
+        old_part <= 1'b0;
+        lines_done <= 3'd0;
+      end else begin
+        if (take) begin
+          handed <= 1'b1;
+        end
+        if (win_issue) begin
+          win_line <= win_line_next;
+          win_part <= !win_part;
+        end
+        if (cur_issue) begin
+          cur_line <= cur_line_next;
+          cur_part <= cur_part + 2'd1;
+        end
+        if (old_issue) begin
+          old_line <= old_line_next;
+          old_part <= !old_part;
+        end
+        if (line_end) begin
+          lines_done <= lines_done + 3'd1;
+        end
+      end
+      if (load_end) begin
+        load_active <= 1'b0;
+        if (last_col) begin
+          block_col <= 7'd0;
+          block_row <= block_row + 7'd1;
+          row_base <= row_base + {6'd0, width};
+        end else begin
+          block_col <= block_col + 7'd1;
+        end
+      end
+    end
+  end
+
+  // line state: full from the write of its last read to the end of the last output row that reads it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_full <= 5'd0;
+      line_done_d0 <= 1'b0;
+      line_done_d1 <= 1'b0;
+      line_done_d2 <= 1'b0;
+    end else if (start) begin
+      line_full <= 5'd0;
+      line_done_d0 <= 1'b0;
+      line_done_d1 <= 1'b0;
+      line_done_d2 <= 1'b0;
+    end else begin
+      line_done_d0 <= line_end;
+      line_done_d1 <= line_done_d0;
+      line_done_d2 <= line_done_d1;
+      for (int line = 0; line < 5; line++) begin
+        if (line_done_d2 && (line_index_d2 == 3'(line))) begin
+          line_full[line] <= 1'b1;
+        end else if (row_end && (({1'b0, pixel_row} == 3'(line)) || ((pixel_row == 2'd3) && (line == 4)))) begin
+          line_full[line] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_index_d0 <= lines_done;
+    line_index_d1 <= line_index_d0;
+    line_index_d2 <= line_index_d1;
+  end
+
+  // send
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_active <= 1'b0;
+      pixel <= 5'd0;
       block_linear <= 13'd0;
       finished <= 1'b0;
     end else if (start) begin
-      state <= IDLE;
-      win_count <= 4'd0;
-      cur_count <= 5'd0;
-      old_count <= 4'd0;
+      send_active <= 1'b0;
       pixel <= 5'd0;
-      block_row <= 7'd0;
-      block_col <= 7'd0;
-      row_base <= 13'd0;
       block_linear <= 13'd0;
       finished <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (queue_pop) begin
-            state <= LOAD;
-            win_count <= 4'd0;
-            cur_count <= 5'd0;
-            old_count <= 4'd0;
-          end
+      if (send_fire) begin
+        pixel <= pixel + 5'd1;
+      end
+      if (take) begin
+        send_active <= 1'b1;
+      end else if (block_done) begin
+        send_active <= 1'b0;
+      end
+      if (block_done) begin
+        block_linear <= block_linear + 13'd1;
+        if (send_last) begin
+          finished <= 1'b1;
         end
-        LOAD: begin
-          if (win_issue) begin
-            win_count <= win_count + 4'd1;
-          end
-          if (cur_issue) begin
-            cur_count <= cur_count + 5'd1;
-          end
-          if (old_issue) begin
-            old_count <= old_count + 4'd1;
-          end
-          if (load_end) begin
-            state <= SEND;
-            pixel <= 5'd0;
-          end
-        end
-        default: begin
-          if (advance) begin
-            pixel <= pixel + 5'd1;
-          end
-          if (block_done) begin
-            state <= IDLE;
-            block_linear <= block_linear + 13'd1;
-            if (last_col) begin
-              block_col <= 7'd0;
-              block_row <= block_row + 7'd1;
-              row_base <= row_base + {6'd0, width};
-              if (last_row) begin
-                finished <= 1'b1;
-              end
-            end else begin
-              block_col <= block_col + 7'd1;
-            end
-          end
-        end
-      endcase
+      end
     end
   end
+
+  // lines whose last read is on the way
+  logic [4:0] lines_pending;
+
+  always_comb begin
+    lines_pending = 5'd0;
+    if (line_done_d0) lines_pending[line_index_d0] = 1'b1;
+    if (line_done_d1) lines_pending[line_index_d1] = 1'b1;
+    if (line_done_d2) lines_pending[line_index_d2] = 1'b1;
+  end
+
+  // A line's last read and the end of the last row that reads it never meet at one edge, and no
+  // port reads a line while that line's last read for the block before is still on the way.
+  assert property (@(posedge clk) disable iff (!rst_n || start)
+    (line_done_d2 && row_end) |-> !((line_index_d2 == {1'b0, pixel_row}) || ((pixel_row == 2'd3) && (line_index_d2 == 3'd4))));
+  assert property (@(posedge clk) disable iff (!rst_n || start)
+    (win_issue || cur_issue || old_issue) |->
+      !((win_issue && lines_pending[win_line]) || (cur_issue && lines_pending[cur_line]) ||
+        (old_issue && lines_pending[old_line])));
+  // The send never waits on a line that the loader cannot reach.
+  assert property (@(posedge clk) disable iff (!rst_n || start)
+    (send_active && !row_ready) |-> (load_active || line_done_d0 || line_done_d1 || line_done_d2));
 
   // lowest group still read, plus the ring
   always_ff @(posedge clk or negedge rst_n) begin
@@ -310,6 +460,9 @@ module mcdi_interp (
       next_phase <= next_dx[1:0];
       prev_line_base <= 4'(8'sd6 - prev_dy);
       next_line_base <= 4'(8'sd6 + next_dy);
+      block_first_col <= (block_col == 7'd0);
+      block_last_col <= last_col;
+      block_last <= last_col && last_row;
     end
   end else begin : g_settings_free
     always_ff @(posedge clk) begin
@@ -321,9 +474,51 @@ module mcdi_interp (
         next_phase <= next_dx[1:0];
         prev_line_base <= 4'(8'sd6 - prev_dy);
         next_line_base <= 4'(8'sd6 + next_dy);
+        block_first_col <= (block_col == 7'd0);
+        block_last_col <= last_col;
+        block_last <= last_col && last_row;
       end
     end
   end
+
+  // settings of the block being sent, taken when the send takes the popped block
+  if (mcdi_power_pkg::CLOCK_GATES) begin : g_send_gate
+    logic gated_clk;
+
+    mcdi_clock_gate u_gate (
+      .clk     (clk),
+      .en      (take),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      send_label <= block_label;
+      send_prev_phase <= prev_phase;
+      send_next_phase <= next_phase;
+      send_first_col <= block_first_col;
+      send_last_col <= block_last_col;
+      send_last <= block_last;
+    end
+  end else begin : g_send_free
+    always_ff @(posedge clk) begin
+      if (take) begin
+        send_label <= block_label;
+        send_prev_phase <= prev_phase;
+        send_next_phase <= next_phase;
+        send_first_col <= block_first_col;
+        send_last_col <= block_last_col;
+        send_last <= block_last;
+      end
+    end
+  end
+
+  // the first word of a row is odd when its start word is; the choice travels with the read
+  logic prev_swap;
+  logic next_swap;
+
+  assign prev_swap = prev_group_offset[0];
+  assign next_swap = next_group_offset[0];
 
   // window reads: two words a row, then the third
   logic signed [5:0] prev_offset_issue;
@@ -337,8 +532,8 @@ module mcdi_interp (
   logic [8:0]  next_even_issue;
   logic [8:0]  next_odd_issue;
 
-  assign prev_offset_issue = prev_group_offset + (win_count[0] ? 6'sd2 : 6'sd0);
-  assign next_offset_issue = next_group_offset + (win_count[0] ? 6'sd2 : 6'sd0);
+  assign prev_offset_issue = prev_group_offset + (win_part ? 6'sd2 : 6'sd0);
+  assign next_offset_issue = next_group_offset + (win_part ? 6'sd2 : 6'sd0);
   assign remaining_x = width - 7'd1 - block_col;
 
   // ring position of the block
@@ -365,7 +560,7 @@ module mcdi_interp (
     .last_slot  (last_slot),
     .left_room  (left_room),
     .right_room (right_room),
-    .line       (prev_line_base + {2'b00, win_count[2:1]}),
+    .line       (prev_line_base + {2'b00, win_line[1:0]}),
     .even_addr  (prev_even_issue),
     .odd_addr   (prev_odd_issue)
   );
@@ -377,7 +572,7 @@ module mcdi_interp (
     .last_slot  (last_slot),
     .left_room  (left_room),
     .right_room (right_room),
-    .line       (next_line_base + {2'b00, win_count[2:1]}),
+    .line       (next_line_base + {2'b00, win_line[1:0]}),
     .even_addr  (next_even_issue),
     .odd_addr   (next_odd_issue)
   );
@@ -388,8 +583,8 @@ module mcdi_interp (
   logic [4:0] cur_group;
   logic [4:0] cur_slot;
 
-  assign cur_line_issue = cur_count[4:2];
-  assign cur_part_issue = cur_count[1:0];
+  assign cur_line_issue = cur_line;
+  assign cur_part_issue = cur_part;
 
   always_comb begin
     case (cur_part_issue)
@@ -442,20 +637,23 @@ module mcdi_interp (
       prev_odd_addr <= prev_odd_issue;
       next_even_addr <= next_even_issue;
       next_odd_addr <= next_odd_issue;
-      win_index_d0 <= win_count[2:0];
+      win_index_d0 <= {win_line[1:0], win_part};
+      win_swap_d0 <= {prev_swap, next_swap};
     end
 
     always_ff @(posedge clk) begin
       if (cur_issue) begin
         cur_addr <= {cur_line_issue, cur_slot, cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
-        cur_index_d0 <= cur_count;
+        cur_index_d0 <= {cur_line, cur_part};
       end
       if (old_issue) begin
-        old_addr <= {old_count[3:1], block_slot, old_count[0]};
-        old_index_d0 <= old_count;
+        old_addr <= {old_line, block_slot, old_part};
+        old_index_d0 <= {old_line, old_part};
       end
       win_index_d1 <= win_index_d0;
       win_index_d2 <= win_index_d1;
+      win_swap_d1 <= win_swap_d0;
+      win_swap_d2 <= win_swap_d1;
       cur_index_d1 <= cur_index_d0;
       cur_index_d2 <= cur_index_d1;
       old_index_d1 <= old_index_d0;
@@ -468,18 +666,21 @@ module mcdi_interp (
         prev_odd_addr <= prev_odd_issue;
         next_even_addr <= next_even_issue;
         next_odd_addr <= next_odd_issue;
-        win_index_d0 <= win_count[2:0];
+        win_index_d0 <= {win_line[1:0], win_part};
+      win_swap_d0 <= {prev_swap, next_swap};
       end
       if (cur_issue) begin
         cur_addr <= {cur_line_issue, cur_slot, cur_part_issue == 2'd1 || cur_part_issue == 2'd2};
-        cur_index_d0 <= cur_count;
+        cur_index_d0 <= {cur_line, cur_part};
       end
       if (old_issue) begin
-        old_addr <= {old_count[3:1], block_slot, old_count[0]};
-        old_index_d0 <= old_count;
+        old_addr <= {old_line, block_slot, old_part};
+        old_index_d0 <= {old_line, old_part};
       end
       win_index_d1 <= win_index_d0;
       win_index_d2 <= win_index_d1;
+      win_swap_d1 <= win_swap_d0;
+      win_swap_d2 <= win_swap_d1;
       cur_index_d1 <= cur_index_d0;
       cur_index_d2 <= cur_index_d1;
       old_index_d1 <= old_index_d0;
@@ -493,13 +694,6 @@ module mcdi_interp (
   always_ff @(posedge clk) begin
     old_data <= old_dout;
   end
-
-  // the first word of a row is odd when its start word is
-  logic prev_swap;
-  logic next_swap;
-
-  assign prev_swap = prev_group_offset[0];
-  assign next_swap = next_group_offset[0];
 
   // local buffers
   logic [95:0] prev_rows [4];
@@ -515,10 +709,10 @@ module mcdi_interp (
     logic [31:0] prev_third;
     logic [31:0] next_third;
 
-    assign prev_pair = prev_swap ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
-    assign next_pair = next_swap ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
-    assign prev_third = prev_swap ? prev_odd_data : prev_even_data;
-    assign next_third = next_swap ? next_odd_data : next_even_data;
+    assign prev_pair = win_swap_d2[1] ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
+    assign next_pair = win_swap_d2[0] ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
+    assign prev_third = win_swap_d2[1] ? prev_odd_data : prev_even_data;
+    assign next_third = win_swap_d2[0] ? next_odd_data : next_even_data;
 
     // window rows: two words, then the third
     for (genvar row = 0; row < 4; row++) begin : g_row
@@ -629,11 +823,11 @@ module mcdi_interp (
     always_ff @(posedge clk) begin
       if (win_tag_d2) begin
         if (!win_index_d2[0]) begin
-          prev_rows[win_index_d2[2:1]][63:0] <= prev_swap ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
-          next_rows[win_index_d2[2:1]][63:0] <= next_swap ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
+          prev_rows[win_index_d2[2:1]][63:0] <= win_swap_d2[1] ? {prev_even_data, prev_odd_data} : {prev_odd_data, prev_even_data};
+          next_rows[win_index_d2[2:1]][63:0] <= win_swap_d2[0] ? {next_even_data, next_odd_data} : {next_odd_data, next_even_data};
         end else begin
-          prev_rows[win_index_d2[2:1]][95:64] <= prev_swap ? prev_odd_data : prev_even_data;
-          next_rows[win_index_d2[2:1]][95:64] <= next_swap ? next_odd_data : next_even_data;
+          prev_rows[win_index_d2[2:1]][95:64] <= win_swap_d2[1] ? prev_odd_data : prev_even_data;
+          next_rows[win_index_d2[2:1]][95:64] <= win_swap_d2[0] ? next_odd_data : next_even_data;
         end
       end
       if (cur_tag_d2) begin
@@ -655,13 +849,11 @@ module mcdi_interp (
   end
 
   // pixel selection
-  logic [1:0]  pixel_row;
   logic [2:0]  pixel_col;
   logic [79:0] line_a;
   logic [79:0] line_e;
   logic [79:0] line_cur;
 
-  assign pixel_row = pixel[4:3];
   assign pixel_col = pixel[2:0];
 
   // clamp x-1 and x+1 at the field edges
@@ -675,8 +867,8 @@ module mcdi_interp (
     end
   endfunction
 
-  assign line_a = clamp_line(cur_lines[{1'b0, pixel_row}], block_col == 7'd0, last_col);
-  assign line_e = clamp_line(cur_lines[{1'b0, pixel_row} + 3'd1], block_col == 7'd0, last_col);
+  assign line_a = clamp_line(cur_lines[{1'b0, pixel_row}], send_first_col, send_last_col);
+  assign line_e = clamp_line(cur_lines[{1'b0, pixel_row} + 3'd1], send_first_col, send_last_col);
   assign line_cur = cur_lines[{1'b0, pixel_row} + {2'b00, parity}];
 
   logic [7:0]  stage_cur;
@@ -698,7 +890,7 @@ module mcdi_interp (
     end else if (start) begin
       stage_valid <= 1'b0;
     end else if (advance) begin
-      stage_valid <= (state == SEND);
+      stage_valid <= send_active && row_ready;
     end
   end
 
@@ -707,7 +899,7 @@ module mcdi_interp (
 
     mcdi_clock_gate u_gate (
       .clk     (clk),
-      .en      (advance && (state == SEND)),
+      .en      (send_fire),
       .scan_en (scan_en),
       .gclk    (gated_clk)
     );
@@ -722,13 +914,13 @@ module mcdi_interp (
       stage_wp <= line_e[8*pixel_col +: 8];
       stage_old_a <= old_lines[{1'b0, pixel_row}][8*pixel_col +: 8];
       stage_old_e <= old_lines[{1'b0, pixel_row} + 3'd1][8*pixel_col +: 8];
-      stage_prev <= prev_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, prev_phase}) +: 8];
-      stage_next <= next_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, next_phase}) +: 8];
-      stage_label <= block_label;
+      stage_prev <= prev_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, send_prev_phase}) +: 8];
+      stage_next <= next_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, send_next_phase}) +: 8];
+      stage_label <= send_label;
     end
   end else begin : g_stage_free
     always_ff @(posedge clk) begin
-      if (advance && (state == SEND)) begin
+      if (send_fire) begin
         stage_cur <= line_cur[8*({1'b0, pixel_col} + 4'd1) +: 8];
         stage_u0 <= line_a[8*({1'b0, pixel_col} + 4'd1) +: 8];
         stage_w0 <= line_e[8*({1'b0, pixel_col} + 4'd1) +: 8];
@@ -738,9 +930,9 @@ module mcdi_interp (
         stage_wp <= line_e[8*pixel_col +: 8];
         stage_old_a <= old_lines[{1'b0, pixel_row}][8*pixel_col +: 8];
         stage_old_e <= old_lines[{1'b0, pixel_row} + 3'd1][8*pixel_col +: 8];
-        stage_prev <= prev_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, prev_phase}) +: 8];
-        stage_next <= next_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, next_phase}) +: 8];
-        stage_label <= block_label;
+        stage_prev <= prev_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, send_prev_phase}) +: 8];
+        stage_next <= next_rows[pixel_row][8*({1'b0, pixel_col} + {2'b00, send_next_phase}) +: 8];
+        stage_label <= send_label;
       end
     end
   end

@@ -213,9 +213,10 @@ module mcdi_rates_tb;
     $display("mcdi_rates_tb: deadlock size %0dx%0d parity %0d sink %s: no transfer for %0d core cycles, beats %0d of %0d, pixel pairs %0d, vector words %0d",
              job.model.width, job.model.height, job.model.parity, sink_text(sink_mode), STALL_LIMIT, beat_index,
              job.total_beats(), pix_sent, vec_sent);
-    $display("mcdi_rates_tb: deadlock state pix_valid %b pix_ready %b vec_valid %b vec_ready %b fetch_ready %b search state %0d interpolator state %0d label queue %0d",
+    $display("mcdi_rates_tb: deadlock state pix_valid %b pix_ready %b vec_valid %b vec_ready %b fetch_ready %b search state %0d interpolator load %b lines %0d send %b pair %0d lines full %b label queue %0d",
              pix_valid, pix_ready, vec_valid, vec_ready, fetch_ready, int'(dut.u_core.u_candgen.state),
-             int'(dut.u_core.u_interp.state), dut.u_core.u_interp.queue_count);
+             dut.u_core.u_interp.load_active, dut.u_core.u_interp.lines_done, dut.u_core.u_interp.send_active,
+             dut.u_core.u_interp.pixel, dut.u_core.u_interp.line_full, dut.u_core.u_interp.queue_count);
   endfunction
 
   // output data against the model
@@ -329,6 +330,7 @@ module mcdi_rates_tb;
   // interpolator probes, read only
   bit probe_on;
   int pop_count;
+  int take_count;
   bit starved;
   bit backlogged[];
   bit stalled[];
@@ -341,6 +343,7 @@ module mcdi_rates_tb;
 
   function automatic void probe_reset(int blocks);
     pop_count = 0;
+    take_count = 0;
     starved = 0;
     backlogged = new[blocks];
     stalled = new[blocks];
@@ -362,36 +365,39 @@ module mcdi_rates_tb;
     end
   endfunction
 
-  // one cycle of the interpolator: its own block for load and send, the port's block for the search
+  // one cycle of the interpolator: the loaded block for the load, the sent block for the send, the
+  // port's block for the search
   function automatic void probe_cycle();
     int block;
-    int state;
     int loading;
+    int sending;
     bit win_blocked, cur_blocked;
     if (!probe_on || job == null) return;
     block = pix_sent / 32;
     if (block >= job.model.blocks()) return;
-    state = int'(dut.u_core.u_interp.state);
-    if (state == 0) begin
-      if (dut.u_core.u_interp.queue_count == 3'd0) starved = 1;
-      else if (pop_count < job.model.blocks()) begin
-        backlogged[pop_count] = !starved;
-        starved = 0;
-        pop_count++;
-      end
+    // the loader is free to take a label and the queue holds none
+    if (dut.u_core.u_interp.load_active === 1'b0 && dut.u_core.u_interp.handed === 1'b1 &&
+        dut.u_core.u_interp.queue_count == 3'd0) starved = 1;
+    if (dut.u_core.u_interp.queue_pop === 1'b1 && pop_count < job.model.blocks()) begin
+      backlogged[pop_count] = !starved;
+      starved = 0;
+      pop_count++;
     end
+    if (dut.u_core.u_interp.take === 1'b1) take_count++;
     if (pix_ready !== 1'b1) stalled[block] = 1;
     if (dut.u_core.search_win_request_next === 1'b1 || dut.u_core.search_cur_request_next === 1'b1)
       search_port_cycles[block]++;
     loading = pop_count - 1;
+    sending = take_count - 1;
+    if (sending >= 0 && sending < job.model.blocks() && dut.u_core.u_interp.send_active === 1'b1)
+      send_cycles[sending]++;
     if (loading < 0) return;
-    win_blocked = dut.u_core.u_interp.win_count != 4'd8 && dut.u_core.search_win_request_next === 1'b1;
-    cur_blocked = dut.u_core.u_interp.cur_count != 5'd20 && dut.u_core.search_cur_request_next === 1'b1;
-    if (state == 1) begin
+    win_blocked = dut.u_core.u_interp.win_line != 3'd4 && dut.u_core.search_win_request_next === 1'b1;
+    cur_blocked = dut.u_core.u_interp.cur_line != 3'd5 && dut.u_core.search_cur_request_next === 1'b1;
+    if (dut.u_core.u_interp.load_active === 1'b1) begin
       load_cycles[loading]++;
       if (win_blocked || cur_blocked) blocked_cycles[loading]++;
     end
-    if (state == 2) send_cycles[loading]++;
   endfunction
 
   function automatic void probe_pair_sent();
