@@ -997,18 +997,19 @@ Interpolation). It is laid out from its patched copy of the sources with
 compact-eco-layout``).
 
 **RTL.** The patch ``eco/compact_eco_rtl.patch`` adds a flag "B is zero" for
-each of the four queue entries, written at the queue's write from ``label_bwd``,
-selected at the pop and carried through the settings, stage and measure
-registers beside the label. Each flag is a register of its own on the ungated
-clock, with exactly the enable of the clock gate of the register beside it
-(the entry's write enable, ``queue_pop``, and the stage and measure advance
+each of the four queue entries, written at the queue's write from
+``label_bwd``, selected at the pop and carried through the popped block's
+settings, the sent block's settings and the stage and measure registers beside
+the label. Each flag is a register of its own on the ungated clock, with
+exactly the enable of the clock gate of the register beside it (the entry's
+write enable, ``queue_pop``, ``take``, and the stage and measure advance
 terms). The term sits on code bit 1 where it leaves the interpolator, ahead of
 both the pixel output register and its skid register, and the
 interpolated-pixel select keeps the label. The winners lie in -64..64 (dx) and
 -6..6 (dy), so the zero test reads the low 7 bits of dx and 4 of dy, and an
-assertion holds the range. A zero test after the pop is not possible:
-synthesis folds the forcing of an unreliable block's n-1 offsets into the
-queue's read select (run r413).
+assertion holds the range. A zero test after the pop is not possible: synthesis
+folds the forcing of an unreliable block's n-1 offsets into the queue's read
+select (run r413).
 
 **Layout.** ``mcdi_compact``'s spare cells could not carry the change: on
 release 1.4.1's layout none of its 23 released drivers had a spare gate within

@@ -1,6 +1,6 @@
 --- a/rtl/mcdi_interp.sv
 +++ b/rtl/mcdi_interp.sv
-@@ -70,6 +70,17 @@
+@@ -77,6 +77,17 @@
    logic [2:0]  queue_count;
    logic        queue_pop;
  
@@ -18,7 +18,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        queue_write <= 2'd0;
-@@ -109,12 +120,24 @@
+@@ -116,12 +127,24 @@
          store <= {label, label_fwd, label_bwd};
        end
  
@@ -43,7 +43,7 @@
        end
      end
    end
-@@ -161,6 +184,7 @@
+@@ -185,6 +208,7 @@
    logic signed [7:0] next_dx;
    logic signed [7:0] next_dy;
    logic signed [7:0] prev_shift;
@@ -51,31 +51,35 @@
  
    assign {pop_label, pop_fwd, pop_bwd} = queue[queue_read];
    assign prev_dx = (pop_label == UNRELIABLE) ? 8'sd0 : pop_bwd[7:0];
-@@ -168,6 +192,7 @@
+@@ -192,6 +216,7 @@
    assign next_dx = pop_fwd[7:0];
    assign next_dy = pop_fwd[15:8];
    assign prev_shift = -prev_dx;
 +  assign pop_bwd_zero = queue_bwd_zero[queue_read];
  
-   assign queue_pop = (state == IDLE) && (queue_count != 3'd0);
+   // A block is popped when the loader is free and the block before has passed to the send.
+   assign queue_pop = !load_active && handed && (queue_count != 3'd0);
+@@ -520,6 +545,19 @@
+   assign prev_swap = prev_group_offset[0];
+   assign next_swap = next_group_offset[0];
  
-@@ -325,6 +350,15 @@
-     end
-   end
- 
-+  // zero backward winner of the block, beside its settings
++  // zero backward winner of the popped block and of the block being sent, beside their settings
 +  logic block_bwd_zero;
++  logic send_bwd_zero;
 +
 +  always_ff @(posedge clk) begin
 +    if (queue_pop) begin
 +      block_bwd_zero <= pop_bwd_zero;
++    end
++    if (take) begin
++      send_bwd_zero <= block_bwd_zero;
 +    end
 +  end
 +
    // window reads: two words a row, then the third
    logic signed [5:0] prev_offset_issue;
    logic signed [5:0] next_offset_issue;
-@@ -691,6 +725,7 @@
+@@ -883,6 +921,7 @@
    logic [7:0]  stage_prev;
    logic [7:0]  stage_next;
    logic [1:0]  stage_label;
@@ -83,20 +87,20 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -745,6 +780,12 @@
+@@ -937,6 +976,12 @@
      end
    end
  
 +  always_ff @(posedge clk) begin
-+    if (advance && (state == SEND)) begin
-+      stage_bwd_zero <= block_bwd_zero;
++    if (send_fire) begin
++      stage_bwd_zero <= send_bwd_zero;
 +    end
 +  end
 +
    // differences and means
    function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
      absolute_difference = (a > b) ? a - b : b - a;
-@@ -758,6 +799,7 @@
+@@ -950,6 +995,7 @@
  
    logic [7:0] measure_cur;
    logic [1:0] measure_label;
@@ -104,7 +108,7 @@
    logic       measure_still;
    logic [7:0] measure_prev;
    logic [7:0] measure_next;
-@@ -824,6 +866,12 @@
+@@ -1016,6 +1062,12 @@
      end
    end
  
@@ -117,7 +121,7 @@
    // interpolated pixel
    logic [7:0] edge_pixel;
    logic [7:0] interpolated;
-@@ -852,7 +900,12 @@
+@@ -1044,7 +1096,12 @@
    end
  
    assign out_valid = measure_valid;

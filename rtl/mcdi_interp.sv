@@ -428,6 +428,12 @@ module mcdi_interp (
     (win_issue || cur_issue || old_issue) |->
       !((win_issue && lines_pending[win_line]) || (cur_issue && lines_pending[cur_line]) ||
         (old_issue && lines_pending[old_line])));
+  // Every buffer write goes to a line that is not full, so no write reaches a line that the send
+  // still reads.
+  assert property (@(posedge clk) disable iff (!rst_n || start)
+    (win_tag_d2 || cur_tag_d2 || old_tag_d2) |->
+      !((win_tag_d2 && line_full[{1'b0, win_index_d2[2:1]}]) || (cur_tag_d2 && line_full[cur_index_d2[4:2]]) ||
+        (old_tag_d2 && line_full[old_index_d2[3:1]])));
   // The send never waits on a line that the loader cannot reach.
   assert property (@(posedge clk) disable iff (!rst_n || start)
     (send_active && !row_ready) |-> (load_active || line_done_d0 || line_done_d1 || line_done_d2));
