@@ -1,19 +1,11 @@
 // Interpolator
 //
-// Takes labelled blocks in raster order from a four-entry queue. For each
-// block it reads what the missing pixels can need into local buffers: the four
-// n-1 and n+1 rows displaced by the winners (undisplaced n-1 in an unreliable
-// block, for the still case), the five field n lines of the group with one
-// pixel either side, and the five n-2 lines. It sends the block's 32 pixel
-// pairs, one a cycle, through two register stages into the pixel output, and
-// reads only when the search leaves a port free.
-//
-// The loads and the send overlap. The buffers are kept by line: line k holds
-// window row k (k < 4), field n line k and field n-2 line k. Output row r reads
-// lines r and r+1, so line k is free for the next block once the send has
-// passed output row k (line 4 with row 3). The loader reads a block line by
-// line, each line once it is free, and marks it full when its last read has
-// been written; the send of a row waits for its two lines to be full.
+// Takes labelled blocks in raster order from a four-entry queue, reads what a block's missing pixels
+// can need into local buffers (the n-1 and n+1 rows displaced by the winners, five field n lines
+// with a pixel either side, five n-2 lines) whenever the search leaves a port free, and sends the
+// block's 32 pixel pairs, one a cycle, through two register stages. The buffers are kept by line.
+// Output row r reads lines r and r+1, so we load line k of the next block once the send has passed
+// row k, and a row waits only for its own two lines.
 module mcdi_interp (
   input  logic        clk,
   input  logic        rst_n,
