@@ -412,23 +412,25 @@ module mcdi_interp (
     if (line_done_d2) lines_pending[line_index_d2] = 1'b1;
   end
 
-  // A line's last read and the end of the last row that reads it never meet at one edge, and no
-  // port reads a line while that line's last read for the block before is still on the way.
-  assert property (@(posedge clk) disable iff (!rst_n || start)
-    (line_done_d2 && row_end) |-> !((line_index_d2 == {1'b0, pixel_row}) || ((pixel_row == 2'd3) && (line_index_d2 == 3'd4))));
-  assert property (@(posedge clk) disable iff (!rst_n || start)
-    (win_issue || cur_issue || old_issue) |->
-      !((win_issue && lines_pending[win_line]) || (cur_issue && lines_pending[cur_line]) ||
-        (old_issue && lines_pending[old_line])));
-  // Every buffer write goes to a line that is not full, so no write reaches a line that the send
-  // still reads.
-  assert property (@(posedge clk) disable iff (!rst_n || start)
-    (win_tag_d2 || cur_tag_d2 || old_tag_d2) |->
-      !((win_tag_d2 && line_full[{1'b0, win_index_d2[2:1]}]) || (cur_tag_d2 && line_full[cur_index_d2[4:2]]) ||
-        (old_tag_d2 && line_full[old_index_d2[3:1]])));
-  // The send never waits on a line that the loader cannot reach.
-  assert property (@(posedge clk) disable iff (!rst_n || start)
-    (send_active && !row_ready) |-> (load_active || line_done_d0 || line_done_d1 || line_done_d2));
+  // line hazards
+  always_ff @(posedge clk) begin
+    if (rst_n && !start) begin
+      // A line's last read never lands at the edge that ends the last row reading that line.
+      if (line_done_d2 && row_end) begin
+        assert ((line_index_d2 != {1'b0, pixel_row}) && !((pixel_row == 2'd3) && (line_index_d2 == 3'd4)));
+      end
+      // No port reads a line whose last read for the block before is still on the way, and no
+      // return lands in a full line, so the send's lines never change under it.
+      assert (!((win_issue && lines_pending[win_line]) || (cur_issue && lines_pending[cur_line]) ||
+                (old_issue && lines_pending[old_line])));
+      assert (!((win_tag_d2 && line_full[{1'b0, win_index_d2[2:1]}]) || (cur_tag_d2 && line_full[cur_index_d2[4:2]]) ||
+                (old_tag_d2 && line_full[old_index_d2[3:1]])));
+      // The send never waits on a line that the loader cannot reach.
+      if (send_active && !row_ready) begin
+        assert (load_active || line_done_d0 || line_done_d1 || line_done_d2);
+      end
+    end
+  end
 
   // lowest group still read, plus the ring
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,8 +13,8 @@ SURVIVOR_FILES_lane_tb := rtl/mcdi_power_pkg.sv rtl/mcdi_clock_gate.sv rtl/mcdi_
 SURVIVOR_BENCHES := candgen_tb region_tb lane_tb
 
 # survivor copy and the testbench that must fail it
-SURVIVOR_CASES := survivor5_buf_busy:candgen_tb survivor18_even_unclamped:candgen_tb survivor97_last_slot:candgen_tb \
-    survivor102_line_enable:region_tb survivor109_slot_capture:lane_tb
+SURVIVOR_CASES := survivor5_buf_busy:candgen_tb survivor18_even_unclamped:candgen_tb survivor95_last_slot:candgen_tb \
+    survivor101_line_enable:region_tb survivor109_slot_capture:lane_tb
 
 survivor-checks:
 	@for bench in $(SURVIVOR_BENCHES); do \
@@ -47,59 +47,41 @@ survivor-checks-bad:
 	done
 	@echo "$(words $(SURVIVOR_CASES)) survivor copies, each failed by its testbench as expected"
 
-ci-survivors: survivor-checks survivor-checks-bad formal-interp-frozen formal-interp-frozen-bad
+ci-survivors: survivor-checks survivor-checks-bad formal-interp-lines formal-interp-lines-bad
 
-# Survivor 29 of the interpolator (!cur_tag_d2 stuck at 1 in tags_empty). The stream miter compares
-# pixel pairs in transfer order, since the copies may differ in timing, and is bounded to
-# INTERP29_DEPTH cycles from reset. The buffer check is a proof for every depth.
-INTERP29 := $(B)/formal/interp_survivor29
-INTERP29_DEPTH ?= 40
-INTERP29_TIMEOUT ?= 1800
-INTERP29_FILES := rtl/mcdi_power_pkg.sv rtl/mcdi_win_addr.sv rtl/mcdi_interp.sv
-INTERP29_TAGS := !cur_read \&\& !cur_tag_d1 \&\& !cur_tag_d2 \&\&
-INTERP29_OUTPUT := assign out_data = {measure_cur, interpolated, measure_label};
+# The interpolator's own line assertions (no return lands in a full line, no line is read while its
+# last read for the block before is on the way, the send never waits on a line that no load will
+# fill) from reset with every input free, bounded to INTERP_LINES_DEPTH cycles. Two covers show
+# what that depth reaches: a return of the next block landing beside the send (step 24) and the
+# second block's send (step 46). A copy whose field n reads ignore the full lines must fail.
+INTERP_LINES := $(B)/formal/interp_lines
+INTERP_LINES_DEPTH ?= 70
+INTERP_LINES_TIMEOUT ?= 1800
+INTERP_LINES_FILES := rtl/mcdi_power_pkg.sv rtl/mcdi_win_addr.sv rtl/mcdi_interp.sv
+INTERP_LINES_GATE := \&\& !line_full\[cur_line\] \&\& !cur_busy_next
 
-.PHONY: interp-survivor29-copies formal-interp-survivor29 formal-interp-survivor29-bad \
-        formal-interp-frozen formal-interp-frozen-bad
+.PHONY: interp-lines-copies formal-interp-lines formal-interp-lines-bad
 
-# survivor copy, the same with the interpolated pixel inverted, and a copy that also drops !cur_tag_d1
-interp-survivor29-copies:
-	@rm -rf $(INTERP29) && mkdir -p $(INTERP29)
-	@cp tests/formal/interp_survivor29/* $(INTERP29_FILES) $(INTERP29)/
-	@sed -e 's/^module mcdi_interp (/module mcdi_interp_mutant (/' \
-	    -e 's/$(INTERP29_TAGS)/!cur_read \&\& !cur_tag_d1 \&\& 1'"'"'b1 \&\&/' \
-	    rtl/mcdi_interp.sv > $(INTERP29)/interp_mutant.sv
-	@sed -e 's/^module mcdi_interp (/module mcdi_interp_mutant (/' \
-	    -e 's/$(INTERP29_TAGS)/!cur_read \&\& !cur_tag_d1 \&\& 1'"'"'b1 \&\&/' \
-	    -e 's/$(INTERP29_OUTPUT)/assign out_data = {measure_cur, ~interpolated, measure_label};/' \
-	    rtl/mcdi_interp.sv > $(INTERP29)/fault_mutant.sv
-	@sed -e 's/^module mcdi_interp (/module mcdi_interp_mutant (/' \
-	    -e 's/$(INTERP29_TAGS)/!cur_read \&\& 1'"'"'b1 \&\& 1'"'"'b1 \&\&/' \
-	    rtl/mcdi_interp.sv > $(INTERP29)/frozen_mutant.sv
-	@for copy in interp_mutant:2 fault_mutant:3 frozen_mutant:2; do \
-	    test "$$(diff rtl/mcdi_interp.sv $(INTERP29)/$${copy%:*}.sv | grep -c '^>')" = $${copy#*:} || \
-	        { echo "$${copy%:*}: the mutation did not apply"; exit 1; }; done
-	@sed -i 's/^stream: depth .*/stream: depth $(INTERP29_DEPTH)/' $(INTERP29)/interp_survivor29.sby
+interp-lines-copies:
+	@rm -rf $(INTERP_LINES) && mkdir -p $(INTERP_LINES)
+	@cp tests/formal/interp_lines/* $(INTERP_LINES_FILES) $(INTERP_LINES)/
+	@sed -e 's/$(INTERP_LINES_GATE)/\&\& !cur_busy_next/' rtl/mcdi_interp.sv > $(INTERP_LINES)/fault_copy.sv
+	@test "$$(diff rtl/mcdi_interp.sv $(INTERP_LINES)/fault_copy.sv | grep -c '^>')" = 1 || \
+	    { echo "fault_copy: the change did not apply"; exit 1; }
+	@sed -i 's/^depth .*/depth $(INTERP_LINES_DEPTH)/' $(INTERP_LINES)/lines.sby
 
 # A time-out or an undecided run fails here, since only a DONE (PASS) line passes.
-formal-interp-survivor29: interp-survivor29-copies
-	@(cd $(INTERP29) && timeout $(INTERP29_TIMEOUT) taskset -c $(PIN_CPUS) sby -f interp_survivor29.sby stream \
-	    > stream.log 2>&1); grep -E 'DONE' $(INTERP29)/stream.log | tail -n 1
-	@grep -q 'DONE (PASS' $(INTERP29)/stream.log || { echo "the stream miter did not pass to depth $(INTERP29_DEPTH)"; exit 1; }
-	@echo "survivor 29: equal pixel streams for $(INTERP29_DEPTH) cycles from reset (bounded)"
+formal-interp-lines: interp-lines-copies
+	@(cd $(INTERP_LINES) && timeout $(INTERP_LINES_TIMEOUT) taskset -c $(PIN_CPUS) sby -f lines.sby lines \
+	    > lines.log 2>&1); grep -E 'DONE' $(INTERP_LINES)/lines.log | tail -n 1
+	@grep -q 'DONE (PASS' $(INTERP_LINES)/lines.log || { echo "the line assertions did not hold to depth $(INTERP_LINES_DEPTH)"; exit 1; }
+	@(cd $(INTERP_LINES) && timeout $(INTERP_LINES_TIMEOUT) taskset -c $(PIN_CPUS) sby -f lines.sby reach \
+	    > reach.log 2>&1); grep -E 'reached cover' $(INTERP_LINES)/reach.log
+	@grep -q 'DONE (PASS' $(INTERP_LINES)/reach.log && test "$$(grep -c 'reached cover' $(INTERP_LINES)/reach.log)" = 2 || \
+	    { echo "a cover of the line check was not reached within $(INTERP_LINES_DEPTH) cycles"; exit 1; }
+	@echo "interpolator lines: every assertion holds for $(INTERP_LINES_DEPTH) cycles from reset (bounded)"
 
-formal-interp-survivor29-bad: interp-survivor29-copies
-	@(cd $(INTERP29) && timeout $(INTERP29_TIMEOUT) taskset -c $(PIN_CPUS) sby -f interp_survivor29.sby fault \
-	    > fault.log 2>&1); grep -E 'Assert failed|DONE' $(INTERP29)/fault.log | tail -n 2
-	@grep -q 'DONE (FAIL' $(INTERP29)/fault.log || { echo "the stream miter did not fail the faulty copy"; exit 1; }
-
-formal-interp-frozen: interp-survivor29-copies
-	@(cd $(INTERP29) && timeout 25 taskset -c $(PIN_CPUS) sby -f frozen.sby frozen > frozen.log 2>&1); \
-	    grep -E 'DONE' $(INTERP29)/frozen.log | tail -n 1
-	@grep -q 'successful proof by k-induction' $(INTERP29)/frozen.log && grep -q 'DONE (PASS' $(INTERP29)/frozen.log || \
-	    { echo "the buffer check was not proved"; exit 1; }
-
-formal-interp-frozen-bad: interp-survivor29-copies
-	@(cd $(INTERP29) && timeout 25 taskset -c $(PIN_CPUS) sby -f frozen.sby fault > frozen_fault.log 2>&1); \
-	    grep -E 'Assert failed|DONE' $(INTERP29)/frozen_fault.log | tail -n 2
-	@grep -q 'DONE (FAIL' $(INTERP29)/frozen_fault.log || { echo "the buffer check did not fail the copy without !cur_tag_d1"; exit 1; }
+formal-interp-lines-bad: interp-lines-copies
+	@(cd $(INTERP_LINES) && timeout $(INTERP_LINES_TIMEOUT) taskset -c $(PIN_CPUS) sby -f lines.sby fault \
+	    > fault.log 2>&1); grep -E 'Assert failed|DONE' $(INTERP_LINES)/fault.log | tail -n 2
+	@grep -q 'DONE (FAIL' $(INTERP_LINES)/fault.log || { echo "the line assertions did not fail the copy whose field n reads ignore full lines"; exit 1; }
