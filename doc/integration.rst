@@ -366,7 +366,7 @@ interface specification holds unchanged; only the time of a cycle is shorter.
 Two figures depend on the core clock: busy rises 8 or 9 fab_clk edges after
 the START (9 to 11 at 75 MHz), and the first fetch beat is taken 13 or 14
 core_clk edges after it (12 or 13 at 75 MHz) (interface specification,
-Configuration registers; run r420).
+Configuration registers; runs r420 and r423).
 It is built with ``make gds CONFIG=mcdi_100`` into ``build/mcdi_100`` and
 handed off with ``make views CONFIG=mcdi_100``.
 

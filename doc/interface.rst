@@ -232,8 +232,8 @@ STATUS bits:
 
 The bits follow the core through two-stage synchronizers. The table gives each
 change in fab_clk edges, the first edge after the event counting 1, as
-simulated at every phase of the two clocks (run r418; at 100 MHz run r420). A
-synchronizer that samples its input late adds one edge.
+simulated at every phase of the two clocks (runs r418 and r423; at 100 MHz runs
+r420 and r423). A synchronizer that samples its input late adds one edge.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +307,8 @@ completes. A second START while one is pending is refused (start_error).
 
 With the core idle, the first fetch beat is taken 12 or 13 core_clk edges
 after the fab_clk edge that ends the START's data phase (13 or 14 at 100 MHz),
-and one edge later where a synchronizer samples late (run r420). The upstream
-may present the first beat at any time.
+and one edge later where a synchronizer samples late (runs r420 and r423). The
+upstream may present the first beat at any time.
 
 Fetch stream
 ------------
@@ -381,7 +381,7 @@ The two streams are independent, and a stall on one does not reorder the
 other. While the pixel sink stalls, the vector stream runs on by four blocks
 (or to the field's end). While the vector sink stalls, the pixel stream runs on
 by one block, or by two where the second ends a block row. The search then
-waits until the stalled stream moves (run r420).
+waits until the stalled stream moves (runs r420 and r423).
 
 A sink may couple the streams, as a DMA that writes both may do. It may take a
 block's vector word only after the block's pixel pairs, or hold a block's
@@ -389,7 +389,7 @@ pixel pairs until its vector word has been taken. Neither deadlocks the block.
 With a vector sink that takes each word when it is offered, a block's vector
 word leaves before its first pixel pair, since its label waits for its right
 neighbour's winners, so the second coupling never holds anything. The first
-costs up to 7.3% of throughput at 90 x 60 and 90 x 72 (run r418).
+costs no throughput at any size measured (run r423).
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +645,7 @@ In test_mode the reset synchronizers are bypassed, so each reset acts directly
 on the registers it clears; the other domain still samples its level through
 the two-stage synchronizer, so a START whose data phase ends at the first or
 second fab_clk edge after core_rst_n rises is refused as in functional mode
-(run r420).
+(runs r420 and r423).
 
 Pass-through
 ------------
@@ -663,7 +663,7 @@ With an always-valid upstream and always-ready sinks, a field of two or more
 blocks takes at most 231 core cycles a block, measured from the first fetch
 beat taken to the last pixel pair sent, divided by ``W * H``. That is the
 budget for 480i60 (75 MHz / (5,400 blocks x 59.94 Hz)) and 576i50. The real-time
-sizes 90 x 60 and 90 x 72 take 107.3 cycles a block, and 2 x 1, the slowest
-field of two blocks, takes 229. A field of one block cannot overlap the fill
-before its search with the interpolation after it, and takes 247 cycles (run
-r418).
+sizes 90 x 60 and 90 x 72 take 107.2 cycles a block, and 2 x 1, the slowest
+field of two blocks, takes 210. A field of one block cannot overlap the fill
+before its search with the interpolation after it, and takes 234 cycles (run
+r423).

@@ -166,6 +166,13 @@ read (up to group b+10), the vector output has room, and the interpolator is
 close enough. Every stall (fetch, pix_ready, vec_ready, reset release) is taken
 there.
 
+**Interpolator.** The interpolator keeps its local buffers by line. Output row
+r of a block reads lines r and r+1, so we load line k of the next block as soon
+as the send has passed row k, and a row is sent once its own two lines are
+full. With a label waiting and pix_ready high, a block's 32 pixel pairs leave in
+32 cycles while the search is idle and in 32 to 40 while it runs, because the
+search has first use of port 1 of the window and field memories (run r423).
+
 Memories
 --------
 

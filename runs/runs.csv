@@ -52,3 +52,4 @@ r419-compact-clock-tree,mcdi_compact and mcdi_compact_eco (release 1.5.1): clock
 r420-interface-sentences,"mcdi RTL: START to busy at 100 MHz, test_mode against the core reset, lead of one output stream",RTL measurements only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"busy rises 8 or 9 fab_clk edges after the START at 100 MHz (9 to 11 at 75 MHz); with test_mode at 1 a START at edge 1 or 2 after core_rst_n rises is refused in 32 of 32 phases, as with test_mode at 0; with the pixel sink held the vector stream runs on by 4 words (or to the field end), with the vector sink held the pixel stream by 1 block or 2 where the second ends a row (156 cases)"
 r421-release-1.5.1-signoff,all eight revisions (release 1.5.1) in one make signoff at 10f9311,sign-off (whole) of all eight and their views,0.510,0.00,n/a,n/a,0.107,n/a,0,34590,49.2,"one make signoff in a clean clone, 14,049 s, exit 0: SIGNOFF PASS for all eight with the lock check; own checks pass but the reserve (mcdi_compact 100 edges, mcdi_compact_eco 2, pending); every final DEF and netlist equal to r417 and r419, no mask changed; views read back within 0.5 ps, handoff-bad 7 of 7 on each (mcdi_meco after its layout was made again with its own settings); route-stage global route of mcdi_compact 120 edges over before hold repair, 143 after; figures are mcdi's"
 r422-late-samples,mcdi RTL: STATUS and BLOCKS with the crossing's synchronizers sampling late,RTL testbench only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"1518 cases and 9576 checks pass with late samples (112 to 537 on each of 8 synchronizers, random seeds 1 and 2 and each synchronizer always late; seeds 3 to 14 by hand also pass) and 9710 without; every latency within the STATUS table plus one edge a late sample, no outcome outside the interface; release 1.4.1's status return fails 1051 of 1380 cases, and a copy without ~done_event in the field abort passes without late samples and fails with them (done and abort together), which the status and crossing testbenches pass"
+r423-interpolator-overlap-figures,mcdi RTL: figures of the interface specification with the interpolator's loads overlapping the send,RTL measurements only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"cycles a block at full rate: 1x1 234 (was 247), 2x1 210 (229), 90x60 107.24 (107.25), 90x72 107.24 (38 cycles less); 282-size sweep 13 or 38 cycles less a field, only 1x1 over 231; interpolator 32 cycles a block with the search idle (was 57), 32 to 40 while it runs (57 to 69); a vector sink that waits for the pairs costs no throughput (was up to 7.3%); STATUS, reset, test_mode, lead and first fetch beat figures equal at 75 and 100 MHz; 64 runs pass on this RTL and on 6911d18"
