@@ -102,6 +102,10 @@ set passthrough_stages {
     u_passthru.out_*    0.667
 }
 set passthrough_columns 2
+# Every second register stands 30 um aside, so that each column holds a register every other row.
+# Two solid columns cut the horizontal tracks where they stand, and with the interpolator's select
+# gates beside stage 2, mcdi_100 went ten gcell edges over its reserve along it.
+set passthrough_stagger 30.0
 set driver_master sky130_fd_sc_hd__buf_4
 set driver_pins {addr0 addr1 wmask0}
 set driver_reach 30.0
