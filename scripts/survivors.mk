@@ -51,12 +51,12 @@ ci-survivors: survivor-checks survivor-checks-bad formal-interp-lines formal-int
 
 # The interpolator's own line assertions (no return lands in a full line, no line is read while its
 # last read for the block before is on the way, the send never waits on a line that no load will
-# fill) from reset with every input free, bounded to INTERP_LINES_DEPTH cycles. Two covers show
-# what that depth reaches: a return of the next block landing beside the send (step 24) and the
-# second block's send (step 46). A copy whose field n reads ignore the full lines must fail.
+# fill), proved from reset for every depth by k-induction, with every input free and the invariants
+# of tests/formal/interp_lines/lines.sv. Two covers show that the free inputs reach the overlap: a
+# return of the next block landing beside the send (step 24) and the second block's send (step 46).
+# A copy whose field n reads ignore the full lines must fail.
 INTERP_LINES := $(B)/formal/interp_lines
-INTERP_LINES_DEPTH ?= 70
-INTERP_LINES_TIMEOUT ?= 1800
+INTERP_LINES_TIMEOUT ?= 600
 INTERP_LINES_FILES := rtl/mcdi_power_pkg.sv rtl/mcdi_win_addr.sv rtl/mcdi_interp.sv
 INTERP_LINES_GATE := \&\& !line_full\[cur_line\] \&\& !cur_busy_next
 
@@ -68,18 +68,17 @@ interp-lines-copies:
 	@sed -e 's/$(INTERP_LINES_GATE)/\&\& !cur_busy_next/' rtl/mcdi_interp.sv > $(INTERP_LINES)/fault_copy.sv
 	@test "$$(diff rtl/mcdi_interp.sv $(INTERP_LINES)/fault_copy.sv | grep -c '^>')" = 1 || \
 	    { echo "fault_copy: the change did not apply"; exit 1; }
-	@sed -i 's/^depth .*/depth $(INTERP_LINES_DEPTH)/' $(INTERP_LINES)/lines.sby
 
-# A time-out or an undecided run fails here, since only a DONE (PASS) line passes.
+# A time-out, an undecided induction or an unreached cover fails here.
 formal-interp-lines: interp-lines-copies
 	@(cd $(INTERP_LINES) && timeout $(INTERP_LINES_TIMEOUT) taskset -c $(PIN_CPUS) sby -f lines.sby lines \
 	    > lines.log 2>&1); grep -E 'DONE' $(INTERP_LINES)/lines.log | tail -n 1
-	@grep -q 'DONE (PASS' $(INTERP_LINES)/lines.log || { echo "the line assertions did not hold to depth $(INTERP_LINES_DEPTH)"; exit 1; }
+	@grep -q 'successful proof by k-induction' $(INTERP_LINES)/lines.log && grep -q 'DONE (PASS' $(INTERP_LINES)/lines.log || \
+	    { echo "the line assertions were not proved"; exit 1; }
 	@(cd $(INTERP_LINES) && timeout $(INTERP_LINES_TIMEOUT) taskset -c $(PIN_CPUS) sby -f lines.sby reach \
 	    > reach.log 2>&1); grep -E 'reached cover' $(INTERP_LINES)/reach.log
 	@grep -q 'DONE (PASS' $(INTERP_LINES)/reach.log && test "$$(grep -c 'reached cover' $(INTERP_LINES)/reach.log)" = 2 || \
-	    { echo "a cover of the line check was not reached within $(INTERP_LINES_DEPTH) cycles"; exit 1; }
-	@echo "interpolator lines: every assertion holds for $(INTERP_LINES_DEPTH) cycles from reset (bounded)"
+	    { echo "a cover of the line check was not reached within 70 cycles"; exit 1; }
 
 formal-interp-lines-bad: interp-lines-copies
 	@(cd $(INTERP_LINES) && timeout $(INTERP_LINES_TIMEOUT) taskset -c $(PIN_CPUS) sby -f lines.sby fault \
