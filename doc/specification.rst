@@ -402,7 +402,9 @@ outline from the synthesized area.
   band. Stage 1 sits about a third of the width from the west edge and stage 2
   about a third from the east edge, so every segment is about 950 um long. That
   gives each segment far more delay than the hold check needs and leaves
-  several nanoseconds of setup slack.
+  several nanoseconds of setup slack. A stage stands in two columns of
+  registers, with every second register 30 um east of the others, so that the
+  nets crossing the stage keep enough horizontal tracks (run r424).
 * Pins follow the data: fetch and pt_in on the west edge, pixels and pt_out on
   the east edge, AHB-Lite and vectors on the north edge, clocks, resets and test
   on the south edge, all at the central band's height or over a macro gap.
