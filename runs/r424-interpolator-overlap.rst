@@ -50,6 +50,18 @@ step 46. A copy whose field n reads ignore full lines fails at step 25, where a
 field n read in flight meets a full line (``make formal-interp-lines-bad``). A bounded check of the same assertions took
 4.5 minutes to reach depth 70 and was dropped for the proof.
 
+The testbench's faulty copies (``make bench-cases``) showed one loss. With
+the new RTL, ``test=reset_edge`` seed 4 passes ``bench_ahb_reset`` (the AHB
+slave's write phase and word register left out of reset) at 13.333 ns, where it
+failed before, and still fails it at 10.0 ns with the same message (``AHB read
+of 008: got 00010716, expected 00003c5a``). No other run of ``tb/runs.txt``
+fails that copy at 13.333 ns. The locked testbench cannot change, so the case
+now runs at 10.0 ns, and the 13.333 ns run stands in
+``tests/cases/bench_cases.txt`` as a listed miss, which the check requires to
+keep passing the copy, so that a change in either direction is seen. Listing
+``bench_pt_reset``, which the testbench catches, as a miss made the check fail,
+as it should.
+
 Rate and figures are in run r423.
 
 Layout

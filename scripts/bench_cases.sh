@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Run the testbench on each faulty copy of tests/cases/bench_cases.txt and pass only if every
-# listed run fails with its message. Usage: bench_cases.sh OUT_DIR [JOBS]
+# listed run fails with its message, and every run of a listed miss (message MISS) still passes the
+# copy. Usage: bench_cases.sh OUT_DIR [JOBS]
 set -u
 jobs=${2:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +12,11 @@ out=$(cd "$1" && pwd)
 one_case() {
   local patch=$1 filter=$2 periods=$3 message=$4
   local name=${patch%.patch}
+  local miss=0
+  if [ "$message" = MISS ]; then
+    miss=1
+    name=${name}_miss
+  fi
   local dir=$out/$name
   rm -rf "$dir"
   mkdir -p "$dir/source"
@@ -39,7 +45,14 @@ one_case() {
     fi
     while read -r verdict run _; do
       local log="$dir/verilator/${run//[^A-Za-z0-9=,_-]/_}.log"
-      if [ "$verdict" = PASS ]; then
+      if [ $miss = 1 ]; then
+        if [ "$verdict" = PASS ]; then
+          echo "miss $name: $run at $period ns passes the faulty copy (listed miss)"
+        else
+          echo "FAIL $name: $run at $period ns now fails the listed miss: $(grep -m 1 'BENCH FAIL at' "$log")"
+          status=1
+        fi
+      elif [ "$verdict" = PASS ]; then
         echo "FAIL $name: $run at $period ns passed the faulty copy"
         status=1
       elif ! grep -q -E "BENCH FAIL at .*$message" "$log"; then
@@ -60,9 +73,11 @@ names=()
 while read -r patch filter periods message; do
   case "$patch" in ''|'#'*) continue ;; esac
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-  one_case "$patch" "$filter" "$periods" "$message" > "$out/${patch%.patch}.txt" 2>&1 &
+  name=${patch%.patch}
+  [ "$message" = MISS ] && name=${name}_miss
+  one_case "$patch" "$filter" "$periods" "$message" > "$out/$name.txt" 2>&1 &
   pids+=($!)
-  names+=("${patch%.patch}")
+  names+=("$name")
 done < tests/cases/bench_cases.txt
 
 failed=0
@@ -70,5 +85,6 @@ for i in "${!pids[@]}"; do
   if ! wait "${pids[$i]}"; then failed=$((failed + 1)); fi
   cat "$out/${names[$i]}.txt"
 done
-echo "${#names[@]} faulty copies, $failed not caught as expected"
+misses=$(cat "$out"/*_miss.txt 2>/dev/null | grep -c '^miss ')
+echo "${#names[@]} cases, $failed not as expected, $misses runs of listed misses"
 [ "$failed" -eq 0 ] && [ "${#names[@]}" -gt 0 ]
