@@ -215,7 +215,8 @@ bench-four-state:
 	@mkdir -p $(B)
 	BENCH_BUILD=$(abspath $(B))/bench_four_state BENCH_THREADS=$(THREADS) tools/run_sim.sh
 
-ci-checks: bench-four-state bench-cases xcheck xcheck-bad scan-shift scan-shift-bad worst-paths-bad
+ci-checks: bench-four-state bench-cases ahb-reset-check ahb-reset-check-bad xcheck xcheck-bad scan-shift scan-shift-bad \
+    worst-paths-bad
 
 # The speed grade shares the RTL, so its bench at 100 MHz, also in the four-state simulator for
 # the RTL's assertions, its flow through placement with the placed-design check, its equivalence

@@ -60,7 +60,12 @@ now runs at 10.0 ns, and the 13.333 ns run stands in
 ``tests/cases/bench_cases.txt`` as a listed miss, which the check requires to
 keep passing the copy, so that a change in either direction is seen. Listing
 ``bench_pt_reset``, which the testbench catches, as a miss made the check fail,
-as it should.
+as it should. A module testbench of the AHB slave
+(``tests/cases/ahb_reset_tb.sv``, ``make ahb-reset-check``) writes FIELD,
+GLOBAL, THRESH and COST with the address phase in the last cycle of reset and
+reads them back at their reset values, and writes two of them in the first
+cycle after reset and reads the data back. It passes on the RTL and fails the
+copy (``read of 008 got 00010716, expected 00003c5a``).
 
 Rate and figures are in run r423.
 

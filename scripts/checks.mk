@@ -2,7 +2,7 @@
 # stitched netlist, clock trees.
 # Each has a -bad target that runs it on a faulty copy and passes only if the check fails there.
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad check-clocks check-clocks-bad check-clocks-rc-bad check-clocks-sram-bad bench-cases check-spares \
+.PHONY: xcheck xcheck-bad ahb-reset-check ahb-reset-check-bad scan-shift scan-shift-bad check-clocks check-clocks-bad check-clocks-rc-bad check-clocks-sram-bad bench-cases check-spares \
         check-spares-bad check-spares-strip-bad spare-capture spare-capture-bad sram-gate sram-gate-bad checks-lp \
         check-reserve check-reserve-bad
 
@@ -62,6 +62,24 @@ BENCH_CASE_JOBS ?= 4
 bench-cases:
 	@mkdir -p $(CHECKS)
 	@taskset -c $(PIN_CPUS) scripts/bench_cases.sh $(CHECKS)/bench_cases $(BENCH_CASE_JOBS)
+
+# The AHB slave across the fabric reset, on the RTL and on the faulty copy bench_ahb_reset, which
+# the locked testbench passes at 13.333 ns (tests/cases/bench_cases.txt).
+AHB_RESET_FILES := rtl/mcdi_power_pkg.sv rtl/mcdi_clock_gate.sv rtl/mcdi_ahb_regs.sv
+
+ahb-reset-check:
+	@$(MODULE_CHECK_JOB) $(CHECKS)/ahb_reset/rtl ahb_reset_tb $(AHB_RESET_FILES) tests/cases/ahb_reset_tb.sv
+
+ahb-reset-check-bad:
+	@rm -rf $(CHECKS)/ahb_reset/copy && mkdir -p $(CHECKS)/ahb_reset/copy && cp -r rtl $(CHECKS)/ahb_reset/copy/
+	@patch -s -d $(CHECKS)/ahb_reset/copy -p1 < tests/cases/bench_ahb_reset.patch
+	@if $(MODULE_CHECK_JOB) $(CHECKS)/ahb_reset/bad ahb_reset_tb $(addprefix $(CHECKS)/ahb_reset/copy/,$(AHB_RESET_FILES)) \
+	    tests/cases/ahb_reset_tb.sv > $(CHECKS)/ahb_reset/bad.txt; then \
+	    cat $(CHECKS)/ahb_reset/bad.txt; echo "ahb_reset_tb passed the faulty copy"; exit 1; fi
+	@grep -q '^ahb_reset_tb: CHECK FAIL at' $(CHECKS)/ahb_reset/bad.txt || \
+	    { cat $(CHECKS)/ahb_reset/bad.txt; echo "ahb_reset_tb failed without a CHECK FAIL line"; exit 1; }
+	@grep -m 1 '^ahb_reset_tb: CHECK FAIL at' $(CHECKS)/ahb_reset/bad.txt
+	@echo "ahb_reset_tb failed the faulty copy, as expected"
 
 # scan shift
 SCAN_NETLIST ?= $(B)/6_place.v
