@@ -32,11 +32,17 @@ proc slow_nets {aim} {
     return $nets
 }
 
+# Rounds repeat while a net stays over the limit, since a buffer that repair_design adds can itself
+# drive a net over it.
 extract_corners [file join $repair_dir before]
 set slow [slow_nets $route_repair_slew_aim]
 puts "route_repair: [llength $slow] nets over $route_repair_slew_aim ns: [join [lmap net $slow { $net getName }] {, }]"
+set round 0
+set over [slow_nets $route_repair_slew_limit]
 
-if {[llength $slow]} {
+while {[llength $slow] && ($round == 0 || [llength $over]) && $round < 3} {
+    incr round
+
     # The clock tree stays as it is.
     set held {}
     foreach net [$block getNets] {
@@ -72,7 +78,7 @@ if {[llength $slow]} {
     place_changed $start_cells
     set cleared [clear_changed_wires $start_cells $start_nets]
     lassign [cell_changes $start_cells] added resized moved removed
-    puts "route_repair: $added added, $resized resized, $moved moved, $removed removed, $cleared nets to route again"
+    puts "route_repair: round $round: $added added, $resized resized, $moved moved, $removed removed, $cleared nets to route again"
     global_route -end_incremental -congestion_report_file $build_dir/reports/route_repair_congestion.rpt
     foreach object $held { $object setDoNotTouch 0 }
 
@@ -83,7 +89,8 @@ if {[llength $slow]} {
     global_connect
     save_stage 8_route
 
-    extract_corners [file join $repair_dir after]
-    set slow [slow_nets $route_repair_slew_limit]
-    puts "route_repair: [llength $slow] nets over $route_repair_slew_limit ns after the repair"
+    extract_corners [file join $repair_dir after_$round]
+    set over [slow_nets $route_repair_slew_limit]
+    set slow [slow_nets $route_repair_slew_aim]
+    puts "route_repair: [llength $over] nets over $route_repair_slew_limit ns after round $round: [join [lmap net $over { $net getName }] {, }]"
 }
