@@ -67,6 +67,17 @@ reads them back at their reset values, and writes two of them in the first
 cycle after reset and reads the data back. It passes on the RTL and fails the
 copy (``read of 008 got 00010716, expected 00003c5a``).
 
+``make meco-bench-bad`` required that the released RTL, under ``mcdi_meco``'s
+patched model and testbench, fail the run with the labelling scenes only
+inside those scenes. With the new RTL the released part of ``test=stalls``
+seed 7 reaches the new rule at field 3 (``pixel pair 32 (x 8, y 0): expected
+1086 source 2, got 107b source 0``), and the testbench stops at its 20th error,
+all of them pixel sources, before the scenes. The check now requires that
+every failure be a pixel source where the old rule sends a blend. A copy that
+also inverts the interpolated pixel fails it (``the run failed, but not on a
+pixel source``). The scenes are no longer seen to catch the released RTL on
+their own.
+
 Rate and figures are in run r423.
 
 Layout

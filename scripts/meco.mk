@@ -42,9 +42,11 @@ meco-four-state: meco-source
 	@BENCH_BUILD=$(abspath $(MECO_DIR))/four_state BENCH_THREADS=$(THREADS) \
 	    taskset -c $(PIN_CPUS) $(MECO_SOURCE)/tools/run_sim.sh
 
-# The released RTL with the patched model and bench must fail the run with the new scenes, on a
-# pixel source and only after the released test's part has passed: the old rule sends a blend (0)
-# where the new one votes for previous or next.
+# The released RTL with the patched model and bench must fail the run with the new scenes, and
+# every failure must be a pixel source where the old rule sends a blend (0) and the new one votes
+# for previous or next. Since the interpolator's loads overlap the send, the released part of the
+# run reaches the rule at field 3, and the testbench stops at its 20th error before the scenes
+# (run r424).
 MECO_BAD := $(MECO_DIR)/released_rtl
 MECO_BAD_PATCHES ?= eco/meco_model.patch eco/meco_bench.patch
 MECO_BAD_MESSAGE := pixel pair .* source [12], got [0-9a-f]+ source 0
@@ -57,8 +59,8 @@ meco-bench-bad:
 	@test "$$(grep -c '^FAIL [^ ]*,$(MECO_RUN) ' $(MECO_BAD)/result.txt)" -eq 1 || \
 	    { cat $(MECO_BAD)/result.txt; echo "no failed run with $(MECO_RUN)"; exit 1; }
 	@log=$$(ls $(MECO_BAD)/verilator/*,$(MECO_RUN).log); \
-	    test "$$(awk '/^$(MECO_RUN) scenes/ { scenes = 1 } /BENCH FAIL/ { print scenes ? "scenes" : "before"; exit }' $$log)" = scenes || \
-	    { grep -m 3 'BENCH FAIL' $$log; echo "the run failed before the $(MECO_RUN) scenes"; exit 1; }; \
 	    grep -m 1 -E 'BENCH FAIL at .*$(MECO_BAD_MESSAGE)' $$log || \
-	    { grep -m 3 'BENCH FAIL' $$log; echo "the $(MECO_RUN) scenes failed, but not on a pixel source"; exit 1; }
-	@echo "the released RTL failed the $(MECO_RUN) scenes, as expected"
+	    { grep -m 3 'BENCH FAIL' $$log; echo "the run failed, but not on a pixel source"; exit 1; }; \
+	    test "$$(grep 'BENCH FAIL at ' $$log | grep -c -v -E '$(MECO_BAD_MESSAGE)')" -eq 0 || \
+	    { grep 'BENCH FAIL at ' $$log | grep -m 3 -v -E '$(MECO_BAD_MESSAGE)'; echo "the run failed on more than pixel sources"; exit 1; }
+	@echo "the released RTL failed the run with $(MECO_RUN) on pixel sources alone, as expected"
