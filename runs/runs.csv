@@ -54,3 +54,4 @@ r421-release-1.5.1-signoff,all eight revisions (release 1.5.1) in one make signo
 r422-late-samples,mcdi RTL: STATUS and BLOCKS with the crossing's synchronizers sampling late,RTL testbench only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"1518 cases and 9576 checks pass with late samples (112 to 537 on each of 8 synchronizers, random seeds 1 and 2 and each synchronizer always late; seeds 3 to 14 by hand also pass) and 9710 without; every latency within the STATUS table plus one edge a late sample, no outcome outside the interface; release 1.4.1's status return fails 1051 of 1380 cases, and a copy without ~done_event in the field abort passes without late samples and fails with them (done and abort together), which the status and crossing testbenches pass"
 r423-interpolator-overlap-figures,mcdi RTL: figures of the interface specification with the interpolator's loads overlapping the send,RTL measurements only,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"cycles a block at full rate: 1x1 234 (was 247), 2x1 210 (229), 90x60 107.24 (107.25), 90x72 107.24 (38 cycles less); 282-size sweep 13 or 38 cycles less a field, only 1x1 over 231; interpolator 32 cycles a block with the search idle (was 57), 32 to 40 while it runs (57 to 69); a vector sink that waits for the pairs costs no throughput (was up to 7.3%); STATUS, reset, test_mode, lead and first fetch beat figures equal at 75 and 100 MHz; 64 runs pass on this RTL and on 6911d18"
 r424-interpolator-overlap,"mcdi RTL: interpolator loads overlapping the send, line by line",function checks and layouts of all eight through GDS (before the release run),0.844,0.00,3.594,0.00,0.108,n/a,0,34560,49.4,"four-state bench 12 of 12 with the line assertions; sign-off function checks pass, mutants mcdi 27 of 30 and 17 of 20 (was 26 and 16), mcdi_lp 26 of 30 and 19 of 20; line assertions proved by k-induction (depth 6) with two covers reached and a faulty copy failed; reserve with the new RTL mcdi 1, mcdi_100 10, mcdi_spare 0, mcdi_meco 1, mcdi_lp 0, mcdi_compact 20, mcdi_compact_eco 11 edges over; with the pass-through stages staggered by 30 um mcdi 0, mcdi_100 0, mcdi_spare 0, mcdi_meco 3, mcdi_lp 1; figures are mcdi's staggered layout at the route stage"
+r425-release-1.6-signoff,all eight revisions (release 1.6) in one make signoff at ba4b93c,sign-off (whole) of all eight and their views,0.923,0.00,n/a,n/a,0.102,n/a,0,34552,49.2,"one make signoff in a clean clone, 15,281 s, exit 0: SIGNOFF PASS for all eight with the lock check (an earlier start at 75b9616 failed mcdi_compact on electrical, one net at 1.216 ns, mended by repeated route repair); own checks pass but the reserve (mcdi_compact 20 edges, mcdi_compact_eco 11, mcdi_meco 3, mcdi_lp 1, pending; mcdi, mcdi_eco, mcdi_100 and mcdi_spare 0); mutants mcdi 27 of 30 and 17 of 20, slot and power revisions 26 of 30 and 19 of 20; mcdi_lp 93.3 mW; views read back within 0.6 ps, handoff-bad 7 of 7 on seven revisions and 6 of 7 on mcdi_spare (joint_inputs not detectable there); figures are mcdi's"
